@@ -1,0 +1,251 @@
+Opunake-RXDSP interface
+=======================
+
+This document gives what is seen at the ports and registers of
+``rxdsp_top`` and at the ports of the lane partition ``rxdsp_lane``. The
+arithmetic and the timing of the data path are in *Opunake-RXDSP
+specification*. Pairs are named ``p`` = a, b, c, d. PAM5 values are 3-bit
+two's complement, -2 to +2.
+
+Ports of rxdsp_top
+------------------
+
+==================================  ===  =====  ========  ===================
+Port                                Dir  Width  Clock     Edge, budget
+==================================  ===  =====  ========  ===================
+``smp_p``                           in   1      clock     south, lane p
+``afe_adc_p``                       in   10     smp_p     south, 0.8 to 2.8 ns
+                                                          after smp_p at pin
+``afe_phase_p``                     out  7      rxclk     south, 3.2 ns
+``rxclk``                           in   1      clock     south centre
+``rx_sym_valid``                    out  1      rxclk     north, 4.0 ns
+``rx_soft_p``                       out  10     rxclk     north, 4.0 ns
+``rx_dec_p``                        out  3      rxclk     north, 4.0 ns
+``txclk``                           in   1      clock     north centre
+``tx_sym_valid``                    in   1      txclk     north, 3.6 ns
+``tx_sym_p``                        in   3      txclk     north, 3.6 ns
+``pclk``                            in   1      clock     north centre
+``apb_paddr``                       in   12     pclk      north, 9 ns
+``apb_psel``, ``apb_penable``,      in   1      pclk      north, 9 ns
+``apb_pwrite``
+``apb_pwdata``                      in   32     pclk      north, 9 ns
+``apb_prdata``                      out  32     pclk      north, 9 ns
+``apb_pready``, ``apb_pslverr``     out  1      pclk      north, 9 ns
+``apb_irq``                         out  1      pclk      north, 9 ns
+``rst_smp_p_n``                     in   1      async     north
+``rst_rxclk_n``, ``rst_txclk_n``,   in   1      async     north
+``rst_pclk_n``
+``test_clk``                        in   1      clock     north
+``test_mode``, ``scan_en``          in   1      static,   north
+                                                test_clk
+``scan_in``                         in   20     test_clk  north
+``scan_out``                        out  20     test_clk  north
+==================================  ===  =====  ========  ===================
+
+Scan chains 4p to 4p+3 (p = 0 for pair a) run through lane p, and chains 16
+to 19 through the top. ``test_mode`` is held high through a scan test and
+low in functional use. In functional use ``scan_en`` is low and ``scan_out``
+is don't-care.
+
+Ports of rxdsp_lane
+-------------------
+
+==================  ===  =====  ========  =====================================
+Port                Dir  Width  Clock     Function
+==================  ===  =====  ========  =====================================
+``smp``             in   1      clock     sample clock, south
+``afe_adc``         in   10     smp       ADC word, south
+``afe_phase``       out  7      rxclk     phase code, south
+``rxclk``           in   1      clock     north
+``txclk``           in   1      clock     north
+``test_clk``        in   1      clock     north
+``test_mode``       in   1      static    north
+``scan_en``         in   1      test_clk  north
+``scan_in``         in   4      test_clk  north
+``scan_out``        out  4      test_clk  north
+``rst_smp_n``       in   1      async     north
+``rst_rxclk_n``     in   1      async     north
+``rst_txclk_n``     in   1      async     north
+``tx_sym_valid``    in   1      txclk     transmit row valid
+``tx_sym``          in   12     txclk     row, own pair in 2:0
+``fifo_wr_gray``    out  6      smp       skew FIFO write pointer, Gray
+``fifo_rd_addr``    in   5      rxclk     skew FIFO read address
+``fifo_rd_data``    out  15     rxclk     ``{seq, tag, y}``, registered
+``err_value``       in   12     rxclk     held slicer error
+``err_seq``         in   2      rxclk     its sequence number
+``err_toggle``      in   1      rxclk     inverts at each new error
+``cfg_data``        in   24     pclk      held configuration
+``cfg_toggle``      in   1      pclk      inverts at each transfer
+``cfg_ack``         out  1      smp       copy of the last toggle taken
+``cfg_reload``      out  1      smp       reload request level
+``lane_status``     out  4      smp,      sticky status levels
+                                txclk
+``phase_code``      in   7      rxclk     phase code from the top
+==================  ===  =====  ========  =====================================
+
+``tx_sym`` holds the own pair in bits 2:0 and the next pairs in order above
+it (for lane b: b, c, d, a). ``cfg_data`` has the layout of ``LANE_CFG_p``
+bits 23:0, with bit 5 carrying a status clear (below).
+``lane_status`` bit 0 is a late error, bit 1 an out-of-sequence error, bit 2
+a slip seen (all smp), bit 3 the store wrapped (txclk).
+
+Registers
+---------
+
+APB3 with 32-bit data and a 12-bit address. Every access completes in one
+cycle (``apb_pready`` is always high). Addresses are word offsets.
+
+=============  =========  =========  ======  ==================================
+Address        Name       Domain     Access  Reset
+=============  =========  =========  ======  ==================================
+0x000          ID         pclk       RO      0x52584453
+0x004          CONTROL    rxclk      RW      0x0000_0007
+0x008          SLICER     rxclk      RW      0x0000_0100
+0x00C          DESKEW     rxclk      RW      0
+0x010          TIMING     rxclk      RW      0x0000_0004
+0x014          TX_ENABLE  txclk      RW      0x0000_000F
+0x018          STATUS     pclk       RW1C    0
+0x01C          IRQ_EN     pclk       RW      0
+0x100 + 0x20p  LANE_CFG   smp_p      RW      0x0000_000F
+0x104 + 0x20p  LANE_STAT  smp_p      RW1C    0
+=============  =========  =========  ======  ==================================
+
+``p`` is 0 for pair a to 3 for pair d.
+
+=========  =======  ===========================================================
+Register   Bits     Field
+=========  =======  ===========================================================
+CONTROL    0        ``align_enable``: alignment may start
+           1        ``dfe_adapt``: DFE taps adapt
+           2        ``tr_enable``: timing recovery loop runs
+SLICER     10:0     ``level``: slicer level A, unsigned
+DESKEW     4p+3:4p  ``deskew_p``: signed, -7 to +7 (-8 is not used)
+TIMING     3:0      ``kp``: proportional shift
+           11:8     ``ki``: integral shift
+TX_ENABLE  3:0      pair enable: a disabled pair's symbols enter the stores as
+                    zero
+STATUS     3:0      fill error of lane p (sticky)
+           7:4      smp reset of lane p seen (sticky)
+           8        rxclk reset seen (sticky)
+           9        txclk reset seen (sticky)
+           16       ``aligned``: level, read only
+IRQ_EN     9:0      interrupt enable for STATUS bits 9:0
+LANE_CFG   0        DC adaptation
+           1        echo adaptation
+           2        window adaptation
+           3        NEXT adaptation
+           4        FFE adaptation
+           15:8     ``D_1``: window 1 offset, 0 to 242
+           23:16    ``D_2``: window 2 offset, 0 to 242
+LANE_STAT  3:0      ``lane_status`` of lane p (sticky levels, read through
+                    synchronizers)
+=========  =======  ===========================================================
+
+``apb_irq`` is high while any STATUS bit 9:0 is set with its enable. A write
+of one to a STATUS bit clears it. An event in the same cycle as its clear
+leaves the bit set.
+
+A write of one to a LANE_STAT bit sends a configuration transfer to that lane
+with bit 5 of ``cfg_data`` set, and the lane clears those flags that are set
+in bits 3:0 of the written data when it takes the transfer. LANE_STAT reads
+zero in a bit until its flag has crossed, about 3 pclk cycles after the lane
+sets it.
+
+Reads of write-only bits and of unused addresses return zero. Writes to
+unused addresses are ignored. Neither sets ``apb_pslverr``.
+
+Configuration transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers of the rxclk, txclk and smp domains are held in pclk and sent as a
+whole by a toggle handshake. A write updates the pclk copy at once, and reads
+return the pclk copy. If no transfer to that domain is in flight, a transfer
+starts in the next cycle. If one is in flight, the new value is sent after
+its acknowledge, so the last value written always arrives and the order of
+writes is kept. A domain takes a transfer within 4 of its own cycles plus 3
+pclk cycles of it starting.
+
+Access to a domain in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB read or write of a register whose domain is in reset completes with
+``apb_pslverr`` high and changes nothing. The pclk domain sees another
+domain's reset asynchronously, through a flag set by the raw reset and
+released by two pclk flops, so an access in the first pclk cycle after the
+raw reset rises still errs, and the first access that succeeds is at most 3
+pclk cycles after it. After its reset a domain raises its reload request,
+and the pclk side sends the whole held state again. A write that erred is
+not part of that state.
+
+Outcomes where requests meet
+----------------------------
+
+==============================================  ==============================
+Case                                            Outcome
+==============================================  ==============================
+APB write while a transfer to that domain is    accepted; the pclk copy
+in flight                                       changes, and the last value is
+                                                sent after the acknowledge
+APB access to a domain in reset                 ``apb_pslverr``, no change
+Access in the first pclk cycle after a reset    pclk reset: the register is at
+ends                                            its reset value and the access
+                                                succeeds. Other domains: as
+                                                above, it errs until the flag
+                                                releases
+Both windows on one SRAM row                    allowed; each window reads its
+                                                own macro
+A read of a row being written                   cannot happen: the read rows
+                                                lie 2 to 249 rows behind the
+                                                written row
+A slip in the sample of an LMS update           the update and the bank shift
+                                                both apply; the result does not
+                                                depend on their order, since
+                                                the regressor entering at the
+                                                open end is zero
+An error return with the wrong sequence         not applied, LANE_STAT bit 1
+                                                set
+An error that is late for sample n+56           not applied, LANE_STAT bit 0
+                                                set
+A DESKEW write while aligned                    the read pointer of each
+                                                changed lane steps by the
+                                                change; no restart
+STATUS clear and event in one cycle             the bit stays set
+==============================================  ==============================
+
+Resets alone
+------------
+
+No port accepts a transfer while the logic behind it is in reset: transmit
+rows are dropped while txclk is in reset, ADC words while smp is, and APB
+accesses to a domain in reset err.
+
+``rst_smp_p_n``
+    Lane p's capture, canceller, FFE, LMS, FIFO write side and configuration
+    return to reset values, coefficients included. The top flags it (STATUS
+    bit 4+p), drops ``rx_sym_valid``, ignores the lane's pointer and realigns
+    all pairs when the reset ends. The pclk side resends LANE_CFG and the
+    lane's status clears.
+
+``rst_rxclk_n``
+    Alignment, DFE, timing recovery (phase code 0), error return, output
+    and every lane's FIFO read register and phase output reset. STATUS bit 8 is
+    set and alignment restarts when the reset ends. The lanes ignore the
+    error return while rxclk is in reset and keep their coefficients.
+
+``rst_txclk_n``
+    The transmit input registers and every lane's write pointer clear. Rows
+    read while txclk is in reset, and rows not yet written after it, enter
+    the canceller as zero. The lanes freeze slips and adaptation until the
+    pointer runs again, then resume with the read distance kept from before
+    the reset, so the trained coefficients stay in place. STATUS bit 9 is
+    set. The output stays aligned and valid.
+
+``rst_pclk_n``
+    The registers return to their reset values and no transfer is in
+    flight. When the reset ends, the pclk side sends its whole held state
+    (the reset values) to every domain that is out of reset, so the other
+    domains follow within a few cycles. An access in the first cycle after
+    the reset ends succeeds.
+
+Together, the resets leave every domain at its reset state, and alignment
+starts once every lane has written 24 words after the last reset ends.

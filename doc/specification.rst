@@ -1,0 +1,485 @@
+Opunake-RXDSP specification
+===========================
+
+Opunake-RXDSP is the receive DSP of one 1000BASE-T copper port in IHP SG13G2.
+It takes four 10-bit ADC streams from the analog front end (AFE) at the south
+edge, cancels echo and near-end crosstalk (NEXT), equalizes, deskews the four
+pairs and hands one aligned 4D symbol per receive cycle to the trellis decoder
+in the north. Every clock runs at 125 MHz, except the APB clock at 50 MHz.
+The ports and registers are specified in the interface document
+(*Opunake-RXDSP interface*). This document gives the structure, the arithmetic
+and the timing that the reference model and the testbench rely on.
+
+Levels
+------
+
+We build two levels.
+
+========================  ==============  ========================================  ================
+Level                     Module          Instances                                 Planned size
+========================  ==============  ========================================  ================
+Lane partition, hardened  ``rxdsp_lane``  ``u_lane_a``, ``u_lane_b``, ``u_lane_c``,  17,500 cells,
+                                          ``u_lane_d``                              3 SRAMs
+Block top                 ``rxdsp_top``   the block                                 14,500 cells
+========================  ==============  ========================================  ================
+
+The lane is instantiated four times with no parameter override. Its size
+parameter ``ECHO_DIRECT_TAPS`` (planned 24, accepted 16 to 40) is set in the
+lane RTL. The lane does not know its pair: the top rotates the transmit
+symbol bus so that the lane's own pair is always in bits 2:0.
+
+Clocks and modes
+----------------
+
+=========  ==========  ========  ==============================================
+Clock      Port        Period    Domain contents
+=========  ==========  ========  ==============================================
+smp_p      ``smp_p``   8 ns      ADC capture, canceller, FFE, skew FIFO write,
+                                 SRAM port B, LMS, lane configuration
+rxclk      ``rxclk``   8 ns      skew FIFO read, phase code output, DFE, timing
+                                 recovery, alignment, error return, output
+txclk      ``txclk``   8 ns      transmit symbol input, SRAM port A, write
+                                 pointer
+pclk       ``pclk``    20 ns     APB registers
+test_clk   ``test_clk``  40 ns   every domain in scan shift, through its mux
+=========  ==========  ========  ==============================================
+
+All functional clocks are asynchronous to each other. The sample clocks have
+the same frequency as rxclk but a phase that timing recovery moves, so the
+lanes' clocks drift apart by up to 50 ns of pair skew plus one symbol of
+wander.
+
+There are two modes. In ``func`` every domain runs on its own clock. In
+``shift`` (``test_mode`` high) every clock mux selects ``test_clk`` at 25 MHz.
+Each clock is muxed inside the partition that holds its registers, so the
+lane has three muxes (smp, rxclk, txclk) and the top has three (rxclk, txclk,
+pclk).
+
+Resets
+------
+
+Each domain has its own active-low reset port. It is asserted
+asynchronously and released through a two-flop synchronizer in each partition
+that uses it. The minimum assertion is 8 cycles of the domain's clock for the
+125 MHz domains and 4 cycles for pclk (64 ns and 80 ns). These lengths cover
+the slowest synchronizer that must see the reset: pclk needs three of its
+cycles (60 ns) to see an smp reset. What each reset does alone is given in the
+interface document.
+
+Data flow in a lane
+-------------------
+
+A lane handles one pair. All arithmetic is two's complement.
+
+==================  ======  ==================================================
+Unit                Clock   Function
+==================  ======  ==================================================
+lane_clocks         all     test muxes, reset synchronizers
+lane_adc            smp     ADC capture, delay line, baseline wander removal
+lane_tx_store       txclk,  transmit symbol registers, three SRAMs, write
+                    smp     pointer, read rows, tap shift registers
+lane_canceller      smp     echo, window and NEXT products, carry-save sum,
+                            subtraction
+lane_ffe            smp     4-tap FFE
+lane_skew_fifo      smp,    32-entry skew FIFO, write pointer, read mux and
+                    rxclk   read register
+lane_lms            smp     regressor snapshot, error receive, update strobes
+lane_config         smp,    configuration shadow and status
+                    txclk
+lane_phase_out      rxclk   phase code output register at the south pins
+==================  ======  ==================================================
+
+Transmit store
+~~~~~~~~~~~~~~
+
+The top delivers one 4D transmit row per txclk cycle. A row holds four 3-bit
+PAM5 values (-2 to +2), the lane's own pair in bits 2:0 and the other three
+pairs above it. When ``tx_sym_valid`` is low the row is written as zero
+symbols, so that row time is always transmit time.
+
+Each lane writes every row, on every txclk cycle out of reset, into three
+two-port 256x16 SRAMs (``RM_IHPSG13_2P_256x16_c2_bm_bist``) at row
+``W mod 256``, where ``W`` counts the rows written since the txclk reset. The
+word is the row in bits 11:0, the previous row's own-pair symbol in bits
+14:12, and zero in bit 15. Port A writes on txclk and port B reads on smp.
+The other three pairs of the last 16 rows are also kept in flip-flops on
+txclk, so that a forward slip can take two rows in one cycle (below).
+
+The write pointer crosses to smp as an 8-bit Gray count with a wrapped flag
+that is set once ``W`` has reached 256. Let ``W_k`` be the count seen on the
+smp side at edge ``k``. It is the pointer register's value just before smp
+edge ``k-2`` (two synchronizer flops).
+
+Validity is kept outside the SRAM. A row read at edge ``k`` enters as zero
+symbols if txclk is in reset as seen on the smp side, or if the row has not
+been written since that reset (its index, taken as ``W_k`` minus a distance
+of 1 to 256, lies before row 0 and the wrapped flag is clear). No unknown or
+stale SRAM value can then reach the canceller.
+
+Read row and slips
+~~~~~~~~~~~~~~~~~~
+
+The read row ``r_k`` is an smp counter (8 bits, modulo 256). At the first smp
+edge out of reset it is ``W_k - 3``. At each later edge it advances by one,
+and it is corrected by one row (a slip) only when the distance
+``d = W_k - r_(k-1) - 1``, taken as an 8-bit signed number, leaves the band
+2 to 4:
+
+* ``d >= 5``: forward slip, ``r_k = r_(k-1) + 2``;
+* ``d <= 1``: backward slip, ``r_k = r_(k-1)``;
+* otherwise ``r_k = r_(k-1) + 1``.
+
+A free-running counter with this band cannot step back and forth when smp sits
+on a txclk edge, since one step moves ``d`` to the middle of the band.
+
+Each tap shift register always holds consecutive rows. Position ``j`` of the
+direct register holds row ``r_k - j``, and position ``i`` of window ``q``
+holds row ``r_k - D_q - i``. At a forward slip two rows enter: the own-pair
+symbol of the skipped row comes from bits 14:12 of the word read, and its
+other three pairs come from the 16-row flip-flop copy. At a backward slip the
+registers hold.
+
+In the sample of a slip, the echo, window and NEXT coefficient banks, and the
+regressor snapshot of a pending update, shift by one tap: towards the older
+end (tap ``j`` to ``j+1``) at a forward slip and towards tap 0 at a backward
+slip, with zero entering at the end that opens. The coefficient that modelled
+a given echo delay so stays with that delay.
+
+From the edge at which txclk is seen in reset until ``W_k`` first changes
+after that reset, the lane freezes: no slips, no coefficient change, no
+update (a tagged sample in that time is skipped without a flag), and ``r``
+advances by one each edge. The distance ``d`` at the last edge before the
+freeze is kept. At the edge where the pointer runs again, ``r_k = W_k - d``
+and no bank shifts. A txclk reset then leaves the trained coefficients in
+place.
+
+Sample timing
+~~~~~~~~~~~~~
+
+Let ``a(k)`` be the ADC word captured at smp edge ``k``. It is delayed in
+the lane so that it meets the direct row ``R = r_(k+8)`` as its tap 0. The
+delay makes tap 0 the row that crossed the top's ``tx_sym`` port within about
+one symbol of the capture of ``a(k)`` (top and lane input registers 2,
+synchronizer 2 and read gap 3 cycles, against the 8 of the delay). The direct
+taps so cover an echo that reaches ``afe_adc`` 0 to ``ECHO_DIRECT_TAPS - 1``
+symbols after its symbol crossed ``tx_sym``, plus or minus one symbol of slip
+band, and window ``q`` covers ``D_q`` to ``D_q + 7`` symbols. The strong
+hybrid echo, which returns within a symbol, falls on tap 0 or 1.
+
+Arithmetic
+~~~~~~~~~~
+
+For the sample ``a`` with tap rows as above (``N = ECHO_DIRECT_TAPS``):
+
+* own-pair symbols ``s_j`` of direct rows ``R - j``, ``j = 0 .. N-1``;
+* own-pair symbols ``w_qi`` of window rows ``R - D_q - i``, ``q = 1, 2``,
+  ``i = 0 .. 7``;
+* symbols ``n_pj`` of the other pairs ``p = 1, 2, 3`` of direct rows
+  ``R - j``, ``j = 0 .. 7``.
+
+Coefficients ``c`` of the echo, window and NEXT banks are 12-bit, in units of
+a quarter ADC LSB. ``DC`` is 14-bit in the same units.
+
+.. code-block:: text
+
+   S = sum(c_echo_j * s_j) + sum(c_win_qi * w_qi) + sum(c_next_pj * n_pj)
+   u = 4 * a - DC - S
+   v = sat12(u >>> 2)
+
+``>>>`` is an arithmetic shift (rounding towards minus infinity) and
+``satN`` saturates to the N-bit two's complement range. Each product is a
+select of 0, c or 2c and a negate. The sum is a carry-save tree over two
+pipeline stages with a carry-select final adder.
+
+The FFE has four 10-bit coefficients in units of 1/64 (reset value
+``f_0 = 64``, the others 0). Its input is ``v(m), v(m-1), v(m-2), v(m-3)``,
+with zero before the first sample after reset:
+
+.. code-block:: text
+
+   y(m) = sat12((sum(f_j * v(m-j))) >>> 6)
+
+The skew FIFO word is ``{seq[1:0], tag, y[11:0]}``.
+
+LMS in the lane
+~~~~~~~~~~~~~~~
+
+Samples are counted from the smp reset. Every sample ``n`` with
+``n mod 64 = 0`` is tagged. Its FIFO tag bit is set, it carries the lane's
+2-bit sequence number (0 for the first tagged sample, then one more each
+time), and its regressors are snapshot at their own pipeline stages in line
+with the sample:
+
+* ``sign(s_j)``, ``sign(w_qi)``, ``sign(n_pj)`` for the banks;
+* ``sign(v(n-j))`` for the FFE;
+* the DC regressor is 1.
+
+The top returns that sample's slicer error ``e`` with the same sequence
+number. The update is applied exactly 56 samples after the tagged sample,
+for every coefficient group whose adaptation is enabled:
+
+.. code-block:: text
+
+   c_j  += sign(e) * sign(regressor_j)        (echo, window, NEXT)
+   DC   += sign(e)
+   f_j  -= sign(e) * sign(v(n-j))
+
+with ``sign`` giving -1, 0 or +1 and every coefficient saturating at its
+range. Sample ``n+56`` is the first whose products use the new values, in
+every group (the update strobe travels down the pipeline with that sample).
+The round trip is at most 7 samples of canceller and FFE pipeline, 32 of the
+skew FIFO, 6 in the top and 4 of return synchronizer, so 49 of the 56. An
+error that has not arrived by sample ``n+56``, or whose sequence number is
+not the pending one, is not applied and sets a sticky status flag.
+
+Skew FIFO
+~~~~~~~~~
+
+The FIFO has 32 entries of 15 bits in flip-flops. It is written with one
+word every smp cycle out of reset. Its write pointer is a 6-bit Gray count
+(5 address bits and a wrap bit) and leaves the lane for the top. The read
+address comes from the top on rxclk, and the read word is registered on
+rxclk in the lane and sent to the top.
+
+Top
+---
+
+The top is a band along the north edge, with one slice above each lane and a
+centre slice above the b-c channel.
+
+===================  =======  ================================================
+Unit                 Clock    Function
+===================  =======  ================================================
+top_clocks           all      test muxes, reset synchronizers, tree roots
+top_align            rxclk    write pointer synchronizers, read pointers, fill
+                              levels, start and error flags
+top_dfe (x4)         rxclk    12-tap DFE, five-level slicer, slicer error, LMS
+top_timing_recovery  rxclk    Mueller-Muller detector, PI loop filter, phase
+(x4)                          accumulator
+top_error_return     rxclk    held error and toggle to the lane at each tagged
+(x4)                          sample
+top_tx_input         txclk    transmit symbol input registers and distribution
+top_output           rxclk    aligned output registers
+top_apb              pclk     APB3 registers, configuration handshakes,
+                              status, interrupt
+===================  =======  ================================================
+
+Alignment
+~~~~~~~~~
+
+Once every lane is out of reset and has written at least 24 words, and
+``CONTROL.align_enable`` is set, the top loads in one rxclk cycle each lane's
+read pointer with that lane's synchronized write pointer less
+``16 + deskew_p``. A pair whose symbols arrive ``s`` symbols late needs
+``deskew_p = -s``. The pointers then advance together every cycle. The DFE
+and timing recovery history (decisions, soft values and the detector's
+previous sample) is cleared at the load, so the output after the load depends
+only on the samples read from it on.
+
+The output of the first read sample appears 4 rxclk cycles after the load,
+with ``rx_sym_valid`` high, and valid then stays high. A write of
+``DESKEW`` while aligned steps that lane's running read pointer by the change
+of its field, without a restart. Deskew must be measured again after every
+alignment restart.
+
+The fill level is the synchronized write pointer less the read pointer,
+modulo 64. A fill outside 4 to 28, or any smp or rxclk reset, sets a sticky
+flag and drops valid, and alignment restarts once the resets have ended. A
+slew of 50 ns of pair skew plus one symbol of wander moves a fill by at most
+7.25 entries (6.25 of skew and 1 of wander), so with deskew 0 it stays within
+8.75 to 23.25.
+
+The top sees each lane's raw smp reset, sets its flag asynchronously, and
+ignores that lane's pointer while it is in reset, so the asynchronous clear
+of a Gray pointer is never sampled.
+
+DFE and slicer
+~~~~~~~~~~~~~~
+
+Let ``y(n)`` be the FIFO value of sample ``n`` and ``d(n)`` its decision
+(-2 to +2). The DFE has twelve coefficients ``B_k`` of 14 bits with 4
+fraction bits, and uses ``b_k = B_k >>> 4``:
+
+.. code-block:: text
+
+   z(n) = y(n) - sum(b_k * d(n-k), k = 2 .. 12)
+   q(n) = z(n) - b_1 * d(n-1)
+   d(n) = slice(q(n))
+   e(n) = sat12(q(n) - A * d(n))
+
+The slicer level ``A`` is ``SLICER.level`` (default 256). With
+``T1 = A >> 1`` and ``T2 = A + T1``, ``d`` is +2 for ``q >= T2``, +1 for
+``q >= T1``, 0 for ``q >= -T1``, -1 for ``q >= -T2`` and -2 below.
+
+The first tap closes in one cycle by speculation. The z register, loaded
+straight from the lane's FIFO read register, holds the input less taps 2 to
+12. In the next cycle z is compared with the 20 thresholds ``T + b_1 v`` for
+the five values ``v`` of ``d(n-1)``, precomputed from ``b_1`` into registers,
+and the previous decision selects one of five decisions. The loop is one
+compare and a 5:1 mux. The soft value ``q`` is computed beside it from the
+precomputed products ``b_1 v``.
+
+With ``CONTROL.dfe_adapt`` set, every valid sample updates the taps:
+
+.. code-block:: text
+
+   B_k += sign(e(n)) * sign(d(n-k))       (saturating, k = 1 .. 12)
+
+An update from sample ``n`` is first used by sample ``n+3``, in both the z
+sum and the speculative thresholds.
+
+The soft output is ``rx_soft_p = sat10(q >>> 1)`` and the tentative decision
+``rx_dec_p = d``.
+
+Timing recovery
+~~~~~~~~~~~~~~~
+
+The Mueller-Muller detector takes the sign of
+``q(n) d(n-1) - q(n-1) d(n)`` (-1, 0 or +1) for each valid sample with a
+valid predecessor. With ``CONTROL.tr_enable`` set the PI loop filter then
+updates two 16-bit registers, wrapping:
+
+.. code-block:: text
+
+   integral += ted << ki
+   phase    += (ted << kp) + (integral >>> 6)
+
+``kp`` and ``ki`` are the fields of ``TIMING_LOOP``; ``integral`` is the old
+value. The phase code to the AFE is ``phase[15:9]``.
+
+The path from the read pointer to the phase code at the pin takes these
+rxclk edges:
+
+====  ===============================================
+Edge  Register
+====  ===============================================
+0     top_align read pointer
+1     lane FIFO read data
+2     DFE z
+3     decision and soft value
+4     timing error detector
+5     loop filter and phase code (top)
+6     lane_phase_out at the south pins
+====  ===============================================
+
+The code is at the pin 6 cycles plus 8 - 3.2 = 4.8 ns after edge 0, so 6.6
+cycles against the limit of 7. No register may be added on this path.
+
+Error return
+~~~~~~~~~~~~
+
+For each tagged sample read while aligned, ``top_error_return`` loads
+``e(n)`` and the sample's sequence number into a held register and inverts
+its toggle. The lane synchronizes the toggle, takes the held value at the
+edge after the change, and checks the sequence number against its pending
+tagged sample.
+
+Crossings
+---------
+
+===================  =====================  ==================================
+Crossing             From, to               Scheme
+===================  =====================  ==================================
+Store write pointer  txclk, smp (lane)      8-bit Gray and wrapped flag, two
+                                            flops
+Skew FIFO pointer    smp (lane), rxclk      6-bit Gray, two flops, across the
+                     (top)                  partition
+Skew FIFO words      smp, rxclk (lane)      words qualified by that pointer
+Last 16 rows         txclk, smp (lane)      words qualified by the store
+                                            pointer
+Error return         rxclk (top), smp       held data, toggle, sequence
+                     (lane)                 number, across the partition
+Configuration and    pclk (top), smp and    held data with a toggle, reload
+status               txclk (lane)           request, sticky status levels
+APB to rxclk and     pclk, rxclk and txclk  held data with a toggle
+txclk                (top)
+Raw resets           any, rxclk and pclk    asynchronous set, two-flop
+                                            release
+===================  =====================  ==================================
+
+Every Gray bus is bounded to 4.0 ns with a bit-to-bit spread under 1.0 ns at
+both corners. The lane's share of a partition crossing is its own port
+budget.
+
+A toggle handshake is only as good as both sides' reset state. After its own
+reset each receiving domain raises a reload request level, and the sender
+answers by sending its whole held state again. The error return needs no
+request, since the sequence number comes from the lane. Each side ignores
+events while the other is in reset.
+
+Sizes and margins
+-----------------
+
+Transmit store depth
+    The deepest read is row ``r - 242 - 7`` against a write pointer at most
+    ``r + 4`` seen plus 3 rows of synchronizer lag, so 4 + 242 + 3 = 249 rows
+    of distance, inside 256. The port B read never meets the row that port A
+    writes, and the two windows read separate macros.
+
+Skew FIFO depth and start level
+    The start level 16 sits in the middle of 32. Pair skew of 50 ns is 6.25
+    symbols and wander adds 1, so fills stay within 16 +- 7.25 with deskew 0,
+    and within 9 to 23 plus one of wander with a static skew taken up by a
+    deskew of up to 7. The error band 4 to 28 leaves 4.75 entries of margin.
+
+LMS round trip
+    7 + 32 + 6 + 4 = 49 samples at the deepest fill, against the update
+    point of 56.
+
+Timing recovery
+    6.6 cycles against 7 (table above).
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle along the port's AFE.
+
+* Lanes a to d sit side by side along the south edge in pair order, all in
+  R0, about 955 x 876 um each, with 40 um channels between them.
+* In each lane the three SRAMs (420 x 137 um) form a column flush with the
+  lane's north-west corner, in R0, with their pin edges facing south. The
+  transmit inputs enter from the north, the ADC from the south, and the
+  canceller fills the centre and east. The FIFO and the lane's north pins sit
+  on the north-east edge.
+* The top band (about 110 um) holds above each lane that pair's DFE, timing
+  recovery and output pins. Alignment, APB, clock roots and the transmit
+  input sit in the centre slice.
+
+With four lanes and three 40 um channels, a 4:1 outline gives
+``4 W + 120 = 4 (H + B)``, so lane width ``W = H + B - 30 um`` for lane height
+``H`` and band height ``B``. The band must hold 14,500 cells at about 15 um2
+each, plus scan (16 um2 a flop) and the clock tree and repair (15 to 20 %),
+at no more than 60 %: about 440,000 um2 over a 3,940 um strip, so 110 um.
+A lane of 17,500 cells and three SRAMs at 52 % utilization then needs about
+837,000 um2, which gives about 955 x 876 um.
+
+The lanes route on Metal1 to Metal5 with their grid on Metal5 (across the
+SRAMs' Metal4 supply pins) and TopMetal1 (the lane's supply pins). The top
+routes to TopMetal1 and uses TopMetal2 for power. Its horizontal TopMetal2
+straps run over the whole block and feed each lane's TopMetal1 pins. Because
+the Metal1 rails and TopMetal2 are both horizontal, the band and channels
+also get vertical TopMetal1 straps down to the rails. The 3 % static IR drop
+is shared as 2 % in the lane and 1 % in the top.
+
+Clocks, scan and test
+---------------------
+
+* rxclk and txclk insertion from the block pin is at most 5.1 ns to every
+  flop and SRAM, and smp at most 2.7 ns from the lane pin. Skew is at most
+  0.6 ns per domain within a lane and 0.8 ns across the block. I/O delays on
+  rxclk, txclk and pclk count from the mean clock arrival at the registers,
+  since the neighbours' trees match ours.
+* The SRAM read path is the tightest in a lane (5.14 ns clock to output at
+  the slow corner). DOUT goes straight into a flop, and the SRAM clock pins
+  are clocked early within the skew cap. Address and data hold at the SRAM
+  needs hold buffering.
+* rxclk enters at the south centre and runs up the b-c channel to the centre
+  slice, then along the band to each lane's rxclk pin. txclk and pclk enter
+  at the north centre.
+* Scan is mux-D (``sg13g2_sdfrbp``), swapped in after the floorplan and
+  stitched by location after global placement: four chains per lane and four
+  in the top, ordered by domain with lockup latches where a chain changes
+  domain. No chain ends on a synchronizer's first stage. SRAM BIST inputs
+  are tied inactive and ``A_DLY``, ``B_DLY`` high.
+* Clock gates (``sg13g2_slgcp_1``), clock muxes, synchronizers and SRAMs sit
+  behind wrappers.
