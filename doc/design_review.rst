@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was read by reviewers who had only the requirements and the plan,
+each looking for one kind of fault: ordinary operation, limits and mode
+changes, and budgets. A second reading later worked five more cases through
+the plan. Each fault below was shown by a concrete case, the plan was fixed as
+stated, and the fix is covered by the test or run named. Rows marked *open*
+have no passing test yet.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Lanes of 930 x 900 um leave a 60 to 70 um band, so the top's 14,500
+       cells fill it to 80 to 94 % before scan and the clock tree.
+     - high
+     - Lane shape derived from the band: ``W = H + B - 30 um``, lanes about
+       955 x 876 um, band 110 um, top at 60 % or less.
+     - Floorplan check (band area and top utilization), top global
+       placement.
+   * - 2
+     - All lanes start writing together, so a start on equal fills leaves a
+       pair that is 6 symbols early 6 symbols off.
+     - high
+     - Each read pointer is loaded with its own synchronized write pointer
+       less ``16 + deskew_p``, deskew signed -7 to +7.
+     - Bench run ``test=deskew``.
+   * - 3
+     - The SRAM starts unknown, so an unknown row reaches the canceller at
+       power-up, and old rows look valid after a txclk reset.
+     - high
+     - Validity kept outside the SRAM from the write pointer and a wrapped
+       flag; unwritten rows and every row during a txclk reset read as zero.
+     - Four-state reset simulation (open); bench run ``test=reset_txclk``.
+   * - 4
+     - A read row taken as ``w - 3`` every cycle dithers when smp sits on a
+       txclk edge, moving every tap against its coefficient.
+     - high
+     - Free-running read row with a slip only outside ``3 +- 1``; banks shift
+       one tap at a slip.
+     - Bench run ``test=slew`` (smp parked on a txclk edge and dithered).
+   * - 5
+     - A short smp reset of one lane restarts its write pointer while its
+       read pointer runs on, and the pair comes out up to 12 symbols off with
+       valid high.
+     - high
+     - The top sees every raw smp and rxclk reset, flags it, drops valid,
+       ignores that lane's pointer and realigns after the reset.
+     - Bench run ``test=reset_smp``.
+   * - 6
+     - After an even number of writes a lane reset leaves the toggles equal,
+       so the lane runs on reset values that APB does not show.
+     - high
+     - Reload request after each receiver's reset; sequence number on the
+       error return; pslverr on access to a domain in reset.
+     - Bench runs ``test=apb`` and ``test=reset_all``.
+   * - 7
+     - The LMS round trip left out the canceller and FFE pipelines, so the
+       update point moved with the phase.
+     - medium
+     - Snapshot at each group's own stage, update exactly 56 samples later,
+       round trip at most 49.
+     - Bench run ``test=lms`` (fill near 28, random phases).
+   * - 8
+     - The write pointer advanced only with valid, so one idle txclk cycle
+       moved every stored row.
+     - medium
+     - A row is written every txclk cycle, zero symbols when valid is low.
+     - Bench run ``test=lms`` (one-cycle valid gap).
+   * - 9
+     - Metal1 rails and TopMetal2 straps are both horizontal, so the band's
+       cells get no via stack to the grid.
+     - medium
+     - Vertical TopMetal1 straps in the band and channels down to the
+       rails.
+     - Early sign-off grid check of the placed top; IR drop at 1 % (open).
+   * - 10
+     - Counted from the read pointer with a top input register, timing
+       recovery took 7.6 cycles against 7.
+     - medium
+     - The lane's read register feeds the DFE z stage directly; 6.6 cycles;
+       no register may be added.
+     - Bench run ``test=latency``; output delay of 3.2 ns met in timing.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 11
+     - A forward slip skips a row that the single read port can never fetch,
+       so the echo estimate is wrong until the gap leaves the taps.
+     - high
+     - The word holds the previous own-pair symbol in bits 14:12, and the
+       last 16 rows of the other pairs are kept in flip-flops, so two rows
+       enter at a forward slip.
+     - Bench run ``test=slew`` (residual echo after each slip against the
+       model).
+   * - 12
+     - Deskew can only be measured on a trained link, but it was loaded only
+       at the alignment start.
+     - medium
+     - A DESKEW write while aligned steps the running read pointer by the
+       change; deskew is measured again after each restart.
+     - Bench run ``test=deskew``.
+   * - 13
+     - Tap 0 was about 7 symbols older than the sample, so the hybrid echo
+       matched no tap.
+     - high
+     - ADC words are delayed so that tap 0 is the row sent within about one
+       symbol of the capture; the echo delay range is specified.
+     - Bench run ``test=workload`` (echo at tap 0).
+   * - 14
+     - The top numbered errors by counting tags, so a fill-error restart or an
+       rxclk reset left lane and top a number apart for good.
+     - high
+     - The lane's sequence number travels with the sample through the skew
+       FIFO and comes back unchanged.
+     - Bench runs ``test=reset_rxclk`` and ``test=lms``.
+   * - 15
+     - A txclk reset alone made the slip rule shift every coefficient out of
+       its bank.
+     - high
+     - Slips and adaptation freeze from the txclk reset until the pointer
+       runs again, and the read row resumes at the distance kept.
+     - Bench run ``test=reset_txclk``.

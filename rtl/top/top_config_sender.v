@@ -1,0 +1,47 @@
+// Toggle handshake sender that holds and resends one domain's configuration on pclk.
+module top_config_sender #(
+  parameter WIDTH = 1,
+  parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
+) (
+  input                  clk,
+  input                  rst_n,
+  input                  settled,          // synchronizers valid after the pclk reset
+  input                  domain_running,   // receiving domain out of reset
+  input                  request,
+  input      [WIDTH-1:0] value,
+  input                  ack,
+  input                  reload,
+  output reg [WIDTH-1:0] held,
+  output reg             toggle,
+  output                 start
+);
+
+  // RETURN PATH
+  wire [1:0] handshake;
+
+  rxdsp_sync #(.WIDTH(2)) u_sync_handshake (.clk(clk), .rst_n(rst_n), .d({reload, ack}), .q(handshake));
+
+  // SEND
+  // Pending comes out of reset set, so the whole state goes again after a
+  // pclk reset. A mismatch left by a reset on either side is settled by the
+  // receiver taking the held word, which is always a complete state.
+  reg  pending;
+  wire idle = (toggle == handshake[0]);
+
+  assign start = settled & domain_running & idle & (pending | handshake[1]);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= RESET_VALUE;
+      toggle <= 1'b0;
+      pending <= 1'b1;
+    end else begin
+      if (start) begin
+        held <= value;
+        toggle <= ~toggle;
+      end
+      pending <= request | (pending & ~start);
+    end
+  end
+
+endmodule

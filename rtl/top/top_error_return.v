@@ -1,0 +1,26 @@
+// Held slicer error and sequence number with a toggle, returned to one lane.
+module top_error_return (
+  input             clk,
+  input             rst_n,
+  input      [11:0] error,
+  input      [1:0]  seq,
+  input             tag,
+  input             decision_valid,
+  output reg [11:0] err_value,
+  output reg [1:0]  err_seq,
+  output reg        err_toggle
+);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_value <= 12'd0;
+      err_seq <= 2'd0;
+      err_toggle <= 1'b0;
+    end else if (tag && decision_valid) begin
+      err_value <= error;
+      err_seq <= seq;
+      err_toggle <= ~err_toggle;
+    end
+  end
+
+endmodule
