@@ -1,6 +1,6 @@
 // Lane partition of the receive DSP: one pair from ADC to skew FIFO.
 module rxdsp_lane #(
-  parameter ECHO_DIRECT_TAPS = 24
+  parameter ECHO_DIRECT_TAPS = 16
 ) (
   input         smp,
   input  [9:0]  afe_adc,
