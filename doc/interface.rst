@@ -74,7 +74,7 @@ Port                Dir  Width  Clock     Function
 ``err_value``       in   12     rxclk     held slicer error
 ``err_seq``         in   2      rxclk     its sequence number
 ``err_toggle``      in   1      rxclk     inverts at each new error
-``cfg_data``        in   24     pclk      held configuration
+``cfg_data``        in   28     pclk      held configuration
 ``cfg_toggle``      in   1      pclk      inverts at each transfer
 ``cfg_ack``         out  1      smp       copy of the last toggle taken
 ``cfg_reload``      out  1      smp       reload request level
@@ -84,8 +84,8 @@ Port                Dir  Width  Clock     Function
 ==================  ===  =====  ========  =====================================
 
 ``tx_sym`` holds the own pair in bits 2:0 and the next pairs in order above
-it (for lane b: b, c, d, a). ``cfg_data`` has the layout of ``LANE_CFG_p``
-bits 23:0, with bit 5 carrying a status clear (below).
+it (for lane b: b, c, d, a). ``cfg_data`` bits 23:0 have the layout of
+``LANE_CFG_p``, and bits 27:24 carry a status clear mask (below).
 ``lane_status`` bit 0 is a late error, bit 1 an out-of-sequence error, bit 2
 a slip seen (all smp), bit 3 the store wrapped (txclk).
 
@@ -145,9 +145,10 @@ LANE_STAT  3:0      ``lane_status`` of lane p (sticky levels, read through
 of one to a STATUS bit clears it. An event in the same cycle as its clear
 leaves the bit set.
 
-A write of one to a LANE_STAT bit sends a configuration transfer to that lane
-with bit 5 of ``cfg_data`` set, and the lane clears those flags that are set
-in bits 3:0 of the written data when it takes the transfer. LANE_STAT reads
+A write to LANE_STAT sends a configuration transfer to that lane with the
+written bits 3:0 in ``cfg_data`` bits 27:24, and the lane clears the flags
+named there when it takes the transfer. Every other transfer carries a zero
+mask. LANE_STAT reads
 zero in a bit until its flag has crossed, about 3 pclk cycles after the lane
 sets it.
 

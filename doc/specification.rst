@@ -25,7 +25,8 @@ Block top                 ``rxdsp_top``   the block                             
 
 The lane is instantiated four times with no parameter override. Its size
 parameter ``ECHO_DIRECT_TAPS`` (planned 24, accepted 16 to 40) is set in the
-lane RTL. The lane does not know its pair: the top rotates the transmit
+lane RTL to 16, the accepted value that comes nearest the planned lane size
+(run record *Lane size and echo direct taps*). The lane does not know its pair: the top rotates the transmit
 symbol bus so that the lane's own pair is always in bits 2:0.
 
 Clocks and modes
