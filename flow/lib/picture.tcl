@@ -1,0 +1,8 @@
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)

@@ -1,0 +1,73 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(RESULTS)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+foreach settings {setup clock eco} {
+  source $flow_dir/$::env(BLOCK)/$settings.tcl
+}
+set_thread_count $::env(THREADS)
+
+# CORNERS
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
+array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+
+proc macro_lefs {} {
+  set lefs {}
+  foreach master $::macro_masters {
+    if {[string match RM_IHPSG13_* $master]} {
+      lappend lefs $::sram_dir/lef/$master.lef
+    } else {
+      lappend lefs $::env(ABSTRACT_DIR)/$master.lef
+    }
+  }
+  return $lefs
+}
+
+proc macro_libs {corner} {
+  set libs {}
+  foreach master $::macro_masters {
+    if {[string match RM_IHPSG13_* $master]} {
+      lappend libs $::sram_dir/lib/${master}_$::sram_corner($corner).lib
+    } else {
+      lappend libs $::env(ABSTRACT_DIR)/${master}_$corner.lib
+    }
+  }
+  return $libs
+}
+
+proc read_physical {} {
+  read_lef $::platform_dir/lef/sg13g2_tech.lef
+  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+  foreach lef [macro_lefs] {
+    read_lef $lef
+  }
+}
+
+proc read_timing {corner} {
+  read_liberty $::platform_dir/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+  foreach lib [macro_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+# Cells that only the scan steps or the RTL wrappers place
+set dont_use_cells {sg13g2_sdfrbp* sg13g2_sdfbbp* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dllrq_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {name} {
+  read_db $::results/$name.odb
+  read_timing $::corner
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}

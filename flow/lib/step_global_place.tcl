@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 4_pdn
+set_routing_layers -signal $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_placement -timing_driven -density $place_density
+report_design_area
+save_stage 5_global_place

@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/report.tcl
+
+load_stage 6_scan_stitch
+set_routing_layers -signal $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement
+
+report_stage 7_place
+report_summary 7_place
+write_verilog $results/7_place.v
+save_stage 7_place

@@ -1,0 +1,24 @@
+# CLOCKS
+# Each clock enters through its own test mux, so each tree starts at the output of the
+# mux that the pattern finds.
+set clock_roots {smp *u_clock_mux_smp* rxclk *u_clock_mux_rxclk* txclk *u_clock_mux_txclk*}
+
+# smp is local to the lane and enters at the south pin.
+# rxclk and txclk arrive from the top's band at the north-east pins.
+set clock_entry {smp south rxclk north txclk north test_clk north}
+
+# TREE
+# The kit's Liberty fanout limit of 8 binds the tree as well.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.3
+
+# LIMITS
+set max_insertion {smp 2.7}
+set max_skew {smp 0.6 rxclk 0.6 txclk 0.6}
+
+# SRAM CLOCK PINS
+# The read path from the SRAM binds, so its clock pins are taken early within the skew cap.
+set sram_clock_advance 0.3

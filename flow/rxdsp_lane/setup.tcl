@@ -1,0 +1,45 @@
+set design rxdsp_lane
+
+# MACROS
+set macro_masters {RM_IHPSG13_2P_256x16_c2_bm_bist}
+set macro_orientation R0
+
+# OUTLINE
+# Frozen from the synthesized netlist (16 direct taps): 300,057 um2 of cells and
+# 172,562 um2 of SRAMs at 52 % need 908,883 um2. With W = H + B - 30 um that gives
+# H = 914.6 um, rounded up to 242 rows (914.76 um), and W to 2073 sites (995.04 um),
+# so 51.9 % at the freeze.
+set target_utilization 0.52
+set band_height 110.0
+set channel_width 40.0
+set die_width 995.04
+set die_height 914.76
+
+# ROUTING
+set min_route_layer Metal2
+set max_route_layer Metal5
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# POWER
+# TopMetal1 straps are the lane's supply pins. Metal5 straps cross the SRAMs'
+# upright Metal4 supply pins, which the core grid never reaches.
+set supply_pin_layer TopMetal1
+set core_straps {TopMetal1 2.2 75.6 13.6}
+set core_connects {{Metal1 TopMetal1}}
+set macro_straps {Metal5 2.2 18.0 4.0}
+set macro_connects {{Metal4 Metal5} {Metal5 TopMetal1}}
+
+# SCAN
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_first_chain 0
+set scan_domain_order {txclk smp rxclk}
+set scan_band 20.0
+set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,20 @@
+# CLOCKS
+# rxclk enters at the south centre and runs up the b-c channel to the centre slice,
+# then along the band to each lane's rxclk pin. txclk and pclk enter at the north centre.
+set clock_roots {rxclk *u_clock_mux_rxclk* txclk *u_clock_mux_txclk* pclk *u_clock_mux_pclk*}
+set clock_entry {rxclk south txclk north pclk north test_clk north}
+set rxclk_trunk {channel b-c centre_slice band}
+
+# TREE
+# The kit's Liberty fanout limit of 8 binds the tree as well.
+set cts_cluster_size 8
+set cts_cluster_diameter 80
+set cts_buffer_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer sg13g2_buf_16
+set cts_buffer_distance 150
+set cts_max_skew 0.4
+
+# LIMITS
+# Insertion from the block pin to every flop and SRAM, lanes included
+set max_insertion {rxclk 5.1 txclk 5.1}
+set max_skew {rxclk 0.8 txclk 0.8 pclk 0.8}

@@ -1,0 +1,16 @@
+# HOLD
+set hold_margin 0.05
+set hold_buffer sg13g2_dlygate4sd3_1
+
+# ANTENNAS
+# The lanes' views carry no antenna values, so each lane input gets a diode cell
+# beside it before global routing.
+set antenna_cell sg13g2_antennanp
+
+# SPARES
+set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_1}
+set spare_pitch 200.0
+
+# REPAIR
+set setup_margin 0.0
+set max_repair_buffers 0.1

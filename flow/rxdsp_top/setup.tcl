@@ -1,0 +1,50 @@
+set design rxdsp_top
+
+# MACROS
+# The four lanes are placed as hardened blocks from the placed lane's views.
+set macro_masters {rxdsp_lane}
+set macro_orientation R0
+
+# OUTLINE
+# Four lanes with three channels of 40 um between them along the south edge. The band
+# takes 29 rows (109.62 um) above the lanes.
+set band_height 110.0
+set band_rows 29
+set channel_width 40.0
+set lane_settings [interp create]
+$lane_settings eval [list source $flow_dir/rxdsp_lane/setup.tcl]
+set lane_width [$lane_settings eval set die_width]
+set lane_height [$lane_settings eval set die_height]
+interp delete $lane_settings
+set die_width [expr {4 * $lane_width + 3 * $channel_width}]
+set die_height [expr {$lane_height + $band_rows * 3.78}]
+
+# ROUTING
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# POWER
+# Horizontal TopMetal2 straps run over the whole block and feed the lanes' TopMetal1
+# pins. The rails and TopMetal2 are both horizontal, so the band and the channels also
+# get upright TopMetal1 straps down to the rails.
+set supply_pin_layer TopMetal2
+set core_straps {TopMetal1 2.2 75.6 13.6 TopMetal2 4.0 50.4 20.0}
+set core_connects {{Metal1 TopMetal1} {TopMetal1 TopMetal2}}
+set macro_straps {}
+set macro_connects {{TopMetal1 TopMetal2}}
+
+# SCAN
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_first_chain 16
+set scan_domain_order {txclk pclk rxclk}
+set scan_band 20.0
+set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
+
+# PLACEMENT
+set place_density 0.60
