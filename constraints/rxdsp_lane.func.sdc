@@ -81,13 +81,13 @@ set_false_path -hold -from [get_clocks txclk] -to $store_pointer_sync
 
 # Last 16 rows, txclk to smp: each row is written at least four rows ahead of
 # its read, and the store pointer's synchronizer orders the two
-set recent_rows [get_pins -hierarchical *u_tx_store*recent_rows*/CLK]
+set recent_rows [get_pins -hierarchical *u_tx_store*recent*pairs*/CLK]
 set_max_delay 4.0 -ignore_clock_latency -from $recent_rows -to [get_clocks smp]
 set_false_path -hold -from $recent_rows -to [get_clocks smp]
 
 # Skew FIFO words, smp to rxclk: the top reads only entries behind the write
 # pointer it has synchronized, so the selected word is stable when taken
-set fifo_entries [get_pins -hierarchical *u_skew_fifo*entries*/CLK]
+set fifo_entries [get_pins -hierarchical *u_skew_fifo*word*value*/CLK]
 set_max_delay 4.0 -ignore_clock_latency -from $fifo_entries -to [get_clocks rxclk]
 set_false_path -hold -from $fifo_entries -to [get_clocks rxclk]
 
