@@ -314,7 +314,10 @@ The slicer level ``A`` is ``SLICER.level`` (default 256). With
 
 The first tap closes in one cycle by speculation. The z register, loaded
 straight from the lane's FIFO read register, holds the input less taps 2 to
-12. In the next cycle z is compared with the 20 thresholds ``T + b_1 v`` for
+12. Taps 3 to 12 are summed one cycle earlier, since their decisions are
+known then, and corrected for the one tap update that this early sum cannot
+see (an update moves ``b_k`` by at most one), so the z stage adds only three
+terms. In the next cycle z is compared with the 20 thresholds ``T + b_1 v`` for
 the five values ``v`` of ``d(n-1)``, precomputed from ``b_1`` into registers,
 and the previous decision selects one of five decisions. The loop is one
 compare and a 5:1 mux. The soft value ``q`` is computed beside it from the
