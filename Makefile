@@ -177,7 +177,7 @@ $(TOP)/placed.def: $(TOP)/7_place.odb
 
 # OUTLINE FROM THE SYNTHESIZED AREA
 outline-lane: $(LANE)/synth/rxdsp_lane.v
-	@tclsh flow/lib/outline.tcl $$(awk '/^area /{print $$2; exit}' $(LANE)/synth/summary.txt) 0.52 110
+	@tclsh flow/lib/outline.tcl $$(awk '/^area /{print $$2; exit}' $(LANE)/synth/summary.txt) 0.52 162.54
 
 # PICTURES
 picture-lane: $(LANE)/7_place.odb

@@ -439,23 +439,28 @@ Floorplan
 The outline is a 4:1 rectangle along the port's AFE.
 
 * Lanes a to d sit side by side along the south edge in pair order, all in
-  R0, about 955 x 876 um each, with 40 um channels between them.
+  R0, 1024.80 x 892.08 um each, with 40 um channels between them.
 * In each lane the three SRAMs (420 x 137 um) form a column flush with the
   lane's north-west corner, in R0, with their pin edges facing south. The
   transmit inputs enter from the north, the ADC from the south, and the
   canceller fills the centre and east. The FIFO and the lane's north pins sit
   on the north-east edge.
-* The top band (about 110 um) holds above each lane that pair's DFE, timing
-  recovery and output pins. Alignment, APB, clock roots and the transmit
-  input sit in the centre slice.
+* The top band (43 rows, 162.54 um) holds above each lane that pair's DFE,
+  timing recovery and output pins. Alignment, APB, clock roots and the
+  transmit input sit in the centre slice.
+* The die is 4219.20 x 1054.62 um (4,449,660 um2).
 
 With four lanes and three 40 um channels, a 4:1 outline gives
 ``4 W + 120 = 4 (H + B)``, so lane width ``W = H + B - 30 um`` for lane height
-``H`` and band height ``B``. The band must hold 14,500 cells at about 15 um2
-each, plus scan (16 um2 a flop) and the clock tree and repair (15 to 20 %),
-at no more than 60 %: about 440,000 um2 over a 3,940 um strip, so 110 um.
-A lane of 17,500 cells and three SRAMs at 52 % utilization then needs about
-837,000 um2, which gives about 955 x 876 um.
+``H`` and band height ``B``. The band is sized first. The top's own logic is
+about 25,600 cells (the plan estimated 14,500), and with scan and repair it
+places at about 455,000 um2. At no more than 60 % of the band and channels it
+needs about 760,000 um2, so 43 rows. The lane is then sized from its
+synthesized cells and SRAMs (471,995 um2 at 16 direct taps) at 52 %
+utilization: 907,683 um2, which with ``W = H + B - 30 um`` gives H = 889 um,
+rounded up to 236 rows, and W = 1024.80 um (51.6 % at the freeze). The
+derivation is in the run records *Lane outline and first placement* and
+*Band of 43 rows*, and ``make outline-lane`` repeats it for a new netlist.
 
 The lanes route on Metal1 to Metal5 with their grid on Metal5 (across the
 SRAMs' Metal4 supply pins) and TopMetal1 (the lane's supply pins). The top
@@ -480,7 +485,8 @@ Clocks, scan and test
 * rxclk enters at the south centre and runs up the b-c channel to the centre
   slice, then along the band to each lane's rxclk pin. txclk and pclk enter
   at the north centre.
-* Scan is mux-D (``sg13g2_sdfrbp``), swapped in after the floorplan and
+* Scan is mux-D (the ``sg13g2_sdfrbp`` family, Q-only ``sdfrbpq`` where the
+  flop has no QN load), swapped in after the floorplan and
   stitched by location after global placement: four chains per lane and four
   in the top, ordered by domain with lockup latches where a chain changes
   domain. No chain ends on a synchronizer's first stage. SRAM BIST inputs

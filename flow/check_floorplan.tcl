@@ -8,7 +8,7 @@ set targets(rxdsp_lane) {
   utilization 0.52
   utilization_tolerance 0.015
   placed_utilization_max 0.60
-  band_height 110.0
+  band_height 162.54
   channel_width 40.0
   macro_orientation R0
   macro_count 3
@@ -21,7 +21,7 @@ set targets(rxdsp_lane) {
 }
 set targets(rxdsp_top) {
   utilization_max 0.60
-  band_height 110.0
+  band_height 162.54
   channel_width 40.0
   macro_orientation R0
   macro_count 4
@@ -139,7 +139,7 @@ if {$design eq "rxdsp_lane"} {
     }
     set previous $macro
   }
-  set lane_top [microns [[lindex $macros 0 ] getBBox] yMax]
+  set lane_top [microns [[[lindex $macros 0] getBBox] yMax]]
   expect {[near [expr {$die_h - $lane_top}] $target(band_height) 4.0]} \
     [format "band height %.2f um" [expr {$die_h - $lane_top}]]
 }
@@ -224,6 +224,8 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
+      # Patches the grid generator adds for minimum area are no straps
+      if {[$box getWireShapeType] eq "DRCFILL"} continue
       lappend layers [[$box getTechLayer] getName]
     }
   }

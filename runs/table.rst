@@ -15,4 +15,6 @@ Run   Level   Stage        WNS (ns)  TNS      Hold     Overflow  DRC   Area (um2
 003   top     placement    +0.229    0.000    +0.201   46,994    n/a   456,481      band 29 rows, 81.6 %
 003   top     placement    +0.225    0.000    +0.225   18,198    n/a   455,453      band 40 rows, 62.4 %
 003   top     placement    +0.028    0.000    +0.247   n/a       n/a   454,355      later RTL, band 29 rows, 81.2 %
+004   lane    placement    +0.326    0.000    -0.216   n/a       n/a   354,082       16 taps, 1024.80 x 892.08 um
+004   top     placement    +0.008    0.000    +0.204   n/a       n/a   455,137      band 43 rows, 57.4 %
 ====  ======  ===========  ========  =======  =======  ========  ====  ===========  ===============================

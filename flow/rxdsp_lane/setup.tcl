@@ -5,15 +5,15 @@ set macro_masters {RM_IHPSG13_2P_256x16_c2_bm_bist}
 set macro_orientation R0
 
 # OUTLINE
-# Frozen from the synthesized netlist (16 direct taps): 300,057 um2 of cells and
-# 172,562 um2 of SRAMs at 52 % need 908,883 um2. With W = H + B - 30 um that gives
-# H = 914.6 um, rounded up to 242 rows (914.76 um), and W to 2073 sites (995.04 um),
-# so 51.9 % at the freeze.
+# Frozen from the synthesized netlist (16 direct taps): 471,995 um2 of cells and
+# SRAMs at 52 % need 907,683 um2. The top band takes 43 rows (162.54 um), so
+# W = H + B - 30 um gives H = 889 um, rounded up to 236 rows (892.08 um), and W
+# to 2135 sites (1024.80 um), so 51.6 % at the freeze.
 set target_utilization 0.52
-set band_height 110.0
+set band_height 162.54
 set channel_width 40.0
-set die_width 995.04
-set die_height 914.76
+set die_width 1024.80
+set die_height 892.08
 
 # ROUTING
 set min_route_layer Metal2

@@ -7,9 +7,10 @@ set macro_orientation R0
 
 # OUTLINE
 # Four lanes with three channels of 40 um between them along the south edge. The band
-# takes 29 rows (109.62 um) above the lanes.
-set band_height 110.0
-set band_rows 29
+# takes 43 rows (162.54 um) above the lanes: the top's 25,600 cells place at about
+# 453,000 um2 with scan and repair, which is 57 % of the band and channels.
+set band_height 162.54
+set band_rows 43
 set channel_width 40.0
 set lane_settings [interp create]
 $lane_settings eval [list source $flow_dir/rxdsp_lane/setup.tcl]
