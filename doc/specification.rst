@@ -15,35 +15,41 @@ Levels
 
 We build two levels.
 
-========================  ==============  ========================================  ================
-Level                     Module          Instances                                 Planned size
-========================  ==============  ========================================  ================
-Lane partition, hardened  ``rxdsp_lane``  ``u_lane_a``, ``u_lane_b``, ``u_lane_c``,  17,500 cells,
-                                          ``u_lane_d``                              3 SRAMs
-Block top                 ``rxdsp_top``   the block                                 14,500 cells
-========================  ==============  ========================================  ================
+========================  ==============  ==============================  ==============
+Level                     Module          Instances                       Size
+========================  ==============  ==============================  ==============
+Lane partition, hardened  ``rxdsp_lane``  ``u_lane_a`` to ``u_lane_d``    19,902 cells,
+                                                                          3 SRAMs
+Block top                 ``rxdsp_top``   the block                       about 25,400
+                                                                          cells
+========================  ==============  ==============================  ==============
+
+The plan estimated 17,500 cells a lane and 14,500 in the top. The sizes above
+are the synthesized netlists of the run records.
 
 The lane is instantiated four times with no parameter override. Its size
 parameter ``ECHO_DIRECT_TAPS`` (planned 24, accepted 16 to 40) is set in the
 lane RTL to 16, the accepted value that comes nearest the planned lane size
-(run record *Lane size and echo direct taps*). The lane does not know its pair: the top rotates the transmit
-symbol bus so that the lane's own pair is always in bits 2:0.
+(run record *Lane size and echo direct taps*). The lane does not know its
+pair: the top rotates the transmit symbol bus so that the lane's own pair is
+always in bits 2:0.
 
 Clocks and modes
 ----------------
 
-=========  ==========  ========  ==============================================
-Clock      Port        Period    Domain contents
-=========  ==========  ========  ==============================================
-smp_p      ``smp_p``   8 ns      ADC capture, canceller, FFE, skew FIFO write,
-                                 SRAM port B, LMS, lane configuration
-rxclk      ``rxclk``   8 ns      skew FIFO read, phase code output, DFE, timing
-                                 recovery, alignment, error return, output
-txclk      ``txclk``   8 ns      transmit symbol input, SRAM port A, write
-                                 pointer
-pclk       ``pclk``    20 ns     APB registers
-test_clk   ``test_clk``  40 ns   every domain in scan shift, through its mux
-=========  ==========  ========  ==============================================
+============  ============  ========  ============================================
+Clock         Port          Period    Domain contents
+============  ============  ========  ============================================
+smp_p         ``smp_p``     8 ns      ADC capture, canceller, FFE, skew FIFO write,
+                                      SRAM port B, LMS, lane configuration
+rxclk         ``rxclk``     8 ns      skew FIFO read, phase code output, DFE,
+                                      timing recovery, alignment, error return,
+                                      output
+txclk         ``txclk``     8 ns      transmit symbol input, SRAM port A, write
+                                      pointer
+pclk          ``pclk``      20 ns     APB registers
+test_clk      ``test_clk``  40 ns     every domain in scan shift, through its mux
+============  ============  ========  ============================================
 
 All functional clocks are asynchronous to each other. The sample clocks have
 the same frequency as rxclk but a phase that timing recovery moves, so the
