@@ -459,7 +459,7 @@ The outline is a 4:1 rectangle along the port's AFE.
 With four lanes and three 40 um channels, a 4:1 outline gives
 ``4 W + 120 = 4 (H + B)``, so lane width ``W = H + B - 30 um`` for lane height
 ``H`` and band height ``B``. The band is sized first. The top's own logic is
-about 25,600 cells (the plan estimated 14,500), and with scan and repair it
+about 25,400 cells (the plan estimated 14,500), and with scan and repair it
 places at about 455,000 um2. At no more than 60 % of the band and channels it
 needs about 760,000 um2, so 43 rows. The lane is then sized from its
 synthesized cells and SRAMs (471,995 um2 at 16 direct taps) at 52 %
