@@ -229,3 +229,22 @@ clean-top:
 
 versions:
 	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIVALENCE_VERSION); $(SIM_VERSION)
+
+# CONTINUOUS INTEGRATION
+# Sign-off checks of the sources and the bench, the lane's flow through
+# placement with its equivalence proof, the top placed on the lane's views,
+# the floorplan targets, and the early constraint checks of both levels. Each
+# sign-off run gets its own folder, since a run empties it first.
+SIGNOFF_CI := $(BUILD)/signoff/ci
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-flow place-top check-top ci-early
+
+ci-function:
+	signoff run signoff/rxdsp_top.toml --only lock,design,bench --out $(SIGNOFF_CI)/rxdsp_top.function
+	signoff run signoff/rxdsp_lane.toml --only lock,design,bench --out $(SIGNOFF_CI)/rxdsp_lane.function
+
+ci-early: place-lane place-top
+	signoff run signoff/rxdsp_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane.early
+	signoff run signoff/rxdsp_top.toml --early $(TOP)/placed.def --out $(SIGNOFF_CI)/rxdsp_top.early
