@@ -248,3 +248,238 @@ ci-function:
 ci-early: place-lane place-top
 	signoff run signoff/rxdsp_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane.early
 	signoff run signoff/rxdsp_top.toml --early $(TOP)/placed.def --out $(SIGNOFF_CI)/rxdsp_top.early
+
+# CHECKS BY SIMULATION AND FLAT TIMING
+# Four-state reset, scan shift, flat timing of both levels, the Gray bus table and the
+# clock tree. Each *-bad target feeds its check a faulty input and passes only if the
+# check refuses it.
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+CHECK_SDC_func ?= constraints/rxdsp_top.func.sdc
+CHECK_SDC_shift ?= constraints/rxdsp_top.shift.sdc
+
+# NETLISTS AND PARASITICS
+# The routed netlists once they exist, else the placed ones. Any stage can be named.
+# Each level and corner takes the routed SPEF where it is given or found. Without it a
+# routed layout is extracted here and an unrouted one gets placement estimates, one
+# file for both corners.
+LANE_CHECK_STAGE ?= $(if $(wildcard $(LANE)/final.v),final,7_place)
+TOP_CHECK_STAGE ?= $(if $(wildcard $(TOP)/final.v),final,7_place)
+CHECK_LANE_NETLIST ?= $(LANE)/$(LANE_CHECK_STAGE).v
+CHECK_TOP_NETLIST ?= $(TOP)/$(TOP_CHECK_STAGE).v
+check_routed_spef = $(wildcard $(1)/final_$(2).spef)
+CHECK_LANE_SPEF_slow ?= $(call check_routed_spef,$(LANE),slow)
+CHECK_LANE_SPEF_fast ?= $(call check_routed_spef,$(LANE),fast)
+CHECK_TOP_SPEF_slow ?= $(call check_routed_spef,$(TOP),slow)
+CHECK_TOP_SPEF_fast ?= $(call check_routed_spef,$(TOP),fast)
+check_lane_spef = $(or $(CHECK_LANE_SPEF_$(1)),$(CHECKS)/parasitics/rxdsp_lane.$(LANE_CHECK_STAGE).spef)
+check_top_spef = $(or $(CHECK_TOP_SPEF_$(1)),$(CHECKS)/parasitics/rxdsp_top.$(TOP_CHECK_STAGE).spef)
+CHECK_ROUTED_STAGES := 10_route 11_eco 12_fill final
+CHECK_TREE_STAGES := 8_clock 9_global_route $(CHECK_ROUTED_STAGES)
+check_stage_parasitics = $(if $(filter $(CHECK_ROUTED_STAGES),$(1)),extracted RC,placement estimates)
+# $(call check_parasitics,CORNER)
+check_parasitics = $(if $(CHECK_LANE_SPEF_$(1)),routed SPEF,$(call check_stage_parasitics,$(LANE_CHECK_STAGE))) for the lane \
+  and $(if $(CHECK_TOP_SPEF_$(1)),routed SPEF,$(call check_stage_parasitics,$(TOP_CHECK_STAGE))) for the top
+check_stage_name = $(if $(filter $(CHECK_ROUTED_STAGES),$(1)),routed,$(1))
+CHECK_NETLISTS = the lane's $(call check_stage_name,$(LANE_CHECK_STAGE)) and the top's $(call check_stage_name,$(TOP_CHECK_STAGE)) netlists
+CHECK_CLOCK_TREE ?= $(if $(filter-out $(CHECK_TREE_STAGES),$(LANE_CHECK_STAGE) $(TOP_CHECK_STAGE)),0,1)
+
+# $(call parasitics_env,BLOCK,DIR,STAGE,SPEF)
+parasitics_env = BLOCK=$(1) RESULTS=$(abspath $(2)) STAGE=$(3) SPEF_FILE=$(abspath $(4)) \
+  KIND=$(if $(filter $(CHECK_ROUTED_STAGES),$(3)),extracted,estimated) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ABSTRACT_DIR=$(abspath $(LANE)/abstract)
+
+$(CHECKS)/parasitics/rxdsp_lane.%.spef: $(LANE)/%.v flow/checks/parasitics.tcl
+	@mkdir -p $(@D) $(CHECKS)/logs
+	@$(call run_check_script,$(call parasitics_env,rxdsp_lane,$(LANE),$*,$@),flow/checks/parasitics.tcl,$(CHECKS)/logs/parasitics_lane_$*.log)
+
+$(CHECKS)/parasitics/rxdsp_top.%.spef: $(TOP)/%.v flow/checks/parasitics.tcl
+	@mkdir -p $(@D) $(CHECKS)/logs
+	@$(call run_check_script,$(call parasitics_env,rxdsp_top,$(TOP),$*,$@),flow/checks/parasitics.tcl,$(CHECKS)/logs/parasitics_top_$*.log)
+
+# $(call flat_env,MODE,CORNER,OUT,LANE_NETLIST,TOP_NETLIST,LANE_SPEF,TOP_SPEF)
+flat_env = MODE=$(1) CORNER=$(2) OUT=$(abspath $(3)) BLOCK=rxdsp_top RESULTS=$(abspath $(TOP)) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ABSTRACT_DIR=$(abspath $(LANE)/abstract) \
+  SDC_FILE=$(abspath $(CHECK_SDC_$(1))) LANE_NETLIST=$(abspath $(4)) TOP_NETLIST=$(abspath $(5)) \
+  LANE_SPEF=$(abspath $(6)) TOP_SPEF=$(abspath $(7)) PARASITICS="$(call check_parasitics,$(2))" CLOCK_TREE=$(CHECK_CLOCK_TREE)
+# $(call flat_now,MODE,CORNER,OUT): the netlists and parasitics checked
+flat_now = $(call flat_env,$(1),$(2),$(3),$(CHECK_LANE_NETLIST),$(CHECK_TOP_NETLIST),$(call check_lane_spef,$(2)),$(call check_top_spef,$(2)))
+flat_inputs = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(call check_lane_spef,$(1)) $(call check_top_spef,$(1)) \
+  flow/checks/flat_design.tcl $(FLOW_COMMON) $(TOP_SETUP)
+
+# FOUR-STATE RESET
+XCHECK_FILES := $(abspath $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/top/*.v)) tb/rxdsp_xcheck_tb.sv)
+
+xcheck:
+	@mkdir -p $(CHECKS)/logs
+	@echo "run xcheck"
+	@$(call run_xsim,rxdsp_xcheck_tb,$(XCHECK_FILES)) > $(CHECKS)/logs/xcheck.log 2>&1; status=$$?; \
+	  grep "^xcheck:" $(CHECKS)/logs/xcheck.log | head -40; \
+	  test $$status -eq 0 && grep -q "^xcheck: PASS" $(CHECKS)/logs/xcheck.log || \
+	  { echo "FAILED: see $(CHECKS)/logs/xcheck.log"; exit 1; }
+
+# The resets are never asserted, so every register stays unknown
+xcheck-bad:
+	@mkdir -p $(CHECKS)/logs
+	@if $(call run_xsim,rxdsp_xcheck_tb,$(XCHECK_FILES),+skip_reset) > $(CHECKS)/logs/xcheck_bad.log 2>&1; then \
+	  echo "FAILED: xcheck passed without a reset"; exit 1; fi
+	@grep -m3 "^xcheck: FAIL" $(CHECKS)/logs/xcheck_bad.log || \
+	  { echo "FAILED: xcheck failed for another reason, see $(CHECKS)/logs/xcheck_bad.log"; exit 1; }
+	@echo "xcheck refused the run without a reset, as it must"
+
+# SCAN SHIFT
+# The chains are traced in each netlist, and their lengths drive the shift benches.
+# These and the timing runs below take seconds, so they run every time, whatever
+# netlists and parasitics are named.
+# $(call chain_env,NETLISTS,TOP,PORTS,OUT)
+chain_env = NETLISTS="$(abspath $(1))" TOP=$(2) PORTS=$(3) OUT=$(abspath $(4)) \
+  LEFS="$(abspath $(TECH_LEFS) $(LANE_LEFS))" LIBS="$(abspath $(CELL_LIB_slow) $(SRAM_LIB_slow))"
+
+# $(call trace_chains,NETLISTS,TOP,PORTS,OUT,LOG)
+trace_chains = $(call run_check_script,$(call chain_env,$(1),$(2),$(3),$(4)),flow/checks/scan_chains.tcl,$(5))
+
+$(CHECKS)/scan/rxdsp_lane.chains: $(CHECK_LANE_NETLIST) flow/checks/scan_chains.tcl FORCE
+	@mkdir -p $(@D) $(CHECKS)/logs
+	@$(call trace_chains,$(CHECK_LANE_NETLIST),rxdsp_lane,4,$@,$(CHECKS)/logs/chains_lane.log) || \
+	  { grep "^scan:" $(CHECKS)/logs/chains_lane.log; rm -f $@; exit 1; }
+
+$(CHECKS)/scan/rxdsp_top.chains: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) flow/checks/scan_chains.tcl FORCE
+	@mkdir -p $(@D) $(CHECKS)/logs
+	@$(call trace_chains,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST),rxdsp_top,20,$@,$(CHECKS)/logs/chains_top.log) || \
+	  { grep "^scan:" $(CHECKS)/logs/chains_top.log; rm -f $@; exit 1; }
+
+# $(call scan_shift,LEVEL,NETLISTS,CHAINS,LOG)
+scan_shift = ( $(call run_netlist_sim,$(1)_scan_tb,$(abspath $(2) tb/rxdsp_scan_shift_tb.sv),+chains=$(abspath $(3))) \
+  > $(4) 2>&1; status=$$?; grep "^scan:" $(4) | head -40; test $$status -eq 0 && grep -q "^scan: PASS" $(4) )
+
+scan-shift: $(CHECKS)/scan/rxdsp_lane.chains $(CHECKS)/scan/rxdsp_top.chains
+	@echo "run scan shift, lane"
+	@$(call scan_shift,rxdsp_lane,$(CHECK_LANE_NETLIST),$(CHECKS)/scan/rxdsp_lane.chains,$(CHECKS)/logs/scan_lane.log) || \
+	  { echo "FAILED: see $(CHECKS)/logs/scan_lane.log"; exit 1; }
+	@echo "run scan shift, top with the lane netlists"
+	@$(call scan_shift,rxdsp_top,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECKS)/scan/rxdsp_top.chains,$(CHECKS)/logs/scan_top.log) || \
+	  { echo "FAILED: see $(CHECKS)/logs/scan_top.log"; exit 1; }
+
+# Two copies of the lane. In the first, flop number 1000 has its scan enable tied low,
+# which the trace cannot see and the shift must. In the second its scan input is cut,
+# which the trace must refuse.
+SCAN_BAD := $(CHECKS)/bad/scan
+
+$(SCAN_BAD)/rxdsp_lane.enable_low.v: $(CHECK_LANE_NETLIST) FORCE
+	@mkdir -p $(@D)
+	awk -v tie="1'b0" '/\.SCE\(/ && ++count == 1000 { sub(/\.SCE\([^)]*\)/, ".SCE(" tie ")") } { print }' $< > $@
+
+$(SCAN_BAD)/rxdsp_lane.input_cut.v: $(CHECK_LANE_NETLIST) FORCE
+	@mkdir -p $(@D)
+	awk -v tie="1'b0" '/\.SCD\(/ && ++count == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD(" tie ")") } { print }' $< > $@
+
+scan-shift-bad: $(SCAN_BAD)/rxdsp_lane.enable_low.v $(SCAN_BAD)/rxdsp_lane.input_cut.v flow/checks/scan_chains.tcl
+	@mkdir -p $(CHECKS)/logs
+	@$(call trace_chains,$(SCAN_BAD)/rxdsp_lane.enable_low.v,rxdsp_lane,4,$(SCAN_BAD)/enable_low.chains,$(CHECKS)/logs/chains_bad_enable.log) || \
+	  { echo "FAILED: the chains of the copy with a low scan enable were not traced"; exit 1; }
+	@if $(call scan_shift,rxdsp_lane,$(SCAN_BAD)/rxdsp_lane.enable_low.v,$(SCAN_BAD)/enable_low.chains,$(CHECKS)/logs/scan_bad_enable.log); then \
+	  echo "FAILED: the shift passed a chain with a flop out of shift"; exit 1; fi
+	@if $(call trace_chains,$(SCAN_BAD)/rxdsp_lane.input_cut.v,rxdsp_lane,4,$(SCAN_BAD)/input_cut.chains,$(CHECKS)/logs/chains_bad_cut.log); then \
+	  echo "FAILED: the trace passed a cut chain"; exit 1; fi
+	@grep "^scan: FAIL" $(CHECKS)/logs/chains_bad_cut.log
+	@echo "scan shift refused both broken chains, as it must"
+
+# FLAT TIMING
+# One session a mode and corner, each writing a summary line and its reports
+define flat_rule
+$(CHECKS)/flat/$(1).$(2).summary: $(call flat_inputs,$(2)) $(CHECK_SDC_$(1)) flow/checks/flat_timing.tcl FORCE
+	@mkdir -p $$(@D) $(CHECKS)/logs
+	@echo "run flat timing, $(1) at $(2)"
+	@$$(call run_check_script,$$(call flat_now,$(1),$(2),$(CHECKS)/flat/$(1).$(2)),flow/checks/flat_timing.tcl,$(CHECKS)/logs/flat_$(1)_$(2).log) || \
+	  { tail -20 $(CHECKS)/logs/flat_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+
+FLAT_SUMMARIES := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode).$(corner).summary))
+
+$(CHECKS)/flat_timing.txt: $(FLAT_SUMMARIES)
+	@{ echo "Flat timing of $(CHECK_TOP_NETLIST) with $(CHECK_LANE_NETLIST) in each lane"; \
+	  $(foreach corner,$(CHECK_CORNERS),echo "Parasitics at $(corner): $(call check_parasitics,$(corner))";) \
+	  echo "Hold is judged only on a built clock tree, here $(if $(filter 1,$(CHECK_CLOCK_TREE)),built,not built yet)."; \
+	  echo "Times in ns. 'No RC' counts the drivers whose nets have no parasitics."; \
+	  echo ""; \
+	  printf "%-6s %-5s %9s %9s %9s %9s %6s %s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "no RC" result; \
+	  cat $^; } > $@
+
+# Every run must give one well-formed line, and every line must pass
+flat-timing: $(CHECKS)/flat_timing.txt
+	@cat $<
+	@test $$(cat $(FLAT_SUMMARIES) | grep -c -E '^(func|shift) +(slow|fast) +(-?[0-9]+\.[0-9]+ +){4}[0-9]+ (pass|fail)$$') -eq $(words $(FLAT_SUMMARIES)) || \
+	  { echo "FAILED: a flat timing summary is missing or unreadable"; exit 1; }
+	@if grep -q " fail$$" $(FLAT_SUMMARIES); then echo "FAILED: flat timing misses, see $(CHECKS)/flat/*.rpt"; exit 1; fi
+
+# The func constraints with every 8 ns clock at 5 ns
+$(CHECKS)/bad/rxdsp_top.func.fast_clocks.sdc: $(CHECK_SDC_func)
+	@mkdir -p $(@D)
+	sed 's/-period 8\.0 /-period 5.0 /' $< > $@
+
+flat-timing-bad: $(CHECKS)/bad/rxdsp_top.func.fast_clocks.sdc $(call flat_inputs,slow) flow/checks/flat_timing.tcl
+	@mkdir -p $(CHECKS)/logs
+	@$(call run_check_script,$(call flat_now,func,slow,$(CHECKS)/bad/flat_func_slow) SDC_FILE=$(abspath $<),flow/checks/flat_timing.tcl,$(CHECKS)/logs/flat_bad.log) || \
+	  { echo "FAILED: flat timing did not run on the fast clocks"; exit 1; }
+	@cat $(CHECKS)/bad/flat_func_slow.summary
+	@grep -q " fail$$" $(CHECKS)/bad/flat_func_slow.summary || { echo "FAILED: flat timing passed 5 ns clocks"; exit 1; }
+	@echo "flat timing refused the 5 ns clocks, as it must"
+
+# GRAY-CODED BUSES
+define gray_rule
+$(CHECKS)/gray/$(1).rows: $(call flat_inputs,$(1)) $(CHECK_SDC_func) flow/checks/gray_buses.tcl FORCE
+	@mkdir -p $$(@D) $(CHECKS)/logs
+	@echo "run Gray buses at $(1)"
+	@$$(call run_check_script,$$(call flat_now,func,$(1),$(CHECKS)/gray/$(1)),flow/checks/gray_buses.tcl,$(CHECKS)/logs/gray_$(1).log) || \
+	  { tail -20 $(CHECKS)/logs/gray_$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call gray_rule,$(corner))))
+
+# $(call gray_table,OUT,ROWS)
+gray_table = tclsh flow/checks/gray_table.tcl $(1) "$(call check_parasitics,slow)" "$(CHECK_NETLISTS)" $(2)
+
+gray-table: $(CHECK_CORNERS:%=$(CHECKS)/gray/%.rows) flow/checks/gray_table.tcl
+	@$(call gray_table,$(CHECKS)/gray_table.rst,$(CHECK_CORNERS:%=$(CHECKS)/gray/%.rows)); status=$$?; \
+	  cat $(CHECKS)/gray_table.rst; exit $$status
+
+# One bit of lane b's skew FIFO pointer reaches its synchronizer 1.5 ns late
+gray-table-bad: $(foreach corner,$(CHECK_CORNERS),$(call flat_inputs,$(corner))) $(CHECK_SDC_func) \
+    flow/checks/gray_buses.tcl flow/checks/late_gray_bit.tcl flow/checks/gray_table.tcl
+	@mkdir -p $(CHECKS)/bad $(CHECKS)/logs
+	@$(foreach corner,$(CHECK_CORNERS),\
+	  $(call run_check_script,$(call flat_now,func,$(corner),$(CHECKS)/bad/gray_$(corner)) EDIT_FILE=$(abspath flow/checks/late_gray_bit.tcl),flow/checks/gray_buses.tcl,$(CHECKS)/logs/gray_bad_$(corner).log) || \
+	  { echo "FAILED: the Gray buses were not measured with the late bit"; exit 1; };)
+	@if $(call gray_table,$(CHECKS)/bad/gray_table.rst,$(CHECK_CORNERS:%=$(CHECKS)/bad/gray_%.rows)); then \
+	  echo "FAILED: the Gray table passed a late bit"; exit 1; fi
+	@echo "the Gray table refused the late bit, as it must"
+
+# CLOCK TREE
+# $(call clock_check,CORNER,OUT,LANE_NETLIST,TOP_NETLIST,LANE_SPEF,TOP_SPEF,LOG)
+clock_check = $(call run_check_script,$(call flat_env,func,$(1),$(2),$(3),$(4),$(5),$(6)),flow/checks/clock_tree.tcl,$(7))
+CHECK_CLOCK_INPUTS := flow/checks/clock_tree.tcl flow/rxdsp_lane/clock.tcl flow/rxdsp_top/clock.tcl $(CHECK_SDC_func)
+
+clock-check: $(foreach corner,$(CHECK_CORNERS),$(call flat_inputs,$(corner))) $(CHECK_CLOCK_INPUTS)
+	@mkdir -p $(CHECKS)/clock $(CHECKS)/logs
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS),echo "run clock check at $(corner)"; \
+	  $(call clock_check,$(corner),$(CHECKS)/clock/$(corner),$(CHECK_LANE_NETLIST),$(CHECK_TOP_NETLIST),$(call check_lane_spef,$(corner)),$(call check_top_spef,$(corner)),$(CHECKS)/logs/clock_$(corner).log) || status=1; \
+	  grep "^clock:" $(CHECKS)/logs/clock_$(corner).log | head -60;) \
+	test $$status -eq 0 || { echo "FAILED: see $(CHECKS)/logs/clock_*.log"; exit 1; }
+
+# The placed netlists, which have no tree
+clock-check-bad: $(LANE)/7_place.v $(TOP)/7_place.v $(CHECKS)/parasitics/rxdsp_lane.7_place.spef \
+    $(CHECKS)/parasitics/rxdsp_top.7_place.spef $(CHECK_CLOCK_INPUTS)
+	@mkdir -p $(CHECKS)/bad $(CHECKS)/logs
+	@if $(call clock_check,slow,$(CHECKS)/bad/clock_slow,$(LANE)/7_place.v,$(TOP)/7_place.v,$(CHECKS)/parasitics/rxdsp_lane.7_place.spef,$(CHECKS)/parasitics/rxdsp_top.7_place.spef,$(CHECKS)/logs/clock_bad.log); then \
+	  echo "FAILED: the clock check passed a design without a tree"; exit 1; fi
+	@grep "^clock: FAIL the clock tree is missing" $(CHECKS)/logs/clock_bad.log || \
+	  { echo "FAILED: the clock check failed for another reason, see $(CHECKS)/logs/clock_bad.log"; exit 1; }
+	@echo "the clock check refused the placed netlists, as it must"
+
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
+  clock-check clock-check-bad checks-bad
+checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad
