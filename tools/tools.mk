@@ -36,3 +36,11 @@ SIM_VERSION = poppy --version
 run_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" \
   PICTURE_FILE=$(3).full.png PICTURE_RESOLUTION=$(4) openroad -exit -no_init flow/lib/picture.tcl < /dev/null && \
   pngquant --force --quality 60-90 --output $(3) $(3).full.png && rm -f $(3).full.png
+
+# STREAM
+# The GDS is merged by KLayout from the final DEF and the cells' and blocks' GDS.
+# $(call run_stream,DEF,TOP,LEFS,GDS,OUT)
+run_stream = STREAM_DEF=$(1) STREAM_TOP=$(2) STREAM_LEFS="$(3)" STREAM_GDS="$(4)" STREAM_OUT=$(5) \
+  STREAM_TECH=$(PLATFORM_DIR)/sg13g2.lyt STREAM_MAP=$(PLATFORM_DIR)/sg13g2.map \
+  STREAM_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+  klayout -b -zz -r flow/lib/stream.py
