@@ -13,6 +13,7 @@ SRAM := RM_IHPSG13_2P_256x16_c2_bm_bist
 CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_slow := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 TECH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 # INPUTS
 COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
@@ -31,17 +32,32 @@ STAGE_pdn := 4_pdn
 STAGE_global_place := 5_global_place
 STAGE_scan_stitch := 6_scan_stitch
 STAGE_place := 7_place
+STAGE_clock := 8_clock
+STAGE_global_route := 9_global_route
+STAGE_route := 10_route
+STAGE_eco := 11_eco
+STAGE_fill := 12_fill
 PREVIOUS_scan_swap := 2_floorplan
 PREVIOUS_pdn := 3_scan_swap
 PREVIOUS_global_place := 4_pdn
 PREVIOUS_scan_stitch := 5_global_place
 PREVIOUS_place := 6_scan_stitch
+PREVIOUS_clock := 7_place
+PREVIOUS_global_route := 8_clock
+PREVIOUS_route := 9_global_route
+PREVIOUS_eco := 10_route
+PREVIOUS_fill := 11_eco
 SCRIPTS_floorplan := flow/lib/floorplan.tcl
 SCRIPTS_scan_swap := flow/lib/floorplan.tcl flow/lib/scan.tcl
 SCRIPTS_pdn := flow/lib/pdn.tcl
 SCRIPTS_global_place :=
 SCRIPTS_scan_stitch := flow/lib/floorplan.tcl flow/lib/scan.tcl
 SCRIPTS_place := flow/lib/report.tcl
+SCRIPTS_clock := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/report.tcl
+SCRIPTS_global_route := flow/lib/floorplan.tcl flow/lib/antenna.tcl flow/lib/report.tcl
+SCRIPTS_route := flow/lib/report.tcl
+SCRIPTS_eco := flow/lib/floorplan.tcl flow/lib/report.tcl
+SCRIPTS_fill :=
 
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns
 # on new content and not on a new date alone.
@@ -65,7 +81,8 @@ pnr_env = BLOCK=$(1) RESULTS=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_D
   NETLIST=$(abspath $(2)/synth/$(1).v) SDC_FILE=$(abspath $(3)) ABSTRACT_DIR=$(abspath $(LANE)/abstract)
 
 # BLOCK RULES
-# $(1) block, $(2) build folder, $(3) RTL, $(4) SDC, $(5) extra libraries, $(6) extra LEFs, $(7) setup inputs
+# $(1) block, $(2) build folder, $(3) RTL, $(4) SDC, $(5) extra libraries, $(6) extra LEFs, $(7) setup inputs,
+# $(8) extra GDS
 define block_rules
 $(2)/synth.stamp: $(3) $(4) $(5) FORCE
 	$$(call stamp,$(3) $(4) $(5) $(6) $$(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH_DONT_USE))
@@ -83,13 +100,21 @@ $(2)/floorplan.stamp: $(2)/synth/$(1).v FORCE
 $(2)/2_floorplan.odb: $(2)/floorplan.stamp
 	$$(call logged,$(2)/logs/floorplan.log,$$(call pnr_env,$(1),$(2),$(4)) $$(call run_pnr,flow/lib/step_floorplan.tcl))
 
-$(foreach step,scan_swap pdn global_place scan_stitch place,
+$(foreach step,scan_swap pdn global_place scan_stitch place clock global_route route eco fill,
 $(2)/$(step).stamp: $(2)/$$(PREVIOUS_$(step)).odb FORCE
 	$$(call stamp,$(2)/$$(PREVIOUS_$(step)).odb $(4) $$(FLOW_COMMON) $(7) flow/lib/step_$(step).tcl $$(SCRIPTS_$(step)))
 
 $(2)/$$(STAGE_$(step)).odb: $(2)/$(step).stamp
 	$$(call logged,$(2)/logs/$(step).log,$$(call pnr_env,$(1),$(2),$(4)) $$(call run_pnr,flow/lib/step_$(step).tcl))
 )
+
+$(2)/final.def: $(2)/12_fill.odb ;
+
+$(2)/gds.stamp: $(2)/12_fill.odb FORCE
+	$$(call stamp,$(2)/final.def flow/lib/stream.py $(6) $(8))
+
+$(2)/final.gds: $(2)/gds.stamp
+	$$(call logged,$(2)/logs/stream.log,$$(call run_stream,$$(abspath $(2)/final.def),$(1),$$(abspath $$(TECH_LEFS) $(6)),$$(abspath $$(CELL_GDS) $(8)),$$(abspath $$@)))
 endef
 
 LANE_SETUP := flow/rxdsp_lane/setup.tcl flow/rxdsp_lane/clock.tcl flow/rxdsp_lane/eco.tcl
@@ -98,9 +123,11 @@ LANE_LIBS := $(SRAM_LIB_slow)
 LANE_LEFS := $(SRAM_DIR)/lef/$(SRAM).lef
 TOP_LIBS := $(LANE)/abstract/rxdsp_lane_slow.lib
 TOP_LEFS := $(LANE)/abstract/rxdsp_lane.lef
+LANE_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+TOP_GDS := $(LANE)/final.gds
 
-$(eval $(call block_rules,rxdsp_lane,$(LANE),$(LANE_RTL),$(LANE_SDC),$(LANE_LIBS),$(LANE_LEFS),$(LANE_SETUP)))
-$(eval $(call block_rules,rxdsp_top,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP_SETUP)))
+$(eval $(call block_rules,rxdsp_lane,$(LANE),$(LANE_RTL),$(LANE_SDC),$(LANE_LIBS),$(LANE_LEFS),$(LANE_SETUP),$(LANE_GDS)))
+$(eval $(call block_rules,rxdsp_top,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP_SETUP),$(TOP_GDS)))
 
 # CHECKS
 # $(1) block, $(2) build folder, $(3) SDC, $(4) stage checked, $(5) setup inputs
@@ -153,8 +180,8 @@ $(TOP)/equivalence.pass: $(TOP)/equivalence.stamp
 # LANE ABSTRACT
 # Each corner's view is written in a session of its own, from constraints without the
 # driving cells, which name the slow library.
-$(LANE)/abstract.stamp: $(LANE)/7_place.odb FORCE
-	$(call stamp,$(LANE)/7_place.odb $(LANE_SDC) $(FLOW_COMMON) $(LANE_SETUP) flow/lib/step_abstract.tcl)
+$(LANE)/abstract.stamp: $(LANE)/12_fill.odb FORCE
+	$(call stamp,$(LANE)/12_fill.odb $(LANE_SDC) $(FLOW_COMMON) $(LANE_SETUP) flow/lib/step_abstract.tcl flow/lib/abstract.tcl)
 
 $(LANE)/abstract/rxdsp_lane.views.sdc: $(LANE)/abstract.stamp
 	@mkdir -p $(@D)
@@ -180,16 +207,18 @@ outline-lane: $(LANE)/synth/rxdsp_lane.v
 	@tclsh flow/lib/outline.tcl $$(awk '/^area /{print $$2; exit}' $(LANE)/synth/summary.txt) 0.52 162.54
 
 # PICTURES
-picture-lane: $(LANE)/7_place.odb
-	$(call logged,$(LANE)/logs/picture.log,$(call run_picture,$(abspath $(LANE)/7_place.def),$(abspath $(LANE_LEFS)),$(abspath doc/rxdsp_lane_placed.png),1.6))
+picture-lane: $(LANE)/12_fill.odb
+	$(call logged,$(LANE)/logs/picture.log,$(call run_picture,$(abspath $(LANE)/final.def),$(abspath $(LANE_LEFS)),$(abspath doc/rxdsp_lane_routed.png),1.6))
 
-picture-top: $(TOP)/7_place.odb
-	$(call logged,$(TOP)/logs/picture.log,$(call run_picture,$(abspath $(TOP)/7_place.def),$(abspath $(TOP_LEFS)),$(abspath doc/rxdsp_top_placed.png),3.5))
+picture-top: $(TOP)/12_fill.odb
+	$(call logged,$(TOP)/logs/picture.log,$(call run_picture,$(abspath $(TOP)/final.def),$(abspath $(TOP_LEFS)),$(abspath doc/rxdsp_top_routed.png),3.5))
 
 # TARGETS
 .PHONY: all check lane top synth-lane floorplan-lane scan-swap-lane pdn-lane global-place-lane \
   scan-stitch-lane place-lane check-lane equivalence-lane abstract-lane \
+  clock-lane global-route-lane route-lane eco-lane fill-lane gds-lane \
   synth-top floorplan-top place-top check-top equivalence-top ci-flow check-floorplan-bad \
+  clock-top global-route-top route-top eco-top fill-top gds-top \
   outline-lane picture-lane picture-top clean-lane clean-top versions
 
 all: lane top
@@ -203,16 +232,28 @@ global-place-lane: $(LANE)/5_global_place.odb
 scan-stitch-lane: $(LANE)/6_scan_stitch.odb
 place-lane: $(LANE)/7_place.odb $(LANE)/placed.def
 check-lane: $(LANE)/floorplan_check.pass $(LANE)/check.pass
+clock-lane: $(LANE)/8_clock.odb
+global-route-lane: $(LANE)/9_global_route.odb
+route-lane: $(LANE)/10_route.odb
+eco-lane: $(LANE)/11_eco.odb
+fill-lane: $(LANE)/12_fill.odb
+gds-lane: $(LANE)/final.gds
 equivalence-lane: $(LANE)/equivalence.pass
 abstract-lane: $(LANE_VIEWS)
-lane: place-lane equivalence-lane abstract-lane
+lane: place-lane equivalence-lane gds-lane abstract-lane
 
 synth-top: $(TOP)/synth/rxdsp_top.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/7_place.odb $(TOP)/placed.def
 check-top: $(TOP)/floorplan_check.pass $(TOP)/check.pass
+clock-top: $(TOP)/8_clock.odb
+global-route-top: $(TOP)/9_global_route.odb
+route-top: $(TOP)/10_route.odb
+eco-top: $(TOP)/11_eco.odb
+fill-top: $(TOP)/12_fill.odb
+gds-top: $(TOP)/final.gds
 equivalence-top: $(TOP)/equivalence.pass
-top: place-top equivalence-top
+top: place-top equivalence-top gds-top
 
 $(TOP)/synth.stamp: $(LANE_VIEWS)
 

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Slow corner, func mode, ideal clocks, wires estimated from placement. Hold is
-read with ideal clocks before any hold repair. Overflow is the global router's
-total overflow on the placed design. Area is the placed standard cell area
-without macros. Nothing has been routed in detail yet, so there is no DRC
-count.
+Func mode. Up to placement: slow corner, ideal clocks, wires estimated from
+placement, hold read before any hold repair. From run 005 on: propagated
+clocks after the tree, slow and fast corner together (WNS and TNS are the
+slow corner's, hold the fast corner's), wires extracted after detailed
+routing. Overflow is the global router's total overflow, DRC the detailed
+router's markers. Area is the standard cell area without macros.
 
 ====  ======  ===========  ========  =======  =======  ========  ====  ===========  ===============================
 Run   Level   Stage        WNS (ns)  TNS      Hold     Overflow  DRC   Area (um2)   Note
@@ -17,4 +18,13 @@ Run   Level   Stage        WNS (ns)  TNS      Hold     Overflow  DRC   Area (um2
 003   top     placement    +0.028    0.000    +0.247   n/a       n/a   454,355      later RTL, band 29 rows, 81.2 %
 004   lane    placement    +0.326    0.000    -0.216   n/a       n/a   354,082       16 taps, 1024.80 x 892.08 um
 004   top     placement    +0.008    0.000    +0.204   n/a       n/a   455,137      band 43 rows, 57.4 %
+005   lane    route        +0.324    0.000    +0.039  0         5     n/a          first route, pins on VSS via stacks
+005   lane    route        +0.268    0.000    +0.044  0         0     363,945      pins clear of the straps
+007   top     global rt.   +0.206    0.000    +0.050  21,649    n/a   n/a          logic in the channels
+007   top     route        +0.611    0.000    +0.054  21,649    6,574 n/a          routed with overflow, discarded
+007   top     global rt.   +0.712    0.000    +0.051  1,799     n/a   n/a          channels kept free
+007   top     global rt.   +0.771    0.000    +0.051  202       n/a   n/a          Metal3 adjustment 0.3
+007   top     route        +0.771    0.000    +0.056  28        1,358 n/a          pins inside the lanes' obstruction
+007   top     route        +0.717    0.000    +0.054  34        11    n/a          pins opened, VDD stacks left
+007   top     route        +0.676    0.000    +0.063  53        0     469,747      pins clear of both straps
 ====  ======  ===========  ========  =======  =======  ========  ====  ===========  ===============================

@@ -51,8 +51,8 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 
 [[allow]]
 what = "constant_output"
-names = ["apb_pready", "apb_prdata[24]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
-reason = "every access completes in one cycle, and no register, ID included, reads a one in these data bits"
+names = ["apb_pready"]
+reason = "every access completes in one cycle"
 
 [[allow]]
 what = "unread_input"
@@ -89,6 +89,13 @@ reason = "configuration toggles to rxclk and txclk, and acknowledges, reload req
 scheme = "qualified"
 from = ["u_apb.u_sender_rxclk.held*", "u_apb.u_sender_txclk.held*"]
 reason = "held configuration words, pclk to rxclk and txclk, taken only after their toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_lane_a.scan_in", "u_lane_b.scan_in", "u_lane_c.scan_in", "u_lane_d.scan_in"]
+reason = "scan inputs of the lanes' chains, whose scan data pins carry nothing while scan_en is low in functional use"
 
 [[crossing]]
 scheme = "other"

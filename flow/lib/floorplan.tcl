@@ -50,3 +50,28 @@ proc pins_on_edge {patterns region} {
   }
   set_io_pin_constraint -pin_names $names -region $region
 }
+
+# Edge spans under the upright supply straps, where the via stacks down to the edge rails
+# stand on the pin layers. Pins placed there short to them. The grid puts the other
+# supply's strap half a pitch along.
+proc strap_exclusions {edges} {
+  set tech [ord::get_db_tech]
+  set excluded {}
+  foreach {layer width pitch offset} $::core_straps {
+    if {[[$tech findLayer $layer] getDirection] ne "VERTICAL"} continue
+    for {set x $offset} {$x < $::die_width} {set x [expr {$x + $pitch / 2}]} {
+      set from [format %.2f [expr {max(0.0, $x - $width / 2 - 2.0)}]]
+      set to [format %.2f [expr {min($::die_width, $x + $width / 2 + 2.0)}]]
+      foreach edge $edges {
+        lappend excluded -exclude $edge:$from-$to
+      }
+    }
+  }
+  return $excluded
+}
+
+proc track_step {layer} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPatternX 0] origin count step
+  microns $step
+}

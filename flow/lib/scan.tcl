@@ -229,13 +229,16 @@ proc scan_stitch {} {
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
-    # The last flop drives the port, so it must not be a synchronizer's first stage
-    set last [expr {[llength $members] - 1}]
-    if {[is_sync_first_stage [lindex $members $last 1]]} {
+    # The last flop of the chain drives the port, and the last flop of a domain drives a
+    # lockup latch, so neither may be a synchronizer's first stage
+    for {set last 0} {$last < [llength $members]} {incr last} {
+      set domain [lindex $members $last 0]
+      if {$last + 1 < [llength $members] && [lindex $members [expr {$last + 1}] 0] eq $domain} continue
+      if {![is_sync_first_stage [lindex $members $last 1]]} continue
       for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
         set candidate [lindex $members $index]
-        if {[lindex $candidate 0] eq [lindex $members $last 0] && ![is_sync_first_stage [lindex $candidate 1]]} {
-          set members [linsert [lreplace $members $index $index] end $candidate]
+        if {[lindex $candidate 0] eq $domain && ![is_sync_first_stage [lindex $candidate 1]]} {
+          set members [linsert [lreplace $members $index $index] $last $candidate]
           break
         }
       }
@@ -348,8 +351,9 @@ proc buffer_tree {port} {
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group])}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group])}]
       set name "${port}_tree_${level}_$buffers"
+      # Netlist readers refuse a net and a cell of the same name
       set buffer [add_cell $::scan_buffer_master $name $x $y]
-      set net [new_net $name]
+      set net [new_net ${name}_net]
       [$buffer findITerm X] connect $net
       foreach sink $group {
         set iterm [lindex $sink 0]

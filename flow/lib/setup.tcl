@@ -45,26 +45,68 @@ proc read_physical {} {
   }
 }
 
-proc read_timing {corner} {
-  read_liberty $::platform_dir/lib/sg13g2_stdcell_$::cell_corner($corner).lib
-  foreach lib [macro_libs $corner] {
-    read_liberty $lib
+proc read_timing {corners} {
+  if {[llength $corners] == 1} {
+    read_liberty $::platform_dir/lib/sg13g2_stdcell_$::cell_corner($corners).lib
+    foreach lib [macro_libs $corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::platform_dir/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+    foreach lib [macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # Cells that only the scan steps or the RTL wrappers place
 set dont_use_cells {sg13g2_sdfrbp* sg13g2_sdfbbp* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dllrq_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+# Behind the tree the port budgets count from the mean clock arrival (at_mean_arrival),
+# so the SDC is read after the parasitics that set that arrival.
+set clock_tree_built 0
+set repair_corners {slow fast}
+
+proc read_constraints {{parasitics ""}} {
   source $::platform_dir/setRC.tcl
+  switch -- $parasitics {
+    placement { estimate_parasitics -placement }
+    global_route { estimate_parasitics -global_routing }
+    extracted { extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules }
+  }
+  read_sdc $::env(SDC_FILE)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use $::dont_use_cells
+  keep_abutted_nets
 }
 
-proc load_stage {name} {
+# A net that joins a port to the abutted pin of a block has no row nearby, so a buffer
+# on it would sit far off in a channel. Repairs leave those nets alone.
+proc keep_abutted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} continue
+    if {[[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets]} {
+    set_dont_touch [get_nets $nets]
+  }
+}
+
+proc load_stage {name {corners ""} {parasitics ""}} {
+  if {$corners eq ""} {
+    set corners $::corner
+  }
   read_db $::results/$name.odb
-  read_timing $::corner
-  read_constraints
+  read_timing $corners
+  read_constraints $parasitics
 }
 
 proc save_stage {name} {

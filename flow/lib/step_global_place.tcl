@@ -6,6 +6,10 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_placement -timing_driven -density $place_density
+set place_options [list -timing_driven -density $place_density]
+if {$place_routability_driven} {
+  lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 report_design_area
 save_stage 5_global_place

@@ -7,6 +7,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that wire and load outside are
+# decoupled from the logic. Clock and constant ports are left out.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

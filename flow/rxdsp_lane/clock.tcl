@@ -22,3 +22,9 @@ set max_skew {smp 0.6 rxclk 0.6 txclk 0.6}
 # SRAM CLOCK PINS
 # The read path from the SRAM binds, so its clock pins are taken early within the skew cap.
 set sram_clock_advance 0.3
+
+# TEST CLOCK
+set test_clock_port test_clk
+set test_mode_port test_mode
+set test_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set test_clock_tolerance 0.1

@@ -11,3 +11,21 @@ set spare_pitch 100.0
 # REPAIR
 set setup_margin 0.0
 set max_repair_buffers 0.1
+
+# ANTENNAS
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set protect_block_pins 0
+
+# FILL
+# Plain fill only, since the decap cells break M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ROUTED REPAIR
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
+
+# In shift the tester's toggles reach their synchronizers through little more than the
+# port buffer. Once the test clock was balanced at the slow corner, cfg_toggle missed
+# hold into txclk by 0.001 ns at the fast one, and the others kept under 0.01 ns.
+set eco_hold_pins {u_config.u_sync_cfg_toggle*.sync_stage1*/D u_lms.u_sync_error_toggle.sync_stage1*/D}

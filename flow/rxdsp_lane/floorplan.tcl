@@ -25,4 +25,5 @@ set north_pins_west [expr {$column_east + 40.0}]
 pins_on_edge {smp afe_adc* afe_phase*} bottom:*
 pins_on_edge {rxclk txclk test_clk test_mode scan_* rst_* tx_sym* fifo_* err_* cfg_* lane_status* phase_code*} \
   top:$north_pins_west-[expr {$die_width - 10.0}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 \
+  {*}[strap_exclusions {top bottom}]

@@ -20,6 +20,7 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
+set route_iterations 64
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # POWER
@@ -43,3 +44,4 @@ set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
 
 # PLACEMENT
 set place_density 0.60
+set place_routability_driven 0

@@ -6,6 +6,8 @@ set hold_buffer sg13g2_dlygate4sd3_1
 # The lanes' views carry no antenna values, so each lane input gets a diode cell
 # beside it before global routing.
 set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set protect_block_pins 1
 
 # SPARES
 set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_1}
@@ -14,3 +16,12 @@ set spare_pitch 200.0
 # REPAIR
 set setup_margin 0.0
 set max_repair_buffers 0.1
+
+# FILL
+# Plain fill only, since the decap cells break M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ROUTED REPAIR
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
+set eco_hold_pins {}

@@ -25,7 +25,8 @@ set min_route_layer Metal2
 set max_route_layer TopMetal1
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_iterations 64
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # POWER
 # Horizontal TopMetal2 straps run over the whole block and feed the lanes' TopMetal1
@@ -49,3 +50,5 @@ set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
 
 # PLACEMENT
 set place_density 0.60
+# The centre slice holds alignment, APB and the clock roots, and crowds Metal3 there.
+set place_routability_driven 1

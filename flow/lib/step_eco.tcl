@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/report.tcl
+
+set clock_tree_built 1
+load_stage 10_route $repair_corners extracted
+set_routing_layers -signal $min_route_layer-$max_route_layer
+report_summary 11_eco_before
+
+# REPAIR ON THE ROUTED DATABASE
+# Only ends that miss on extracted wires are mended: the hold margin of the earlier
+# stages is not asked for again, since each edit reroutes its neighbours.
+set setup_miss [expr {[worst_slack -max] < $eco_setup_margin}]
+set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
+set hold_pins [get_pins -quiet $eco_hold_pins]
+if {$setup_miss || $hold_miss || [llength $hold_pins]} {
+  set block [ord::get_db_block]
+  set before [lmap inst [$block getInsts] { $inst getName }]
+  global_route -start_incremental
+
+  # Ends that only the shift mode times get a delay cell each
+  set count 0
+  foreach pin $hold_pins {
+    set name [get_full_name $pin]
+    set owner [$block findInst [get_full_name [$pin instance]]]
+    set location [lmap value [$owner getLocation] { microns $value }]
+    set_dont_touch [insert_buffer -buffer_cell $hold_buffer -load_pins [list $name] \
+      -location $location -buffer_name eco_hold_$count -net_name eco_hold_$count]
+    incr count
+  }
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/11_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  check_antennas -report_file $results/11_eco.antenna.rpt
+  puts "eco: [expr {[llength [$block getInsts]] - [llength $before]}] cells added"
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  puts "eco: nothing to mend"
+}
+
+report_stage 11_eco keep
+report_summary 11_eco
+save_stage 11_eco
