@@ -169,14 +169,19 @@ pclk cycles of it starting.
 Access to a domain in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A domain's reset ends when its own synchronizer releases it, at the second
+edge of the domain's clock after the raw reset rises. No port of the domain
+accepts a transfer before that edge.
+
 An APB read or write of a register whose domain is in reset completes with
 ``apb_pslverr`` high and changes nothing. The pclk domain sees another
-domain's reset asynchronously, through a flag set by the raw reset and
-released by two pclk flops, so an access in the first pclk cycle after the
-raw reset rises still errs, and the first access that succeeds is at most 3
-pclk cycles after it. After its reset a domain raises its reload request,
-and the pclk side sends the whole held state again. A write that erred is
-not part of that state.
+domain's reset through a flag that the raw reset sets asynchronously and
+that is released at the second pclk edge after the raw reset rises. The
+response is registered at the end of the setup phase, so an access errs if
+the flag is set in its setup phase. The first access that succeeds therefore
+completes at the fourth pclk edge after the raw reset rises. After its reset
+a domain raises its reload request, and the pclk side sends the whole held
+state again. A write that erred is not part of that state.
 
 Outcomes where requests meet
 ----------------------------
@@ -188,11 +193,12 @@ APB write while a transfer to that domain is    accepted; the pclk copy
 in flight                                       changes, and the last value is
                                                 sent after the acknowledge
 APB access to a domain in reset                 ``apb_pslverr``, no change
-Access in the first pclk cycle after a reset    pclk reset: the register is at
-ends                                            its reset value and the access
-                                                succeeds. Other domains: as
-                                                above, it errs until the flag
-                                                releases
+Access in the first pclk cycle after a reset    pclk reset: an access whose
+ends                                            setup phase follows the
+                                                release edge succeeds, and
+                                                reads reset values. Other
+                                                domains: it errs until the
+                                                pclk flag releases, as above
 Both windows on one SRAM row                    allowed; each window reads its
                                                 own macro
 A read of a row being written                   cannot happen: the read rows
@@ -245,8 +251,8 @@ accesses to a domain in reset err.
     The registers return to their reset values and no transfer is in
     flight. When the reset ends, the pclk side sends its whole held state
     (the reset values) to every domain that is out of reset, so the other
-    domains follow within a few cycles. An access in the first cycle after
-    the reset ends succeeds.
+    domains follow within a few cycles. An access whose setup phase is in
+    the first cycle after the release edge succeeds.
 
 Together, the resets leave every domain at its reset state, and alignment
 starts once every lane has written 24 words after the last reset ends.

@@ -139,6 +139,13 @@ and it is corrected by one row (a slip) only when the distance
 A free-running counter with this band cannot step back and forth when smp sits
 on a txclk edge, since one step moves ``d`` to the middle of the band.
 
+Between two smp edges the count moves by 0, 1 or 2 rows at equal
+frequencies. A larger move can come only from a sample clock that stopped or
+glitched. The phase of smp against txclk is then unchanged, so the
+coefficients still model the same delays: ``r`` restarts at ``W_k`` less the
+distance ``d`` of the last edge without a restart, with no slip and no bank
+shift.
+
 Each tap shift register always holds consecutive rows. Position ``j`` of the
 direct register holds row ``r_k - j``, and position ``i`` of window ``q``
 holds row ``r_k - D_q - i``. At a forward slip two rows enter: the own-pair
@@ -164,14 +171,19 @@ Sample timing
 ~~~~~~~~~~~~~
 
 Let ``a(k)`` be the ADC word captured at smp edge ``k``. It is delayed in
-the lane so that it meets the direct row ``R = r_(k+8)`` as its tap 0. The
-delay makes tap 0 the row that crossed the top's ``tx_sym`` port within about
-one symbol of the capture of ``a(k)`` (top and lane input registers 2,
-synchronizer 2 and read gap 3 cycles, against the 8 of the delay). The direct
+the lane so that it meets the direct row ``R = r_(k+5)`` as its tap 0. A
+symbol reaches row ``R`` about 5 sample periods before the edge at which
+``r`` selects it (top and lane input registers, the write, two synchronizer
+flops and the read gap of 3), so tap 0 carries the row that crossed the top's
+``tx_sym`` port within about one symbol of the capture of ``a(k)``. The direct
 taps so cover an echo that reaches ``afe_adc`` 0 to ``ECHO_DIRECT_TAPS - 1``
 symbols after its symbol crossed ``tx_sym``, plus or minus one symbol of slip
 band, and window ``q`` covers ``D_q`` to ``D_q + 7`` symbols. The strong
 hybrid echo, which returns within a symbol, falls on tap 0 or 1.
+
+The first delay chosen met ``r_(k+8)``. The testbench showed that an echo
+returning within one symbol then converged on tap 3, so three taps modelled
+no echo at all, and the delay was shortened by three samples.
 
 Arithmetic
 ~~~~~~~~~~

@@ -3,13 +3,13 @@ module lane_adc (
   input        clk,
   input        reset_n,
   input  [9:0] afe_adc,
-  output [9:0] aligned_sample    // a(k) at the edge the taps hold r(k+8)
+  output [9:0] aligned_sample    // a(k) at the edge the taps hold r(k+5)
 );
 
   // The capture register is placed at the pins and takes afe_adc with no
-  // logic before it. Twelve further registers bring a(k) to the edge at
-  // which the tap registers hold the row r(k+8).
-  localparam integer DELAY = 12;
+  // logic before it. Nine further registers bring a(k) to the edge at
+  // which the tap registers hold the row r(k+5).
+  localparam integer DELAY = 9;
 
   reg [9:0] capture;
   reg [10*DELAY-1:0] delay_line;
