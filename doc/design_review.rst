@@ -41,7 +41,8 @@ First reading
      - high
      - Validity kept outside the SRAM from the write pointer and a wrapped
        flag; unwritten rows and every row during a txclk reset read as zero.
-     - Four-state reset simulation (open); bench run ``test=reset_txclk``.
+     - Four-state reset simulation with the kit's SRAM model and window
+       offsets 0 and 242 (``make xcheck``); bench run ``test=reset_txclk``.
    * - 4
      - A read row taken as ``w - 3`` every cycle dithers when smp sits on a
        txclk edge, moving every tap against its coefficient.
