@@ -524,3 +524,16 @@ clock-check-bad: $(LANE)/7_place.v $(TOP)/7_place.v $(CHECKS)/parasitics/rxdsp_l
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
   clock-check clock-check-bad checks-bad
 checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad
+
+# SIGN-OFF
+# Every level from the sources to GDS, the whole sign-off of the lane and
+# then of the top, and the project's own checks. The lane runs first, since
+# the top's levels check reads its report.
+.PHONY: signoff project-checks
+
+project-checks: check-lane check-top xcheck scan-shift flat-timing gray-table clock-check
+
+signoff: all
+	signoff run signoff/rxdsp_lane.toml -j 8 --out $(BUILD)/signoff/rxdsp_lane
+	signoff run signoff/rxdsp_top.toml -j 8 --out $(BUILD)/signoff/rxdsp_top
+	$(MAKE) project-checks
