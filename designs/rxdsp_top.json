@@ -88,7 +88,15 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=slew",
+      "+test=deskew",
+      "+test=reset_smp",
+      "+test=reset_domains",
+      "+test=reset_all +seed=2",
+      "+test=apb",
+      "+test=dither",
+      "+test=fill +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

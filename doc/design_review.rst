@@ -34,7 +34,8 @@ First reading
      - high
      - Each read pointer is loaded with its own synchronized write pointer
        less ``16 + deskew_p``, deskew signed -7 to +7.
-     - Bench run ``test=deskew``.
+     - Bench run ``test=deskew`` (``deskew_static``,
+       ``deskew_after_restart``, ``deskew_after_rxclk_reset``).
    * - 3
      - The SRAM starts unknown, so an unknown row reaches the canceller at
        power-up, and old rows look valid after a txclk reset.
@@ -42,14 +43,16 @@ First reading
      - Validity kept outside the SRAM from the write pointer and a wrapped
        flag; unwritten rows and every row during a txclk reset read as zero.
      - Four-state reset simulation with the kit's SRAM model and window
-       offsets 0 and 242 (``make xcheck``); bench run ``test=reset_txclk``.
+       offsets 0 and 242 (``make xcheck``); bench run
+       ``test=reset_domains`` (``txclk_reset_keeps_coefficients``).
    * - 4
      - A read row taken as ``w - 3`` every cycle dithers when smp sits on a
        txclk edge, moving every tap against its coefficient.
      - high
      - Free-running read row with a slip only outside ``3 +- 1``; banks shift
        one tap at a slip.
-     - Bench run ``test=slew`` (smp parked on a txclk edge and dithered).
+     - Bench run ``test=dither`` (``dither_one_slip``, ``dither_drift``),
+       with smp parked on a txclk edge and dithered.
    * - 5
      - A short smp reset of one lane restarts its write pointer while its
        read pointer runs on, and the pair comes out up to 12 symbols off with
@@ -57,27 +60,31 @@ First reading
      - high
      - The top sees every raw smp and rxclk reset, flags it, drops valid,
        ignores that lane's pointer and realigns after the reset.
-     - Bench run ``test=reset_smp``.
+     - Bench run ``test=reset_smp`` (``smp_reset_realign``,
+       ``smp_reset_first_access``, ``alignment_wait``).
    * - 6
      - After an even number of writes a lane reset leaves the toggles equal,
        so the lane runs on reset values that APB does not show.
      - high
      - Reload request after each receiver's reset; sequence number on the
        error return; pslverr on access to a domain in reset.
-     - Bench runs ``test=apb`` and ``test=reset_all``.
+     - Bench runs ``test=apb`` (``apb_reset_after_writes``,
+       ``apb_pslverr_in_reset``, ``apb_first_access``) and
+       ``test=reset_all,seed=2`` (``smp_reset_in_transfer``).
    * - 7
      - The LMS round trip left out the canceller and FFE pipelines, so the
        update point moved with the phase.
      - medium
      - Snapshot at each group's own stage, update exactly 56 samples later,
        round trip at most 49.
-     - Bench run ``test=lms`` (fill near 28, random phases).
+     - Bench runs ``test=fill,seed=3`` (``fill_near_28``, random clock
+       phases) and ``test=workload`` (``lms_in_sequence``).
    * - 8
      - The write pointer advanced only with valid, so one idle txclk cycle
        moved every stored row.
      - medium
      - A row is written every txclk cycle, zero symbols when valid is low.
-     - Bench run ``test=lms`` (one-cycle valid gap).
+     - Bench run ``test=workload`` (``tx_valid_gap``).
    * - 9
      - Metal1 rails and TopMetal2 straps are both horizontal, so the band's
        cells get no via stack to the grid.
@@ -91,7 +98,8 @@ First reading
      - medium
      - The lane's read register feeds the DFE z stage directly; 6.6 cycles;
        no register may be added.
-     - Bench run ``test=latency``; output delay of 3.2 ns met in timing.
+     - Bench run ``test=dither`` (``phase_latency``); output delay of
+       3.2 ns met in timing.
 
 Second reading
 --------------
@@ -112,33 +120,36 @@ Second reading
      - The word holds the previous own-pair symbol in bits 14:12, and the
        last 16 rows of the other pairs are kept in flip-flops, so two rows
        enter at a forward slip.
-     - Bench run ``test=slew`` (residual echo after each slip against the
-       model).
+     - Bench run ``test=slew`` (``slip_echo_continuity``, ``slew_back``,
+       residual echo after each slip against the model).
    * - 12
      - Deskew can only be measured on a trained link, but it was loaded only
        at the alignment start.
      - medium
      - A DESKEW write while aligned steps the running read pointer by the
        change; deskew is measured again after each restart.
-     - Bench run ``test=deskew``.
+     - Bench run ``test=deskew`` (``deskew_step``).
    * - 13
      - Tap 0 was about 7 symbols older than the sample, so the hybrid echo
        matched no tap.
      - high
      - ADC words are delayed so that tap 0 is the row sent within about one
        symbol of the capture; the echo delay range is specified.
-     - Bench run ``test=workload`` (echo at tap 0).
+     - Bench run ``test=workload`` (``echo_tap0_cancelled``).
    * - 14
      - The top numbered errors by counting tags, so a fill-error restart or an
        rxclk reset left lane and top a number apart for good.
      - high
      - The lane's sequence number travels with the sample through the skew
        FIFO and comes back unchanged.
-     - Bench runs ``test=reset_rxclk`` and ``test=lms``.
+     - Bench runs ``test=reset_domains`` and ``test=fill,seed=3``
+       (``rxclk_reset_lms_continues``, ``fill_error_restart``), and
+       ``test=reset_all,seed=2`` (``rxclk_reset_in_error_return``).
    * - 15
      - A txclk reset alone made the slip rule shift every coefficient out of
        its bank.
      - high
      - Slips and adaptation freeze from the txclk reset until the pointer
        runs again, and the read row resumes at the distance kept.
-     - Bench run ``test=reset_txclk``.
+     - Bench run ``test=reset_domains``
+       (``txclk_reset_keeps_coefficients``).
