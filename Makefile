@@ -49,10 +49,10 @@ PREVIOUS_eco := 10_route
 PREVIOUS_fill := 11_eco
 SCRIPTS_floorplan := flow/lib/floorplan.tcl
 SCRIPTS_scan_swap := flow/lib/floorplan.tcl flow/lib/scan.tcl
-SCRIPTS_pdn := flow/lib/pdn.tcl
+SCRIPTS_pdn := flow/lib/floorplan.tcl flow/lib/pdn.tcl
 SCRIPTS_global_place :=
 SCRIPTS_scan_stitch := flow/lib/floorplan.tcl flow/lib/scan.tcl
-SCRIPTS_place := flow/lib/report.tcl
+SCRIPTS_place := flow/lib/floorplan.tcl flow/lib/report.tcl
 SCRIPTS_clock := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/report.tcl
 SCRIPTS_global_route := flow/lib/floorplan.tcl flow/lib/antenna.tcl flow/lib/report.tcl
 SCRIPTS_route := flow/lib/report.tcl
@@ -118,7 +118,8 @@ $(2)/final.gds: $(2)/gds.stamp
 endef
 
 LANE_SETUP := flow/rxdsp_lane/setup.tcl flow/rxdsp_lane/clock.tcl flow/rxdsp_lane/eco.tcl
-TOP_SETUP := flow/rxdsp_top/setup.tcl flow/rxdsp_top/clock.tcl flow/rxdsp_top/eco.tcl flow/rxdsp_lane/setup.tcl
+TOP_SETUP := flow/rxdsp_top/setup.tcl flow/rxdsp_top/clock.tcl flow/rxdsp_top/eco.tcl flow/rxdsp_lane/setup.tcl \
+  constraints/rxdsp_top.shift.sdc
 LANE_LIBS := $(SRAM_LIB_slow)
 LANE_LEFS := $(SRAM_DIR)/lef/$(SRAM).lef
 TOP_LIBS := $(LANE)/abstract/rxdsp_lane_slow.lib
@@ -181,7 +182,7 @@ $(TOP)/equivalence.pass: $(TOP)/equivalence.stamp
 # Each corner's view is written in a session of its own, from constraints without the
 # driving cells, which name the slow library.
 $(LANE)/abstract.stamp: $(LANE)/12_fill.odb FORCE
-	$(call stamp,$(LANE)/12_fill.odb $(LANE_SDC) $(FLOW_COMMON) $(LANE_SETUP) flow/lib/step_abstract.tcl flow/lib/abstract.tcl)
+	$(call stamp,$(LANE)/12_fill.odb $(LANE_SDC) $(FLOW_COMMON) $(LANE_SETUP) flow/lib/step_abstract.tcl flow/lib/abstract.tcl flow/lib/clock.tcl)
 
 $(LANE)/abstract/rxdsp_lane.views.sdc: $(LANE)/abstract.stamp
 	@mkdir -p $(@D)
@@ -204,7 +205,7 @@ $(TOP)/placed.def: $(TOP)/7_place.odb
 
 # OUTLINE FROM THE SYNTHESIZED AREA
 outline-lane: $(LANE)/synth/rxdsp_lane.v
-	@tclsh flow/lib/outline.tcl $$(awk '/^area /{print $$2; exit}' $(LANE)/synth/summary.txt) 0.52 162.54
+	@tclsh flow/lib/outline.tcl $$(awk '/^area /{print $$2; exit}' $(LANE)/synth/summary.txt) 0.52 162.54 7.56
 
 # PICTURES
 picture-lane: $(LANE)/12_fill.odb
@@ -282,9 +283,11 @@ SIGNOFF_CI := $(BUILD)/signoff/ci
 
 ci: ci-function ci-flow place-top check-top ci-early
 
+# Mutants are drawn at the top, over the RTL of both levels, and coverage
+# counts from the RTL freeze on.
 ci-function:
-	signoff run signoff/rxdsp_top.toml --only lock,design,bench --out $(SIGNOFF_CI)/rxdsp_top.function
-	signoff run signoff/rxdsp_lane.toml --only lock,design,bench --out $(SIGNOFF_CI)/rxdsp_lane.function
+	signoff run signoff/rxdsp_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_CI)/rxdsp_top.function
+	signoff run signoff/rxdsp_lane.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_lane.function
 
 ci-early: place-lane place-top
 	signoff run signoff/rxdsp_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane.early

@@ -456,8 +456,13 @@ Floorplan
 
 The outline is a 4:1 rectangle along the port's AFE.
 
-* Lanes a to d sit side by side along the south edge in pair order, all in
-  R0, 1024.80 x 892.08 um each, with 40 um channels between them.
+* Lanes a to d sit side by side in pair order, all in R0, 1024.80 x 884.52 um
+  each, with 40 um channels between them. They stand on a strip of two rows
+  (7.56 um) of the top along the south edge.
+* The strip holds a buffer for each port that goes to a lane's south pin
+  (ADC, phase code). Each such port sits on the south edge right below its
+  lane pin, so that every lane still faces its AFE slice. The strip's upper
+  row is left empty, so that no rail of the top touches a lane's edge rail.
 * In each lane the three SRAMs (420 x 137 um) form a column flush with the
   lane's north-west corner, in R0, with their pin edges facing south. The
   transmit inputs enter from the north, the ADC from the south, and the
@@ -469,24 +474,29 @@ The outline is a 4:1 rectangle along the port's AFE.
 * The die is 4219.20 x 1054.62 um (4,449,660 um2).
 
 With four lanes and three 40 um channels, a 4:1 outline gives
-``4 W + 120 = 4 (H + B)``, so lane width ``W = H + B - 30 um`` for lane height
-``H`` and band height ``B``. The band is sized first. The top's own logic is
-about 25,400 cells (the plan estimated 14,500), and with scan and repair it
-places at about 455,000 um2. At no more than 60 % of the band and channels it
-needs about 760,000 um2, so 43 rows. The lane is then sized from its
-synthesized cells and SRAMs (471,995 um2 at 16 direct taps) at 52 %
-utilization: 907,683 um2, which with ``W = H + B - 30 um`` gives H = 889 um,
-rounded up to 236 rows, and W = 1024.80 um (51.6 % at the freeze). The
-derivation is in the run records *Lane outline and first placement* and
-*Band of 43 rows*, and ``make outline-lane`` repeats it for a new netlist.
+``4 W + 120 = 4 (H + B + S)``, so lane width ``W = H + B + S - 30 um`` for
+lane height ``H``, band height ``B`` and strip height ``S``. The band is sized
+first. The top's own logic is about 25,400 cells (the plan estimated 14,500),
+and with scan and repair it places at about 455,000 um2. At no more than 60 %
+of the band and channels it needs about 760,000 um2, so 43 rows. The strip
+needs one row of port buffers and one row of clearance, so 2 rows. The lane is
+then sized from its synthesized cells and SRAMs (470,791 um2 at 16 direct
+taps) at 52 % utilization: 905,368 um2, which with ``W = H + B + S - 30 um``
+gives H = 884 um, rounded up to 234 rows (884.52 um), and W = 1024.80 um
+(51.9 % at the freeze). The derivation is in the run records *Lane outline and
+first placement*, *Band of 43 rows* and *Port strip under the lanes*, and
+``make outline-lane`` repeats it for a new netlist.
 
 The lanes route on Metal1 to Metal5 with their grid on Metal5 (across the
 SRAMs' Metal4 supply pins) and TopMetal1 (the lane's supply pins). The top
 routes to TopMetal1 and uses TopMetal2 for power. Its horizontal TopMetal2
 straps run over the whole block and feed each lane's TopMetal1 pins. Because
 the Metal1 rails and TopMetal2 are both horizontal, the band and channels
-also get vertical TopMetal1 straps down to the rails. The 3 % static IR drop
-is shared as 2 % in the lane and 1 % in the top.
+also get vertical TopMetal1 straps down to the rails. The band's straps reach
+down to its lowest rail, since the lanes' grids keep no halo above the lanes.
+Under each lane the strip's rails are fed by short TopMetal1 stubs that abut
+the lane's own TopMetal1 supply pins. The 3 % static IR drop is shared as 2 %
+in the lane and 1 % in the top.
 
 Clocks, scan and test
 ---------------------

@@ -9,6 +9,7 @@ set targets(rxdsp_lane) {
   utilization_tolerance 0.015
   placed_utilization_max 0.60
   band_height 162.54
+  strip_height 7.56
   channel_width 40.0
   macro_orientation R0
   macro_count 3
@@ -22,6 +23,7 @@ set targets(rxdsp_lane) {
 set targets(rxdsp_top) {
   utilization_max 0.60
   band_height 162.54
+  strip_height 7.56
   channel_width 40.0
   macro_orientation R0
   macro_count 4
@@ -67,6 +69,7 @@ expect {$supply_pin_layer eq $target(supply_pin_layer)} "supply pins on $target(
 expect {$scan_chains == $target(scan_chains)} "$target(scan_chains) scan chains are asked for ($scan_chains)"
 expect {$channel_width == $target(channel_width)} "channels of $target(channel_width) um ($channel_width)"
 expect {$band_height == $target(band_height)} "band of $target(band_height) um ($band_height)"
+expect {$strip_height == $target(strip_height)} "port strip of $target(strip_height) um ($strip_height)"
 
 # AREA
 set cell_area 0.0
@@ -94,8 +97,9 @@ if {$design eq "rxdsp_lane"} {
     [format "utilization at the outline freeze %.3f is %.2f +- %.3f" $frozen $target(utilization) $target(utilization_tolerance)]
   expect {$placed_utilization <= $target(placed_utilization_max)} \
     [format "placed utilization %.3f at most %.2f" $placed_utilization $target(placed_utilization_max)]
-  expect {[near $die_w [expr {$die_h + $target(band_height) - 30.0}] 4.0]} \
-    [format "width %.2f = height + band - 30 um (%.2f)" $die_w [expr {$die_h + $target(band_height) - 30.0}]]
+  set rule_width [expr {$die_h + $target(band_height) + $target(strip_height) - 30.0}]
+  expect {[near $die_w $rule_width 4.0]} \
+    [format "width %.2f = height + band + strip - 30 um (%.2f)" $die_w $rule_width]
 } else {
   set own_area [expr {$die_area - $macro_area}]
   set own_utilization [expr {$cell_area / $own_area}]
@@ -131,7 +135,7 @@ if {$design eq "rxdsp_lane"} {
   set previous ""
   foreach macro [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
     set box [$macro getBBox]
-    expect {[$box yMin] == [$die yMin]} "[$macro getName] on the south edge"
+    expect {[$box yMin] == [$die yMin] + [dbu $target(strip_height)]} "[$macro getName] on the port strip"
     if {$previous ne ""} {
       expect {[string compare [$previous getName] [$macro getName]] < 0} "[$macro getName] east of [$previous getName]"
       expect {[near [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]] $channel_width 0.5]} \

@@ -27,4 +27,7 @@ Run   Level   Stage        WNS (ns)  TNS      Hold     Overflow  DRC   Area (um2
 007   top     route        +0.771    0.000    +0.056  28        1,358 n/a          pins inside the lanes' obstruction
 007   top     route        +0.717    0.000    +0.054  34        11    n/a          pins opened, VDD stacks left
 007   top     route        +0.676    0.000    +0.063  53        0     469,747      pins clear of both straps
+009   lane    route        +0.268    0.000    +0.063  1         0     365,994      234 rows, 1024.80 x 884.52 um
+009   top     route        +0.419    0.000    +0.082  2,340     280   n/a          strip rows cut, discarded
+009   top     route        +0.418    0.000    +0.095  461       0     490,625      port strip, shift hold repair
 ====  ======  ===========  ========  =======  =======  ========  ====  ===========  ===============================

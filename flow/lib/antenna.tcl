@@ -10,8 +10,6 @@ proc protect_block_pins {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      # A port abutted to the pin needs no wire in this level
-      if {[llength [$net getBTerms]] > 0 && [llength [$net getITerms]] == 1} continue
       if {[$iterm isInputSignal]} {
         set places [list [iterm_centre $iterm]]
       } else {

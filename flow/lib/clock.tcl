@@ -148,22 +148,40 @@ proc balance_test_clock {scene} {
   set_case_analysis 1 [get_ports $::test_mode_port]
   estimate_parasitics -placement
 
-  set latest 0.0
+  # Each entry: the pin that takes delay cells, the pin measured, the latency added
+  # beyond it and the place of the cells
+  set entries {}
   foreach {clock mux pin} $representatives {
-    set arrival($clock) [clock_arrival $pin $scene]
-    set latest [expr {max($latest, $arrival($clock))}]
+    lappend entries $clock "[$mux getName]/A1" $pin 0.0 [lmap value [$mux getLocation] { microns $value }]
+  }
+
+  # Hardened blocks clock their registers through their own muxes and trees, which the
+  # views do not time from test_clk. Their latency, written beside the views, is added
+  # to the arrival at their test_clk pins. Delay cells at those pins came out far later
+  # once routed than estimated here, so the blocks only set the arrival to meet.
+  foreach inst [macro_insts] {
+    set latency_file $::env(ABSTRACT_DIR)/[[$inst getMaster] getName]_$scene.test_clock.tcl
+    if {![file exists $latency_file]} continue
+    source $latency_file
+    set pin "[$inst getName]/$::test_clock_port"
+    lappend entries [$inst getName] "" $pin $lane_test_clock_latency {}
+  }
+
+  set latest 0.0
+  foreach {name load_pin pin offset location} $entries {
+    set arrival($name) [expr {[clock_arrival $pin $scene] + $offset}]
+    set latest [expr {max($latest, $arrival($name))}]
   }
   set added 0
-  foreach {clock mux pin} $representatives {
-    set start $arrival($clock)
-    set cells $::test_clock_delay_cells
-    while {[llength $cells] && $latest - $arrival($clock) > $::test_clock_tolerance} {
-      set location [lmap value [$mux getLocation] { microns $value }]
+  foreach {name load_pin pin offset location} $entries {
+    set start $arrival($name)
+    set cells [expr {$load_pin eq "" ? {} : $::test_clock_delay_cells}]
+    while {[llength $cells] && $latest - $arrival($name) > $::test_clock_tolerance} {
       set delay [insert_buffer -buffer_cell [lindex $cells 0] \
-        -load_pins [list "[$mux getName]/A1"] -location $location \
-        -buffer_name test_clock_delay_$clock -net_name test_clock_delay_$clock]
+        -load_pins [list $load_pin] -location $location \
+        -buffer_name test_clock_delay_$name -net_name test_clock_delay_$name]
       estimate_parasitics -placement
-      set after [clock_arrival $pin $scene]
+      set after [expr {[clock_arrival $pin $scene] + $offset}]
       # A cell that would carry the domain past the latest one is taken out again, and
       # the next smaller one tried. A domain later than the mean would leave the
       # tester's inputs into it short of hold.
@@ -174,10 +192,10 @@ proc balance_test_clock {scene} {
         continue
       }
       set_dont_touch $delay
-      set arrival($clock) $after
+      set arrival($name) $after
       incr added
     }
-    puts [format "clock: %s in shift at %.3f ns, was %.3f, latest domain %.3f" $clock $arrival($clock) $start $latest]
+    puts [format "clock: %s in shift at %.3f ns, was %.3f, latest %.3f" $name $arrival($name) $start $latest]
   }
   set_case_analysis 0 [get_ports $::test_mode_port]
   delete_clock [get_clocks balance_test]

@@ -75,3 +75,24 @@ proc track_step {layer} {
   lassign [$grid getGridPatternX 0] origin count step
   microns $step
 }
+
+# Each buffer on a port of the south edge goes into the strip right above its pin,
+# since the legalizer would otherwise take the nearest free rows in a channel and the
+# wires would crowd along the strip.
+proc place_strip_buffers {} {
+  set block [ord::get_db_block]
+  set die_bottom [[$block getDieArea] yMin]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set pin [$bterm getBBox]
+    if {[$pin yMin] > $die_bottom || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      $inst setLocation [$pin xMin] $die_bottom
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "place: $moved port buffers moved into the strip"
+}

@@ -1,11 +1,11 @@
-# Usage: tclsh outline.tcl AREA_UM2 UTILIZATION BAND_UM
-lassign $argv area utilization band
+# Usage: tclsh outline.tcl AREA_UM2 UTILIZATION BAND_UM STRIP_UM
+lassign $argv area utilization band strip
 set row 3.78
 set site 0.48
 
-# W * H = area / utilization with W = H + band - 30 um
+# W * H = area / utilization with W = H + band + strip - 30 um
 set need [expr {$area / $utilization}]
-set extra [expr {$band - 30.0}]
+set extra [expr {$band + $strip - 30.0}]
 set height [expr {(-$extra + sqrt($extra * $extra + 4.0 * $need)) / 2.0}]
 set rows [expr {int(ceil($height / $row))}]
 set height [expr {$rows * $row}]

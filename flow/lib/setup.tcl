@@ -82,22 +82,6 @@ proc read_constraints {{parasitics ""}} {
     set_propagated_clock [all_clocks]
   }
   set_dont_use $::dont_use_cells
-  keep_abutted_nets
-}
-
-# A net that joins a port to the abutted pin of a block has no row nearby, so a buffer
-# on it would sit far off in a channel. Repairs leave those nets alone.
-proc keep_abutted_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} continue
-    if {[[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} {
-      lappend nets [$net getName]
-    }
-  }
-  if {[llength $nets]} {
-    set_dont_touch [get_nets $nets]
-  }
 }
 
 proc load_stage {name {corners ""} {parasitics ""}} {

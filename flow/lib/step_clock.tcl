@@ -57,3 +57,24 @@ report_stage 8_clock keep
 report_summary 8_clock
 write_verilog $results/8_clock.v
 save_stage 8_clock
+
+# SHIFT HOLD
+# In shift every domain runs on test_clk, so the crossings between domains become hold
+# paths that the functional constraints never time. They are repaired under the shift
+# constraints, which replace the functional ones for the rest of this step.
+if {[info exists shift_hold_margin]} {
+  regsub {\.func\.sdc$} $::env(SDC_FILE) .shift.sdc shift_sdc
+  set_mode shift
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  puts "clock: shift hold before repair [format %.3f [worst_slack -min]] ns"
+  repair_timing -hold -hold_margin $shift_hold_margin
+  detailed_placement
+  global_connect
+  check_placement
+  estimate_parasitics -placement
+  puts "clock: shift hold after repair [format %.3f [worst_slack -min]] ns"
+  write_verilog $results/8_clock.v
+  save_stage 8_clock
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/report.tcl
 
 load_stage 6_scan_stitch
@@ -11,6 +12,10 @@ foreach {layer adjustment} $layer_adjustments {
 # Every switching port gets a buffer of its own, so that wire and load outside are
 # decoupled from the logic. Clock and constant ports are left out.
 buffer_ports
+if {[info exists strip_rows]} {
+  place_strip_buffers
+  detailed_placement
+}
 
 estimate_parasitics -placement
 repair_design

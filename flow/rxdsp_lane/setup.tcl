@@ -5,15 +5,17 @@ set macro_masters {RM_IHPSG13_2P_256x16_c2_bm_bist}
 set macro_orientation R0
 
 # OUTLINE
-# Frozen from the synthesized netlist (16 direct taps): 471,995 um2 of cells and
-# SRAMs at 52 % need 907,683 um2. The top band takes 43 rows (162.54 um), so
-# W = H + B - 30 um gives H = 889 um, rounded up to 236 rows (892.08 um), and W
-# to 2135 sites (1024.80 um), so 51.6 % at the freeze.
+# Frozen from the synthesized netlist (16 direct taps): 470,791 um2 of cells and
+# SRAMs at 52 % need 905,368 um2. The top band takes 43 rows (162.54 um) and the top's
+# port strip 2 rows (7.56 um) under the lanes, so W = H + B + S - 30 um gives
+# H = 884 um, rounded up to 234 rows (884.52 um), and W to 2135 sites (1024.80 um),
+# so 51.9 % at the freeze.
 set target_utilization 0.52
 set band_height 162.54
+set strip_height 7.56
 set channel_width 40.0
 set die_width 1024.80
-set die_height 892.08
+set die_height 884.52
 
 # ROUTING
 set min_route_layer Metal2

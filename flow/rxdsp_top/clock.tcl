@@ -14,8 +14,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffer_distance 150
 set cts_max_skew 0.4
 
-# smp_a to smp_d run straight from their pins to the abutted lane pins. The tree
-# builder buffers them anyway, out into the band and back, so those buffers are removed.
+# smp_a to smp_d run straight across the strip from their pins to the lane pins. The
+# tree builder buffers them anyway, out into the band and back, so those buffers are
+# removed.
 set straight_clocks {smp_a smp_b smp_c smp_d}
 
 # LIMITS
@@ -28,3 +29,4 @@ set test_clock_port test_clk
 set test_mode_port test_mode
 set test_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set test_clock_tolerance 0.1
+set shift_hold_margin 0.05

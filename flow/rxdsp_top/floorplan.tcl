@@ -1,14 +1,17 @@
 # LANES
-# Along the south edge in pair order, R0, with a channel between neighbours. Each lane
-# starts on the upright pin layer's track grid, or its pins lie between the top's tracks
-# and the router finds no access to them. The channels then come out at 39.90 um.
+# Along the south edge in pair order, R0, on the port strip, with a channel between
+# neighbours. Each lane starts on the upright pin layer's track grid, or its pins lie
+# between the top's tracks and the router finds no access to them. The channels then
+# come out at 39.90 um.
 set track_pitch [track_step $pin_layer_vertical]
 set x 0.0
 foreach lane [macro_insts] {
   set snapped [expr {floor($x / $track_pitch + 1e-6) * $track_pitch}]
-  fix_macro $lane $snapped 0.0 $macro_orientation
+  fix_macro $lane $snapped $strip_height $macro_orientation
   set x [expr {$x + $lane_width + $channel_width}]
 }
+# The halo also takes the strip's upper row, so that no rail of the top touches the
+# lanes' own edge rails.
 set macro_halo 2.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -19,13 +22,15 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set lanes [macro_insts]
 foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
   create_blockage -soft -region [list [microns [[$west getBBox] xMax]] 0 \
-    [microns [[$east getBBox] xMin]] $lane_height]
+    [microns [[$east getBBox] xMin]] [expr {$strip_height + $lane_height}]]
 }
 
 # SOUTH PINS
-# The lanes sit on the south edge, so each port that goes straight to a lane's south
-# pin takes that pin's shape and abuts it.
-set abutted 0
+# Each port that goes to a lane's south pin sits on the die edge right below that pin,
+# with the same shape, so that the lane faces its AFE slice. The port buffer stands
+# between them in the strip.
+set below 0
+set die_bottom [[[ord::get_db_block] getDieArea] yMin]
 foreach lane [macro_insts] {
   set origin [$lane getLocation]
   foreach iterm [$lane getITerms] {
@@ -37,15 +42,15 @@ foreach lane [macro_insts] {
         set bterm [lindex [$net getBTerms] 0]
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin [$box getTechLayer] \
-          [expr {[lindex $origin 0] + [$box xMin]}] [$box yMin] \
-          [expr {[lindex $origin 0] + [$box xMax]}] [$box yMax]
+          [expr {[lindex $origin 0] + [$box xMin]}] $die_bottom \
+          [expr {[lindex $origin 0] + [$box xMax]}] [expr {$die_bottom + [$box yMax] - [$box yMin]}]
         $pin setPlacementStatus FIRM
-        incr abutted
+        incr below
       }
     }
   }
 }
-puts "floorplan: $abutted ports abut lane pins"
+puts "floorplan: $below ports below lane pins"
 
 # OTHER PINS
 set centre [expr {$die_width / 2}]

@@ -6,11 +6,14 @@ set macro_masters {rxdsp_lane}
 set macro_orientation R0
 
 # OUTLINE
-# Four lanes with three channels of 40 um between them along the south edge. The band
+# Four lanes with three channels of 40 um between them, lifted by a strip of two rows
+# along the south edge that holds the buffers of the lanes' south ports. The band
 # takes 43 rows (162.54 um) above the lanes: the top's 25,600 cells place at about
 # 453,000 um2 with scan and repair, which is 57 % of the band and channels.
 set band_height 162.54
 set band_rows 43
+set strip_rows 2
+set strip_height [expr {$strip_rows * 3.78}]
 set channel_width 40.0
 set lane_settings [interp create]
 $lane_settings eval [list source $flow_dir/rxdsp_lane/setup.tcl]
@@ -18,7 +21,7 @@ set lane_width [$lane_settings eval set die_width]
 set lane_height [$lane_settings eval set die_height]
 interp delete $lane_settings
 set die_width [expr {4 * $lane_width + 3 * $channel_width}]
-set die_height [expr {$lane_height + $band_rows * 3.78}]
+set die_height [expr {$strip_height + $lane_height + $band_rows * 3.78}]
 
 # ROUTING
 set min_route_layer Metal2
