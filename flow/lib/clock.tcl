@@ -19,6 +19,11 @@ proc place_clock_muxes {} {
       south { set y [expr {[$die yMin] + $row}] }
       north { set y [expr {[$die yMax] - 2 * $row}] }
     }
+    if {[info exists ::clock_mux_site] && [dict exists $::clock_mux_site $clock]} {
+      switch [dict get $::clock_mux_site $clock] {
+        band { set y [expr {[$die yMax] - [dbu $::band_height] + $row}] }
+      }
+    }
     $mux setLocation $x $y
     $mux setPlacementStatus PLACED
     puts "clock: [$mux getName] placed at [microns $x] [microns $y] beside $clock"

@@ -25,7 +25,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
 
-# In shift the tester's toggles reach their synchronizers through little more than the
+# In shift the tester's inputs reach their first registers through little more than the
 # port buffer. Once the test clock was balanced at the slow corner, cfg_toggle missed
-# hold into txclk by 0.001 ns at the fast one, and the others kept under 0.01 ns.
-set eco_hold_pins {u_config.u_sync_cfg_toggle*.sync_stage1*/D u_lms.u_sync_error_toggle.sync_stage1*/D}
+# hold into txclk by 0.001 ns at the fast one, and phase_code into the phase output
+# register by up to 0.010 ns.
+set eco_hold_pins {u_config.u_sync_cfg_toggle*.sync_stage1*/D u_lms.u_sync_error_toggle.sync_stage1*/D u_phase_out.afe_phase*/D}

@@ -5,13 +5,18 @@ set clock_roots {rxclk *u_clock_mux_rxclk* txclk *u_clock_mux_txclk* pclk *u_clo
 set clock_entry {rxclk south txclk north pclk north test_clk north}
 set rxclk_trunk {channel b-c centre_slice band}
 
+# The rxclk mux is the root of the band's tree, so it stands in the centre slice at the
+# top of the b-c channel. Rooted at the south pin, the tree spread along the port strip
+# first and took 6.4 ns to reach the band's registers.
+set clock_mux_site {rxclk band}
+
 # TREE
 # The kit's Liberty fanout limit of 8 binds the tree as well.
 set cts_cluster_size 8
 set cts_cluster_diameter 80
 set cts_buffer_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_16
-set cts_buffer_distance 150
+# set cts_buffer_distance 150
 set cts_max_skew 0.4
 
 # smp_a to smp_d run straight across the strip from their pins to the lane pins. The
