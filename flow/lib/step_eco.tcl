@@ -13,7 +13,8 @@ report_summary 11_eco_before
 set setup_miss [expr {[worst_slack -max] < $eco_setup_margin}]
 set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
 set hold_pins [get_pins -quiet $eco_hold_pins]
-if {$setup_miss || $hold_miss || [llength $hold_pins]} {
+set shift_repair [info exists eco_shift_hold_margin]
+if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
   set block [ord::get_db_block]
   set before [lmap inst [$block getInsts] { $inst getName }]
   global_route -start_incremental
@@ -33,6 +34,21 @@ if {$setup_miss || $hold_miss || [llength $hold_pins]} {
   }
   if {$hold_miss} {
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  }
+
+  # SHIFT HOLD
+  # On extracted wires the test clock reaches the blocks' registers later than the
+  # clock step estimated, so the ends that only shift times are mended here, under
+  # the shift constraints. They stay loaded to the end of this step, so the figures
+  # below are the shift mode's, and the fill step reads the functional ones again.
+  if {$shift_repair} {
+    regsub {\.func\.sdc$} $::env(SDC_FILE) .shift.sdc shift_sdc
+    set_mode shift
+    read_sdc $shift_sdc
+    set_propagated_clock [all_clocks]
+    puts "eco: shift hold before repair [format %.3f [worst_slack -min]] ns"
+    repair_timing -hold -hold_margin $eco_shift_hold_margin -hold_missed_only
+    puts "eco: shift hold after repair [format %.3f [worst_slack -min]] ns"
   }
   detailed_placement
   global_route -end_incremental

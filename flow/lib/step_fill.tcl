@@ -1,11 +1,16 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/report.tcl
 
 set clock_tree_built 1
-load_stage 11_eco $repair_corners
+load_stage 11_eco $repair_corners extracted
 
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# The routed repair may end under the shift constraints, so the final figures are
+# read here, in a session of the functional ones
+report_summary 12_fill
 
 save_stage 12_fill
 write_db $results/final.odb

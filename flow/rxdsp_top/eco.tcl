@@ -22,6 +22,10 @@ set max_repair_buffers 0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTED REPAIR
-set eco_setup_margin 0.0
+# Sign-off reads the slow corner with maximum RC, about 0.3 ns worse on the band's
+# longest rxclk path (-0.073 ns there against +0.244 here), so setup is mended with
+# that margin.
+set eco_setup_margin 0.35
 set eco_hold_margin 0.02
 set eco_hold_pins {}
+set eco_shift_hold_margin 0.05
