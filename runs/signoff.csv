@@ -1,18 +1,18 @@
 name,figure,value
 rxdsp_lane,bench_throughput_mbps,1000
-rxdsp_lane,cell_area_um2,365994
+rxdsp_lane,cell_area_um2,366108
 rxdsp_lane,core_area_um2,906456
 rxdsp_lane,die_area_um2,906456
 rxdsp_lane,excepted_endpoints,190
 rxdsp_lane,exceptions,18
-rxdsp_lane,hold_slack_ns,-0.010409
+rxdsp_lane,hold_slack_ns,0.03052
 rxdsp_lane,max_delays_ns,7
 rxdsp_lane,period_ns,8
-rxdsp_lane,power_mw,33.2243
-rxdsp_lane,setup_slack_ns,0.267348
+rxdsp_lane,power_mw,33.2247
+rxdsp_lane,setup_slack_ns,0.267347
 rxdsp_lane,synth_cells,19844
 rxdsp_lane,timed_endpoints,13228
-rxdsp_lane,wire_length_um,942768
+rxdsp_lane,wire_length_um,942823
 rxdsp_top,bench_throughput_mbps,1000
 rxdsp_top,cell_area_um2,490625
 rxdsp_top,core_area_um2,4.44965e+06
