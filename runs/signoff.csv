@@ -14,16 +14,16 @@ rxdsp_lane,synth_cells,19844
 rxdsp_lane,timed_endpoints,13228
 rxdsp_lane,wire_length_um,942823
 rxdsp_top,bench_throughput_mbps,1000
-rxdsp_top,cell_area_um2,490625
+rxdsp_top,cell_area_um2,466660
 rxdsp_top,core_area_um2,4.44965e+06
 rxdsp_top,die_area_um2,4.44965e+06
 rxdsp_top,excepted_endpoints,780
 rxdsp_top,exceptions,23
-rxdsp_top,hold_slack_ns,-1.40044
+rxdsp_top,hold_slack_ns,0.019811
 rxdsp_top,max_delays_ns,4
 rxdsp_top,period_ns,8
-rxdsp_top,power_mw,169.733
-rxdsp_top,setup_slack_ns,0.196239
+rxdsp_top,power_mw,166.149
+rxdsp_top,setup_slack_ns,0.152572
 rxdsp_top,synth_cells,25414
 rxdsp_top,timed_endpoints,17251
-rxdsp_top,wire_length_um,1.87472e+06
+rxdsp_top,wire_length_um,1.81263e+06
