@@ -26,5 +26,6 @@ Lines, branches covered    100 %, 98.5 %
 Mutants caught             87 % (26 of 30), control 90 %
 =========================  ==============================
 
-With the pending list corrected the run reads ``SIGNOFF OPEN``: drc is the
-one open check.
+With the pending list corrected, ``--only slack,levels`` passed both checks
+(39 of 39 slack items and the lane's level), so drc is the one open check.
+The whole run was not repeated.
