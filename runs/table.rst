@@ -8,28 +8,31 @@ slow corner's, hold the fast corner's), wires extracted after detailed
 routing. Overflow is the global router's total overflow, DRC the detailed
 router's markers. Area is the standard cell area without macros.
 
-===  =====  ==========  ========  =====  ======  ========  =====  ==========  ===================================
-Run  Level  Stage       WNS (ns)  TNS    Hold    Overflow  DRC    Area (um2)  Note
-===  =====  ==========  ========  =====  ======  ========  =====  ==========  ===================================
-002  lane   placement   +0.322    0.000  -0.287  n/a       n/a    382,454     24 taps, 1021.44 x 941.22 um
-002  lane   placement   +0.285    0.000  -0.228  0         n/a    352,961     16 taps, 995.04 x 914.76 um
-003  top    placement   +0.229    0.000  +0.201  46,994    n/a    456,481     band 29 rows, 81.6 %
-003  top    placement   +0.225    0.000  +0.225  18,198    n/a    455,453     band 40 rows, 62.4 %
-003  top    placement   +0.028    0.000  +0.247  n/a       n/a    454,355     later RTL, band 29 rows, 81.2 %
-004  lane   placement   +0.326    0.000  -0.216  n/a       n/a    354,082     16 taps, 1024.80 x 892.08 um
-004  top    placement   +0.008    0.000  +0.204  n/a       n/a    455,137     band 43 rows, 57.4 %
-005  lane   route       +0.324    0.000  +0.039  0         5      n/a         first route, pins on VSS via stacks
-005  lane   route       +0.268    0.000  +0.044  0         0      363,945     pins clear of the straps
-007  top    global rt.  +0.206    0.000  +0.050  21,649    n/a    n/a         logic in the channels
-007  top    route       +0.611    0.000  +0.054  21,649    6,574  n/a         routed with overflow, discarded
-007  top    global rt.  +0.712    0.000  +0.051  1,799     n/a    n/a         channels kept free
-007  top    global rt.  +0.771    0.000  +0.051  202       n/a    n/a         Metal3 adjustment 0.3
-007  top    route       +0.771    0.000  +0.056  28        1,358  n/a         pins inside the lanes' obstruction
-007  top    route       +0.717    0.000  +0.054  34        11     n/a         pins opened, VDD stacks left
-007  top    route       +0.676    0.000  +0.063  53        0      469,747     pins clear of both straps
-009  lane   route       +0.268    0.000  +0.063  1         0      365,994     234 rows, 1024.80 x 884.52 um
-009  top    route       +0.419    0.000  +0.082  2,340     280    n/a         strip rows cut, discarded
-009  top    route       +0.418    0.000  +0.095  461       0      490,625     port strip, shift hold repair
-010  lane   route       +0.268    0.000  +0.063  1         0      365,994     shift hold ends on phase_code
-010  top    route       +0.244    0.000  +0.063  128       0      n/a         rxclk mux in the centre slice
-===  =====  ==========  ========  =====  ======  ========  =====  ==========  ===================================
+===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
+Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  Note
+===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
+002  lane   placement   +0.322    0.000   -0.287  n/a       n/a    382,454     24 taps, 1021.44 x 941.22 um
+002  lane   placement   +0.285    0.000   -0.228  0         n/a    352,961     16 taps, 995.04 x 914.76 um
+003  top    placement   +0.229    0.000   +0.201  46,994    n/a    456,481     band 29 rows, 81.6 %
+003  top    placement   +0.225    0.000   +0.225  18,198    n/a    455,453     band 40 rows, 62.4 %
+003  top    placement   +0.028    0.000   +0.247  n/a       n/a    454,355     later RTL, band 29 rows, 81.2 %
+004  lane   placement   +0.326    0.000   -0.216  n/a       n/a    354,082     16 taps, 1024.80 x 892.08 um
+004  top    placement   +0.008    0.000   +0.204  n/a       n/a    455,137     band 43 rows, 57.4 %
+005  lane   route       +0.324    0.000   +0.039  0         5      n/a         first route, pins on VSS via stacks
+005  lane   route       +0.268    0.000   +0.044  0         0      363,945     pins clear of the straps
+007  top    global rt.  +0.206    0.000   +0.050  21,649    n/a    n/a         logic in the channels
+007  top    route       +0.611    0.000   +0.054  21,649    6,574  n/a         routed with overflow, discarded
+007  top    global rt.  +0.712    0.000   +0.051  1,799     n/a    n/a         channels kept free
+007  top    global rt.  +0.771    0.000   +0.051  202       n/a    n/a         Metal3 adjustment 0.3
+007  top    route       +0.771    0.000   +0.056  28        1,358  n/a         pins inside the lanes' obstruction
+007  top    route       +0.717    0.000   +0.054  34        11     n/a         pins opened, VDD stacks left
+007  top    route       +0.676    0.000   +0.063  53        0      469,747     pins clear of both straps
+009  lane   route       +0.268    0.000   +0.063  1         0      365,994     234 rows, 1024.80 x 884.52 um
+009  top    route       +0.419    0.000   +0.082  2,340     280    n/a         strip rows cut, discarded
+009  top    route       +0.418    0.000   +0.095  461       0      490,625     port strip, shift hold repair
+010  lane   route       +0.268    0.000   +0.063  1         0      365,994     shift hold ends on phase_code
+010  top    route       +0.244    0.000   +0.063  128       0      n/a         rxclk mux in the centre slice
+010  top    placement   -0.618    -0.875  +0.367  n/a       n/a    n/a         lockup latch into a scan data pin
+011  lane   sign-off    +0.267    0.000   +0.031  n/a       0      366,108     SIGNOFF PASS
+012  top    sign-off    +0.153    0.000   +0.020  n/a       239    466,660     drc open, all else passes
+===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
