@@ -524,9 +524,30 @@ clock-check-bad: $(LANE)/7_place.v $(TOP)/7_place.v $(CHECKS)/parasitics/rxdsp_l
 	  { echo "FAILED: the clock check failed for another reason, see $(CHECKS)/logs/clock_bad.log"; exit 1; }
 	@echo "the clock check refused the placed netlists, as it must"
 
+# LANE SHAPES AGAINST ITS OUTLINE
+# The top sees the lane only through its abstract, so no shape of the lane's GDS may
+# reach past the outline that the abstract gives.
+outline_shapes = OUTLINE_LEF=$(1) OUTLINE_GDS=$(2) OUTLINE_CELL=rxdsp_lane klayout -b -zz -r flow/checks/outline_shapes.py
+
+$(CHECKS)/outline_shapes.pass: $(LANE)/final.gds $(LANE)/abstract/rxdsp_lane.lef flow/checks/outline_shapes.py
+	@mkdir -p $(CHECKS)/logs
+	$(call outline_shapes,$(LANE)/abstract/rxdsp_lane.lef,$(LANE)/final.gds) | tee $(CHECKS)/logs/outline_shapes.log
+	@touch $@
+
+outline-shapes: $(CHECKS)/outline_shapes.pass
+
+outline-shapes-bad: $(LANE)/final.gds $(LANE)/abstract/rxdsp_lane.lef flow/checks/outline_shapes.py
+	@mkdir -p $(CHECKS)/bad $(CHECKS)/logs
+	@awk '$$1 == "SIZE" { $$2 = sprintf("%.3f", $$2 - 0.5) } { print }' \
+	  $(LANE)/abstract/rxdsp_lane.lef > $(CHECKS)/bad/rxdsp_lane.narrow.lef
+	@if $(call outline_shapes,$(CHECKS)/bad/rxdsp_lane.narrow.lef,$(LANE)/final.gds) > $(CHECKS)/logs/outline_shapes_bad.log; then \
+	  echo "FAILED: the outline check passed an outline 0.5 um narrower"; exit 1; fi
+	@grep "^outline: FAIL" $(CHECKS)/logs/outline_shapes_bad.log
+	@echo "the outline check refused a narrower outline, as it must"
+
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
-  clock-check clock-check-bad checks-bad
-checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad
+  clock-check clock-check-bad outline-shapes outline-shapes-bad checks-bad
+checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad
 
 # SIGN-OFF
 # Every level from the sources to GDS, the whole sign-off of the lane and

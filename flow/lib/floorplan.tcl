@@ -17,6 +17,28 @@ proc macro_insts {} {
   lmap entry [lsort -index 0 $found] { lindex $entry 1 }
 }
 
+# The floorplan snaps rows to whole rows from the die's edge, so a smaller inset is made
+# by laying the rows again higher up. Rows that would then reach within the inset of the
+# north edge are dropped.
+proc lift_rows {inset} {
+  set block [ord::get_db_block]
+  set north [expr {[[$block getDieArea] yMax] - [dbu $inset]}]
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set y [expr {$y + [dbu $inset]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    if {$y + [$site getHeight] <= $north} {
+      odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+    }
+  }
+  puts "floorplan: [llength [$block getRows]] rows from [format %.2f $inset] um"
+}
+
 proc macro_size {inst} {
   set master [$inst getMaster]
   list [microns [$master getWidth]] [microns [$master getHeight]]

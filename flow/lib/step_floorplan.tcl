@@ -9,8 +9,11 @@ read_constraints
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $core_inset_x 0 [expr {$die_width - $core_inset_x}] $die_height]
 source $platform_dir/make_tracks.tcl
+if {$core_inset_y > 0} {
+  lift_rows $core_inset_y
+}
 
 source $flow_dir/$::env(BLOCK)/floorplan.tcl
 

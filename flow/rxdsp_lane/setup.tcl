@@ -17,6 +17,12 @@ set channel_width 40.0
 set die_width 1024.80
 set die_height 884.52
 
+# The rows stand one site in from the sides and two Metal1 tracks up from the south
+# edge, 233 of them, so that the cells' wells and rails and the grid's via stacks on the
+# outer rails stay inside the outline. The top sees only the outline.
+set core_inset_x 0.48
+set core_inset_y 0.84
+
 # ROUTING
 set min_route_layer Metal2
 set max_route_layer Metal5

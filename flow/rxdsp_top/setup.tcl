@@ -22,6 +22,8 @@ set lane_height [$lane_settings eval set die_height]
 interp delete $lane_settings
 set die_width [expr {4 * $lane_width + 3 * $channel_width}]
 set die_height [expr {$strip_height + $lane_height + $band_rows * 3.78}]
+set core_inset_x 0.0
+set core_inset_y 0.0
 
 # ROUTING
 set min_route_layer Metal2
