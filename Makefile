@@ -180,19 +180,37 @@ $(TOP)/equivalence.pass: $(TOP)/equivalence.stamp
 
 # LANE ABSTRACT
 # Each corner's view is written in a session of its own, from constraints without the
-# driving cells, which name the slow library.
+# driving cells, which name the slow library. Each view holds the functional clocks'
+# arcs, from the func constraints, and the test_clk arcs, from the shift constraints.
+# The asynchronous pins' functional arcs come from a view with ideal clocks, since the
+# top bounds those paths without clock latency, and a setup arc less the lane's
+# insertion would hide up to 1.3 ns there.
+LANE_VIEW_SDC_func := $(LANE_SDC)
+LANE_VIEW_SDC_ideal := $(LANE_SDC)
+LANE_VIEW_SDC_shift := constraints/rxdsp_lane.shift.sdc
+LANE_ASYNC_PINS := rst_smp_n rst_rxclk_n rst_txclk_n cfg_data* cfg_toggle err_value* err_seq* err_toggle \
+  cfg_ack cfg_reload lane_status* fifo_wr_gray*
+
 $(LANE)/abstract.stamp: $(LANE)/12_fill.odb FORCE
-	$(call stamp,$(LANE)/12_fill.odb $(LANE_SDC) $(FLOW_COMMON) $(LANE_SETUP) flow/lib/step_abstract.tcl flow/lib/abstract.tcl flow/lib/clock.tcl)
+	$(call stamp,$(LANE)/12_fill.odb $(LANE_VIEW_SDC_func) $(LANE_VIEW_SDC_shift) $(FLOW_COMMON) $(LANE_SETUP) \
+	  flow/lib/step_abstract.tcl flow/lib/abstract.tcl flow/lib/clock.tcl flow/lib/merge_views.py)
 
-$(LANE)/abstract/rxdsp_lane.views.sdc: $(LANE)/abstract.stamp
+$(LANE)/abstract/rxdsp_lane.%.sdc: $(LANE)/abstract.stamp
 	@mkdir -p $(@D)
-	grep -v "^ *set_driving_cell" $(LANE_SDC) > $@
+	grep -v "^ *set_driving_cell" $(LANE_VIEW_SDC_$*) > $@
 
-$(LANE)/abstract/rxdsp_lane_%.lib: $(LANE)/abstract/rxdsp_lane.views.sdc
-	$(call logged,$(LANE)/logs/abstract_$*.log,CORNER=$* $(call pnr_env,rxdsp_lane,$(LANE),$<) \
-	  $(call run_pnr,flow/lib/step_abstract.tcl))
+define lane_view_rules
+$(LANE)/abstract/rxdsp_lane_$(1).$(2).lib: $(LANE)/abstract/rxdsp_lane.$(2).sdc
+	$$(call logged,$(LANE)/logs/abstract_$(1)_$(2).log,CORNER=$(1) VIEW_MODE=$(2) \
+	  $$(call pnr_env,rxdsp_lane,$(LANE),$$<) $$(call run_pnr,flow/lib/step_abstract.tcl))
+endef
+$(foreach corner,slow fast typ,$(foreach mode,func ideal shift,$(eval $(call lane_view_rules,$(corner),$(mode)))))
 
-$(LANE)/abstract/rxdsp_lane.lef: $(LANE)/abstract/rxdsp_lane_slow.lib ;
+$(LANE)/abstract/rxdsp_lane_%.lib: $(LANE)/abstract/rxdsp_lane_%.func.lib $(LANE)/abstract/rxdsp_lane_%.ideal.lib \
+  $(LANE)/abstract/rxdsp_lane_%.shift.lib
+	VIEW_ASYNC_PINS="$(LANE_ASYNC_PINS)" python3 flow/lib/merge_views.py $^ $@
+
+$(LANE)/abstract/rxdsp_lane.lef: $(LANE)/abstract/rxdsp_lane_slow.func.lib ;
 
 LANE_VIEWS := $(foreach corner,slow fast typ,$(LANE)/abstract/rxdsp_lane_$(corner).lib) $(LANE)/abstract/rxdsp_lane.lef
 

@@ -15,6 +15,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester holds test_clk low in functional use. The lanes' views also clock their
+# registers from it, so it is held here, or the bounds on the lanes' crossings would
+# time those arcs as well.
+set_case_analysis 0 [get_ports test_clk]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]

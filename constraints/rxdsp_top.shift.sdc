@@ -12,9 +12,9 @@ set_case_analysis 1 [get_ports scan_en]
 # bypass the reset synchronizers and would otherwise clear the chains.
 set_case_analysis 1 [get_ports {rst_smp_a_n rst_smp_b_n rst_smp_c_n rst_smp_d_n rst_rxclk_n rst_txclk_n rst_pclk_n}]
 
-# The lanes' clock muxes sit inside their timing views, which give only the
-# functional clocks. Those are held still here, and the lanes' own shift paths
-# are timed at the lane level.
+# The functional clocks are held still. The lanes' views time their registers
+# from test_clk as well, with each lane's own insertion, so paths across the
+# lane boundary are timed here and the lanes' inner paths at the lane level.
 set_case_analysis 0 [get_ports {smp_a smp_b smp_c smp_d rxclk txclk}]
 
 # DRIVERS AND LOADS

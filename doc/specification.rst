@@ -519,5 +519,15 @@ Clocks, scan and test
   in the top, ordered by domain with lockup latches where a chain changes
   domain. No chain ends on a synchronizer's first stage. SRAM BIST inputs
   are tied inactive and ``A_DLY``, ``B_DLY`` high.
+* Timing by mode is the same at both levels and in flat timing. In ``func``
+  no path into a scan data pin (``SCD``) is timed, because ``scan_en`` is held
+  low there (the bench asserts it in every functional run), and a lane's
+  ``scan_in`` pins count as such pins at the top. In ``shift`` every path is
+  timed, paths into the flops' functional ``D`` pins included. That mode has
+  the clocks of the capture cycle, so those paths stand in for capture, which
+  has no mode of its own.
+* The lane's timing views carry the functional clocks and ``test_clk``, each
+  with the lane's own insertion at that corner, so the top times its shift
+  mode across the lane boundary on the same views as ``func``.
 * Clock gates (``sg13g2_slgcp_1``), clock muxes, synchronizers and SRAMs sit
   behind wrappers.

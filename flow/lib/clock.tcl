@@ -148,6 +148,8 @@ proc balance_test_clock {scene} {
     lappend representatives $clock $mux $chosen
   }
 
+  # The functional constraints may hold test_clk low
+  unset_case_analysis [get_ports $::test_clock_port]
   create_clock -name balance_test -period 40.0 [get_ports $::test_clock_port]
   set_propagated_clock [get_clocks balance_test]
   set_case_analysis 1 [get_ports $::test_mode_port]
@@ -205,6 +207,79 @@ proc balance_test_clock {scene} {
   set_case_analysis 0 [get_ports $::test_mode_port]
   delete_clock [get_clocks balance_test]
   puts "clock: $added delay cells on the test clock"
+}
+
+# TEST CLOCK ON THE ROUTED DATABASE
+# The test clock reaches the lanes' pins through a buffered net, one lane after the
+# other, so in shift the lanes' registers see it up to 3.8 ns apart. Once routed, delay
+# cells go ahead of each lane's test_clk pin, and ahead of the top's muxes, until each
+# lane's mean register arrival and the top's meet the latest. The cells sit on nets that
+# carry test_clk alone, so no functional path changes.
+proc test_clock_arrival {pins offset scene} {
+  if {$offset eq ""} {
+    set times [register_arrivals $::test_clock_port $scene]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return [expr {[clock_arrival [lindex $pins 0] $scene] + $offset}]
+}
+
+proc balance_test_clock_routed {scene} {
+  set block [ord::get_db_block]
+  set entries {}
+  foreach inst [macro_insts] {
+    source $::env(ABSTRACT_DIR)/[[$inst getMaster] getName]_$scene.test_clock.tcl
+    lappend entries [$inst getName] [list [$inst findITerm $::test_clock_port]] $lane_test_clock_latency
+  }
+  set mux_pins {}
+  foreach {clock pattern} $::clock_roots {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend mux_pins [$inst findITerm A1]
+      }
+    }
+  }
+  lappend entries top $mux_pins {}
+
+  set latest 0.0
+  foreach {name iterms offset} $entries {
+    set pins [lmap iterm $iterms { iterm_name $iterm }]
+    set arrival($name) [test_clock_arrival $pins $offset $scene]
+    set latest [expr {max($latest, $arrival($name))}]
+  }
+  set added 0
+  foreach {name iterms offset} $entries {
+    set pins [lmap iterm $iterms { iterm_name $iterm }]
+    set start $arrival($name)
+    set cells $::test_clock_delay_cells
+    while {[llength $cells] && $latest - $arrival($name) > $::test_clock_tolerance} {
+      set inserted {}
+      foreach iterm $iterms pin $pins {
+        set box [$iterm getBBox]
+        lappend inserted [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
+          -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+          -buffer_name test_clock_routed_$name -net_name test_clock_routed_$name]
+      }
+      estimate_parasitics -global_routing
+      set after [test_clock_arrival $pins $offset $scene]
+      if {$after > $latest} {
+        remove_buffers {*}$inserted
+        estimate_parasitics -global_routing
+        set cells [lrange $cells 1 end]
+        continue
+      }
+      foreach cell $inserted {
+        set_dont_touch $cell
+      }
+      set arrival($name) $after
+      incr added [llength $inserted]
+    }
+    puts [format "clock: %s in shift at %.3f ns, was %.3f, latest %.3f" $name $arrival($name) $start $latest]
+  }
+  puts "clock: $added delay cells on the routed test clock"
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # LIMITS

@@ -3,22 +3,27 @@ source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/abstract.tcl
 source $flow_dir/lib/clock.tcl
 
-set clock_tree_built 1
+# Each mode's view is written in a session of its own and the views are merged after, so
+# that the top times its shift mode on the lane's test_clk arcs and its functional mode
+# without the reset bypass and scan paths that only test_mode opens. The ideal view
+# gives the arcs of the asynchronous pins, whose bounds leave clock latency out.
+set mode $::env(VIEW_MODE)
+set clock_tree_built [expr {$mode ne "ideal"}]
 load_stage 12_fill $corner extracted
 set views $::env(ABSTRACT_DIR)
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.$mode.lib
+
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   open_pin_access $views/$design.lef
 }
 
 # TEST CLOCK LATENCY
-# The views time no path from test_clk, so the mean test_clk arrival at the registers is
-# written beside them, for the top to balance its own shift clock against.
-create_clock -name latency_test -period 40.0 [get_ports $test_clock_port]
-set_propagated_clock [get_clocks latency_test]
-set_case_analysis 1 [get_ports $test_mode_port]
-set times [register_arrivals latency_test [sta::cmd_scene]]
-set channel [open $views/${design}_$corner.test_clock.tcl w]
-puts $channel [format "set lane_test_clock_latency %.4f" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-close $channel
+# The mean test_clk arrival at the registers is written beside the views, for the top to
+# balance its own shift clock against.
+if {$mode eq "shift"} {
+  set times [register_arrivals $test_clock_port [sta::cmd_scene]]
+  set channel [open $views/${design}_$corner.test_clock.tcl w]
+  puts $channel [format "set lane_test_clock_latency %.4f" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  close $channel
+}

@@ -43,7 +43,14 @@ set lines [split [string trim [read $channel]] "\n"]
 close $channel
 set section ""
 set bounded 0
+set scan_data 0
+set held 0
 foreach line $lines {
+  # A clock pin of a block that the constraints hold still has no clock on purpose
+  if {[regexp {^\[WARNING STA-3793\]} $line]} {
+    puts "check: note $line"
+    continue
+  }
   if {[regexp {^Warning: There (?:are|is) [0-9]+ (.*)\.$} $line -> what]} {
     set section $what
     puts $line
@@ -51,7 +58,20 @@ foreach line $lines {
   }
   set item [string trim $line]
   if {$item eq ""} continue
+  if {[string match "unclocked register*" $section]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $item]]
+    if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
+      continue
+    }
+  }
   if {[string match "unconstrained endpoint*" $section]} {
+    # Paths into scan data pins, and into a block's scan inputs, are cut in func and
+    # timed in shift
+    if {[string match */SCD $item] || [string match "*/$scan_in_port*" $item]} {
+      incr scan_data
+      continue
+    }
     set pattern [string map {[ \\[ ] \\]} $item]
     set objects [get_pins -quiet $pattern]
     if {[llength $objects] == 0} {
@@ -67,6 +87,12 @@ foreach line $lines {
 }
 if {$bounded} {
   puts "check: $bounded endpoints are bounded by a path delay alone"
+}
+if {$held} {
+  puts "check: $held clock pins are held still by the constraints"
+}
+if {$scan_data} {
+  puts "check: $scan_data scan data pins are timed in shift alone"
 }
 report_checks -unconstrained -path_delay max -format end -group_path_count 5 > $results/unconstrained.rpt
 

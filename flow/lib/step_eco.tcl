@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/clock.tcl
 
 set clock_tree_built 1
 load_stage 10_route $repair_corners extracted
@@ -38,14 +39,19 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
 
   # SHIFT HOLD
   # On extracted wires the test clock reaches the blocks' registers later than the
-  # clock step estimated, so the ends that only shift times are mended here, under
-  # the shift constraints. They stay loaded to the end of this step, so the figures
-  # below are the shift mode's, and the fill step reads the functional ones again.
+  # clock step estimated, so the test clock is balanced again and the ends that only
+  # shift times are mended here, under the shift constraints. They stay loaded to the
+  # end of this step, so the figures below are the shift mode's, and the fill step
+  # reads the functional ones again.
   if {$shift_repair} {
     regsub {\.func\.sdc$} $::env(SDC_FILE) .shift.sdc shift_sdc
     set_mode shift
     read_sdc $shift_sdc
     set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    if {[info exists test_clock_port] && [llength [macro_insts]]} {
+      balance_test_clock_routed slow
+    }
     puts "eco: shift hold before repair [format %.3f [worst_slack -min]] ns"
     repair_timing -hold -hold_margin $eco_shift_hold_margin -hold_missed_only
     puts "eco: shift hold after repair [format %.3f [worst_slack -min]] ns"

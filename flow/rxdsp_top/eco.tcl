@@ -28,4 +28,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.35
 set eco_hold_margin 0.02
 set eco_hold_pins {}
-set eco_shift_hold_margin 0.05
+# The tester strobes the outputs at the mean test_clk arrival. Flat timing takes that
+# mean over the lanes' registers too, which read about 0.1 ns later there than their
+# views state, so the top's outputs keep 0.2 ns of shift hold in hand.
+set eco_shift_hold_margin 0.2
