@@ -92,8 +92,9 @@ set_max_delay 4.0 -ignore_clock_latency -from $fifo_entries -to [get_clocks rxcl
 set_false_path -hold -from $fifo_entries -to [get_clocks rxclk]
 
 # SCAN PINS
-# With scan_en low the chain pins carry nothing, so they are bounded like any
-# asynchronous pin
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+# With scan_en held low the scan data pins carry nothing, so paths into them are
+# timed in shift mode alone. The bench asserts that scan_en stays low in every
+# functional run. The last flop of each chain drives scan_out, which is bounded
+# like any asynchronous pin.
+set_false_path -to [get_pins -hierarchical */SCD]
 set_max_delay 4.0 -ignore_clock_latency -to [get_ports scan_out*]
