@@ -84,6 +84,17 @@ proc read_constraints {{parasitics ""}} {
   set_dont_use $::dont_use_cells
 }
 
+proc repair_design_options {} {
+  set options {}
+  if {[info exists ::max_wire_length]} {
+    lappend options -max_wire_length $::max_wire_length
+  }
+  if {[info exists ::repair_slew_margin]} {
+    lappend options -slew_margin $::repair_slew_margin
+  }
+  return $options
+}
+
 proc load_stage {name {corners ""} {parasitics ""}} {
   if {$corners eq ""} {
     set corners $::corner

@@ -24,7 +24,7 @@ report_summary 9_global_route_before_repair
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design {*}[repair_design_options]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -18,7 +18,7 @@ if {[info exists strip_rows]} {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_options]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

@@ -14,8 +14,12 @@ set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2
 set spare_pitch 200.0
 
 # REPAIR
+# The rxclk reset reaches from the centre slice to the band's ends. With the default
+# wire length the repair strung 45 small buffers about 90 um apart along it, and the
+# recovery check at the far DFE registers missed by 0.7 ns on placement estimates.
 set setup_margin 0.0
 set max_repair_buffers 0.1
+set max_wire_length 600
 
 # FILL
 # Plain fill only, since the decap cells break M1.b.
