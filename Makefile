@@ -573,9 +573,24 @@ checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check
 # the top's levels check reads its report.
 .PHONY: signoff project-checks
 
-project-checks: check-lane check-top xcheck scan-shift flat-timing gray-table clock-check
+PROJECT_CHECKS := check-lane check-top outline-shapes xcheck scan-shift flat-timing gray-table clock-check
+project-checks: $(PROJECT_CHECKS)
 
+# Each step runs whatever the ones before it gave, and the verdicts are listed at
+# the end. The target fails if any step failed.
+SIGNOFF_STEPS := signoff-lane signoff-top $(PROJECT_CHECKS)
 signoff: all
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$step" >> $(BUILD)/signoff/verdicts.txt; \
+	done
+	@echo "VERDICTS"; cat $(BUILD)/signoff/verdicts.txt
+	@! grep -q "^FAIL" $(BUILD)/signoff/verdicts.txt
+
+.PHONY: signoff-lane signoff-top
+signoff-lane:
 	signoff run signoff/rxdsp_lane.toml -j 8 --out $(BUILD)/signoff/rxdsp_lane
+
+signoff-top:
 	signoff run signoff/rxdsp_top.toml -j 8 --out $(BUILD)/signoff/rxdsp_top
-	$(MAKE) project-checks
