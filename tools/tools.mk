@@ -29,6 +29,15 @@ run_equivalence = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=$(EQCHECK_WALL
 
 # SIMULATION
 SIM_VERSION = poppy --version
+BENCH_SIM_THREADS ?= 4
+BENCH_SIM_TIMEOUT ?= 3600
+
+# The self-checking bench on netlists, from X in four states and zero delay, with the
+# cells' specify blocks left out. FUNCTIONAL picks the SRAM's behavioural model. The
+# simulator exits 0 after a BENCH FAIL, so the caller reads the verdict.
+# $(call run_bench_netlist,FILES,PLUSARGS)
+run_bench_netlist = timeout $(BENCH_SIM_TIMEOUT) poppy sim --threads $(BENCH_SIM_THREADS) -DFUNCTIONAL -nospecify \
+  --top rxdsp_tb $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(1) $(2)
 
 # PICTURES
 # The place and route tool draws none, so the open placement tool reads the DEF.
