@@ -524,8 +524,48 @@ clock-check-bad: $(LANE)/7_place.v $(TOP)/7_place.v $(CHECKS)/parasitics/rxdsp_l
 	  { echo "FAILED: the clock check failed for another reason, see $(CHECKS)/logs/clock_bad.log"; exit 1; }
 	@echo "the clock check refused the placed netlists, as it must"
 
+# BENCH ON THE SIGNED-OFF NETLISTS
+# The bench drives and reads the ports alone, so the top's final netlist with the
+# lane's in each lane takes the place of the RTL unchanged. A watch bound into the
+# bench fails any unknown output, which the bench itself would read as 0.
+SIGNED_OFF ?= $(BUILD)/signoff
+SIGNED_OFF_LANE_NETLIST ?= $(SIGNED_OFF)/rxdsp_lane/layout/final.v
+SIGNED_OFF_TOP_NETLIST ?= $(SIGNED_OFF)/rxdsp_top/layout/final.v
+NETLIST_BENCH_FILES := $(sort $(wildcard model/*.sv)) tb/rxdsp_tb.sv tb/rxdsp_netlist_watch.sv
+NETLIST_TEST ?= slew
+
+# $(call bench_netlist,LANE_NETLIST,LOG): prints the checks, the first failures, the
+# verdict, the figures and the run time
+bench_netlist = ( start=$$(date +%s); \
+  $(call run_bench_netlist,$(abspath $(1) $(SIGNED_OFF_TOP_NETLIST) $(NETLIST_BENCH_FILES)),+test=$(NETLIST_TEST)) > $(2) 2>&1; \
+  status=$$?; grep -E "^(CHECK|BENCH|FIGURE) " $(2) | awk '/^BENCH FAIL [a-z_]+ t=/ && !/watchdog/ && ++shown > 8 { next } { print }'; \
+  echo "run time $$(( $$(date +%s) - start )) s"; \
+  test $$status -eq 0 && grep -q "^BENCH PASS$$" $(2) && grep -q "^CHECK unknown_output ok$$" $(2) && ! grep -q "^BENCH FAIL" $(2) )
+
+slew-netlist: $(SIGNED_OFF_LANE_NETLIST) $(SIGNED_OFF_TOP_NETLIST) $(NETLIST_BENCH_FILES)
+	@mkdir -p $(CHECKS)/logs
+	@echo "run test=$(NETLIST_TEST) on $(SIGNED_OFF_TOP_NETLIST) with $(SIGNED_OFF_LANE_NETLIST)"
+	@$(call bench_netlist,$(SIGNED_OFF_LANE_NETLIST),$(CHECKS)/logs/$(NETLIST_TEST)_netlist.log) || \
+	  { echo "FAILED: see $(CHECKS)/logs/$(NETLIST_TEST)_netlist.log"; exit 1; }
+
+# A copy of the lane whose register of phase code bit 0 takes an unknown value. The
+# bench alone reads it as 0 until the code turns odd, and the watch must fail it at once.
+$(CHECKS)/bad/netlist/rxdsp_lane.phase_unknown.v: $(SIGNED_OFF_LANE_NETLIST) FORCE
+	@mkdir -p $(@D)
+	awk -v tie="1'bx" '/u_phase_out\.afe_phase\[0\]/ { found = 1 } found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(" tie ")"); found = 0 } { print }' $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of phase code bit 0 in $<"; exit 1; fi
+
+slew-netlist-bad: $(CHECKS)/bad/netlist/rxdsp_lane.phase_unknown.v $(SIGNED_OFF_TOP_NETLIST) $(NETLIST_BENCH_FILES)
+	@mkdir -p $(CHECKS)/logs
+	@if $(call bench_netlist,$<,$(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log); then \
+	  echo "FAILED: the bench passed a lane with an unknown phase code bit"; exit 1; fi
+	@grep -q "^BENCH FAIL unknown_output t=" $(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log && \
+	  grep -q "^BENCH FAIL afe_phase " $(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log || \
+	  { echo "FAILED: the bench failed for another reason, see $(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log"; exit 1; }
+	@echo "the watch and the bench refused the lane with an unknown phase code bit, as they must"
+
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
-  clock-check clock-check-bad checks-bad
+  clock-check clock-check-bad slew-netlist slew-netlist-bad checks-bad
 checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad
 
 # SIGN-OFF
