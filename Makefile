@@ -564,8 +564,58 @@ slew-netlist-bad: $(CHECKS)/bad/netlist/rxdsp_lane.phase_unknown.v $(SIGNED_OFF_
 	  { echo "FAILED: the bench failed for another reason, see $(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log"; exit 1; }
 	@echo "the watch and the bench refused the lane with an unknown phase code bit, as they must"
 
+# TIMING RECOVERY LOOP
+# The registers from the skew FIFO read pointer to afe_phase, found by their RTL names
+# in the signed-off netlists and joined one path per edge, and the last segment timed
+# at the slow corner on the signed-off parasitics
+LOOP_CORNER := slow
+LOOP_LIMIT_CYCLES := 7
+SIGNED_OFF_SPEF_slow := slow_1p08V_125C.spef
+SIGNED_OFF_LANE_SPEF ?= $(SIGNED_OFF)/rxdsp_lane/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER))
+SIGNED_OFF_TOP_SPEF ?= $(SIGNED_OFF)/rxdsp_top/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER))
+LOOP_INPUTS := $(SIGNED_OFF_LANE_NETLIST) $(SIGNED_OFF_LANE_SPEF) flow/checks/loop_latency.tcl flow/checks/flat_design.tcl \
+  $(CHECK_SDC_func) $(FLOW_COMMON) $(TOP_SETUP)
+
+# $(call loop_env,OUT,TOP_NETLIST,TOP_SPEF)
+loop_env = MODE=func CORNER=$(LOOP_CORNER) OUT=$(abspath $(1)) BLOCK=rxdsp_top RESULTS=$(abspath $(TOP)) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ABSTRACT_DIR=$(abspath $(LANE)/abstract) \
+  SDC_FILE=$(abspath $(CHECK_SDC_func)) LANE_NETLIST=$(abspath $(SIGNED_OFF_LANE_NETLIST)) TOP_NETLIST=$(abspath $(2)) \
+  LANE_SPEF=$(abspath $(SIGNED_OFF_LANE_SPEF)) TOP_SPEF=$(abspath $(3)) PARASITICS="signed-off SPEF" CLOCK_TREE=1 \
+  LIMIT_CYCLES=$(LOOP_LIMIT_CYCLES)
+
+loop-latency: $(LOOP_INPUTS) $(SIGNED_OFF_TOP_NETLIST) $(SIGNED_OFF_TOP_SPEF)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/loop_latency.txt $(CHECKS)/loop_latency.rpt
+	@echo "run loop latency at $(LOOP_CORNER)"
+	@$(call run_check_script,$(call loop_env,$(CHECKS)/loop_latency,$(SIGNED_OFF_TOP_NETLIST),$(SIGNED_OFF_TOP_SPEF)),flow/checks/loop_latency.tcl,$(CHECKS)/logs/loop_latency.log) || \
+	  { grep "^loop: " $(CHECKS)/logs/loop_latency.log | head -20; echo "FAILED: see $(CHECKS)/logs/loop_latency.log"; exit 1; }
+	@cat $(CHECKS)/loop_latency.txt
+
+# The top's register of phase code bit 15 of pair b renamed, in its netlist and its
+# parasitics alike, so that only the name is missing
+LOOP_BAD := $(CHECKS)/bad/loop
+
+$(LOOP_BAD)/rxdsp_top.v: $(SIGNED_OFF_TOP_NETLIST) FORCE
+	@mkdir -p $(@D)
+	sed 's/\\u_timing_recovery_b\.phase\[15\]\$$/\\u_timing_recovery_b.spare_phase[15]$$/' $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of phase code bit 15 of pair b in $<"; exit 1; fi
+
+$(LOOP_BAD)/rxdsp_top.spef: $(SIGNED_OFF_TOP_SPEF) FORCE
+	@mkdir -p $(@D)
+	sed 's/u_timing_recovery_b\\\.phase\\\[15\\\]\\\$$/u_timing_recovery_b\\.spare_phase\\[15\\]\\$$/' $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of phase code bit 15 of pair b in $<"; exit 1; fi
+
+loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.spef
+	@mkdir -p $(CHECKS)/logs
+	@if $(call run_check_script,$(call loop_env,$(LOOP_BAD)/loop_latency,$(LOOP_BAD)/rxdsp_top.v,$(LOOP_BAD)/rxdsp_top.spef),flow/checks/loop_latency.tcl,$(CHECKS)/logs/loop_latency_bad.log); then \
+	  echo "FAILED: the loop latency passed a netlist without a register of the path"; exit 1; fi
+	@grep "^loop: " $(CHECKS)/logs/loop_latency_bad.log
+	@grep -q "^loop: missing register u_timing_recovery_b.phase\[15\] " $(CHECKS)/logs/loop_latency_bad.log || \
+	  { echo "FAILED: the loop latency failed for another reason, see $(CHECKS)/logs/loop_latency_bad.log"; exit 1; }
+	@echo "the loop latency refused the netlist without the register, as it must"
+
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
-  clock-check clock-check-bad slew-netlist slew-netlist-bad checks-bad
+  clock-check clock-check-bad slew-netlist slew-netlist-bad loop-latency loop-latency-bad checks-bad
 checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad
 
 # SIGN-OFF
