@@ -294,9 +294,9 @@ ci-early: place-lane place-top
 	signoff run signoff/rxdsp_top.toml --early $(TOP)/placed.def --out $(SIGNOFF_CI)/rxdsp_top.early
 
 # CHECKS BY SIMULATION AND FLAT TIMING
-# Four-state reset, scan shift, flat timing of both levels, the Gray bus table and the
-# clock tree. Each *-bad target feeds its check a faulty input and passes only if the
-# check refuses it.
+# Four-state reset, scan shift, flat timing of both levels, the Gray bus table, the
+# clock tree, the bench on the signed-off netlists and the timing recovery loop. Each
+# *-bad target feeds its check a faulty input and passes only if the check refuses it.
 include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
@@ -616,7 +616,7 @@ loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.s
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
   clock-check clock-check-bad slew-netlist slew-netlist-bad loop-latency loop-latency-bad checks-bad
-checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad
+checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad slew-netlist-bad loop-latency-bad
 
 # SIGN-OFF
 # Every level from the sources to GDS, the whole sign-off of the lane and
@@ -624,7 +624,7 @@ checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check
 # the top's levels check reads its report.
 .PHONY: signoff project-checks
 
-project-checks: check-lane check-top xcheck scan-shift flat-timing gray-table clock-check
+project-checks: check-lane check-top xcheck scan-shift flat-timing gray-table clock-check slew-netlist loop-latency
 
 signoff: all
 	signoff run signoff/rxdsp_lane.toml -j 8 --out $(BUILD)/signoff/rxdsp_lane
