@@ -312,9 +312,9 @@ ci-early: place-lane place-top
 	signoff run signoff/rxdsp_top.toml --early $(TOP)/placed.def --out $(SIGNOFF_CI)/rxdsp_top.early
 
 # CHECKS BY SIMULATION AND FLAT TIMING
-# Four-state reset, scan shift, flat timing of both levels, the Gray bus table and the
-# clock tree. Each *-bad target feeds its check a faulty input and passes only if the
-# check refuses it.
+# Four-state reset, scan shift, flat timing of both levels, the Gray bus table, the
+# clock tree, the bench on the signed-off netlists and the timing recovery loop. Each
+# *-bad target feeds its check a faulty input and passes only if the check refuses it.
 include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
@@ -563,9 +563,101 @@ outline-shapes-bad: $(LANE)/final.gds $(LANE)/abstract/rxdsp_lane.lef flow/check
 	@grep "^outline: FAIL" $(CHECKS)/logs/outline_shapes_bad.log
 	@echo "the outline check refused a narrower outline, as it must"
 
+# BENCH ON THE SIGNED-OFF NETLISTS
+# The bench drives and reads the ports alone, so the top's final netlist with the
+# lane's in each lane takes the place of the RTL unchanged. A watch bound into the
+# bench fails any unknown output, which the bench itself would read as 0.
+SIGNED_OFF ?= $(BUILD)/signoff
+SIGNED_OFF_LANE_NETLIST ?= $(SIGNED_OFF)/rxdsp_lane/layout/final.v
+SIGNED_OFF_TOP_NETLIST ?= $(SIGNED_OFF)/rxdsp_top/layout/final.v
+NETLIST_BENCH_FILES := $(sort $(wildcard model/*.sv)) tb/rxdsp_tb.sv tb/rxdsp_netlist_watch.sv
+NETLIST_TEST ?= slew
+
+# $(call bench_netlist,LANE_NETLIST,LOG): prints the checks, the first failures, the
+# verdict, the figures and the run time
+bench_netlist = ( start=$$(date +%s); \
+  $(call run_bench_netlist,$(abspath $(1) $(SIGNED_OFF_TOP_NETLIST) $(NETLIST_BENCH_FILES)),+test=$(NETLIST_TEST)) > $(2) 2>&1; \
+  status=$$?; grep -E "^(CHECK|BENCH|FIGURE) " $(2) | awk '/^BENCH FAIL [a-z_]+ t=/ && !/watchdog/ && ++shown > 8 { next } { print }'; \
+  echo "run time $$(( $$(date +%s) - start )) s"; \
+  test $$status -eq 0 && grep -q "^BENCH PASS$$" $(2) && grep -q "^CHECK unknown_output ok$$" $(2) && ! grep -q "^BENCH FAIL" $(2) )
+
+slew-netlist: $(SIGNED_OFF_LANE_NETLIST) $(SIGNED_OFF_TOP_NETLIST) $(NETLIST_BENCH_FILES)
+	@mkdir -p $(CHECKS)/logs
+	@echo "run test=$(NETLIST_TEST) on $(SIGNED_OFF_TOP_NETLIST) with $(SIGNED_OFF_LANE_NETLIST)"
+	@$(call bench_netlist,$(SIGNED_OFF_LANE_NETLIST),$(CHECKS)/logs/$(NETLIST_TEST)_netlist.log) || \
+	  { echo "FAILED: see $(CHECKS)/logs/$(NETLIST_TEST)_netlist.log"; exit 1; }
+
+# A copy of the lane whose register of phase code bit 0 takes an unknown value. The
+# bench alone reads it as 0 until the code turns odd, and the watch must fail it at once.
+$(CHECKS)/bad/netlist/rxdsp_lane.phase_unknown.v: $(SIGNED_OFF_LANE_NETLIST) FORCE
+	@mkdir -p $(@D)
+	awk -v tie="1'bx" '/u_phase_out\.afe_phase\[0\]/ { found = 1 } found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(" tie ")"); found = 0 } { print }' $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of phase code bit 0 in $<"; exit 1; fi
+
+slew-netlist-bad: $(CHECKS)/bad/netlist/rxdsp_lane.phase_unknown.v $(SIGNED_OFF_TOP_NETLIST) $(NETLIST_BENCH_FILES)
+	@mkdir -p $(CHECKS)/logs
+	@if $(call bench_netlist,$<,$(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log); then \
+	  echo "FAILED: the bench passed a lane with an unknown phase code bit"; exit 1; fi
+	@grep -q "^BENCH FAIL unknown_output t=" $(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log && \
+	  grep -q "^BENCH FAIL afe_phase " $(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log || \
+	  { echo "FAILED: the bench failed for another reason, see $(CHECKS)/logs/$(NETLIST_TEST)_netlist_bad.log"; exit 1; }
+	@echo "the watch and the bench refused the lane with an unknown phase code bit, as they must"
+
+# TIMING RECOVERY LOOP
+# The registers from the skew FIFO read pointer to afe_phase, found by their RTL names
+# in the signed-off netlists and joined one path per edge, and the last segment timed
+# at the slow corner on the signed-off parasitics
+LOOP_CORNER := slow
+LOOP_LIMIT_CYCLES := 7
+SIGNED_OFF_SPEF_slow := slow_1p08V_125C.spef
+SIGNED_OFF_LANE_SPEF ?= $(SIGNED_OFF)/rxdsp_lane/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER))
+SIGNED_OFF_TOP_SPEF ?= $(SIGNED_OFF)/rxdsp_top/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER))
+LOOP_INPUTS := $(SIGNED_OFF_LANE_NETLIST) $(SIGNED_OFF_LANE_SPEF) flow/checks/loop_latency.tcl flow/checks/flat_design.tcl \
+  $(CHECK_SDC_func) $(FLOW_COMMON) $(TOP_SETUP)
+
+# $(call loop_env,OUT,TOP_NETLIST,TOP_SPEF)
+loop_env = MODE=func CORNER=$(LOOP_CORNER) OUT=$(abspath $(1)) BLOCK=rxdsp_top RESULTS=$(abspath $(TOP)) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ABSTRACT_DIR=$(abspath $(LANE)/abstract) \
+  SDC_FILE=$(abspath $(CHECK_SDC_func)) LANE_NETLIST=$(abspath $(SIGNED_OFF_LANE_NETLIST)) TOP_NETLIST=$(abspath $(2)) \
+  LANE_SPEF=$(abspath $(SIGNED_OFF_LANE_SPEF)) TOP_SPEF=$(abspath $(3)) PARASITICS="signed-off SPEF" CLOCK_TREE=1 \
+  LIMIT_CYCLES=$(LOOP_LIMIT_CYCLES)
+
+loop-latency: $(LOOP_INPUTS) $(SIGNED_OFF_TOP_NETLIST) $(SIGNED_OFF_TOP_SPEF)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/loop_latency.txt $(CHECKS)/loop_latency.rpt
+	@echo "run loop latency at $(LOOP_CORNER)"
+	@$(call run_check_script,$(call loop_env,$(CHECKS)/loop_latency,$(SIGNED_OFF_TOP_NETLIST),$(SIGNED_OFF_TOP_SPEF)),flow/checks/loop_latency.tcl,$(CHECKS)/logs/loop_latency.log) || \
+	  { grep "^loop: " $(CHECKS)/logs/loop_latency.log | head -20; echo "FAILED: see $(CHECKS)/logs/loop_latency.log"; exit 1; }
+	@cat $(CHECKS)/loop_latency.txt
+
+# The top's register of phase code bit 15 of pair b renamed, in its netlist and its
+# parasitics alike, so that only the name is missing
+LOOP_BAD := $(CHECKS)/bad/loop
+
+$(LOOP_BAD)/rxdsp_top.v: $(SIGNED_OFF_TOP_NETLIST) FORCE
+	@mkdir -p $(@D)
+	sed 's/\\u_timing_recovery_b\.phase\[15\]\$$/\\u_timing_recovery_b.spare_phase[15]$$/' $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of phase code bit 15 of pair b in $<"; exit 1; fi
+
+$(LOOP_BAD)/rxdsp_top.spef: $(SIGNED_OFF_TOP_SPEF) FORCE
+	@mkdir -p $(@D)
+	sed 's/u_timing_recovery_b\\\.phase\\\[15\\\]\\\$$/u_timing_recovery_b\\.spare_phase\\[15\\]\\$$/' $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of phase code bit 15 of pair b in $<"; exit 1; fi
+
+loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.spef
+	@mkdir -p $(CHECKS)/logs
+	@if $(call run_check_script,$(call loop_env,$(LOOP_BAD)/loop_latency,$(LOOP_BAD)/rxdsp_top.v,$(LOOP_BAD)/rxdsp_top.spef),flow/checks/loop_latency.tcl,$(CHECKS)/logs/loop_latency_bad.log); then \
+	  echo "FAILED: the loop latency passed a netlist without a register of the path"; exit 1; fi
+	@grep "^loop: " $(CHECKS)/logs/loop_latency_bad.log
+	@grep -q "^loop: missing register u_timing_recovery_b.phase\[15\] " $(CHECKS)/logs/loop_latency_bad.log || \
+	  { echo "FAILED: the loop latency failed for another reason, see $(CHECKS)/logs/loop_latency_bad.log"; exit 1; }
+	@echo "the loop latency refused the netlist without the register, as it must"
+
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
-  clock-check clock-check-bad outline-shapes outline-shapes-bad checks-bad
-checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad
+  clock-check clock-check-bad outline-shapes outline-shapes-bad slew-netlist slew-netlist-bad loop-latency \
+  loop-latency-bad checks-bad
+checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad \
+  slew-netlist-bad loop-latency-bad
 
 # SIGN-OFF
 # Every level from the sources to GDS, the whole sign-off of the lane and
@@ -573,7 +665,8 @@ checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check
 # the top's levels check reads its report.
 .PHONY: signoff project-checks
 
-PROJECT_CHECKS := check-lane check-top outline-shapes xcheck scan-shift flat-timing gray-table clock-check
+PROJECT_CHECKS := check-lane check-top outline-shapes xcheck scan-shift flat-timing gray-table clock-check \
+  slew-netlist loop-latency
 project-checks: $(PROJECT_CHECKS)
 
 # Each step runs whatever the ones before it gave, and the verdicts are listed at
