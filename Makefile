@@ -60,11 +60,12 @@ SCRIPTS_eco := flow/lib/floorplan.tcl flow/lib/report.tcl
 SCRIPTS_fill :=
 
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns
-# on new content and not on a new date alone.
+# on new content and not on a new date alone. Its lines run under make -n too, so that
+# a dry run lists only the stages that would really rerun.
 define stamp
-@mkdir -p $(@D)
-@{ for file in $(1); do sha256sum $$file; done; echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
++@mkdir -p $(@D)
++@{ for file in $(1); do sha256sum $$file; done; echo '$(2)'; } > $@.new
++@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
 # $(call logged,LOGFILE,COMMAND)
