@@ -271,7 +271,7 @@ clean-top:
 	rm -rf $(TOP)
 
 versions:
-	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIVALENCE_VERSION); $(SIM_VERSION)
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIVALENCE_VERSION); $(SIM_VERSION); $(TIMER_VERSION)
 
 # CONTINUOUS INTEGRATION
 # Sign-off checks of the sources and the bench, the lane's flow through
@@ -541,3 +541,8 @@ signoff: all
 	signoff run signoff/rxdsp_lane.toml -j 8 --out $(BUILD)/signoff/rxdsp_lane
 	signoff run signoff/rxdsp_top.toml -j 8 --out $(BUILD)/signoff/rxdsp_top
 	$(MAKE) project-checks
+
+# HAND-OFF
+# The views of both levels for the port's integration, built from the final databases
+# and the sign-off runs of this layout, into build/handoff with a manifest
+include handoff.mk
