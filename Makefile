@@ -60,11 +60,12 @@ SCRIPTS_eco := flow/lib/floorplan.tcl flow/lib/report.tcl
 SCRIPTS_fill :=
 
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns
-# on new content and not on a new date alone.
+# on new content and not on a new date alone. Its lines run under make -n too, so that
+# a dry run lists only the stages that would really rerun.
 define stamp
-@mkdir -p $(@D)
-@{ for file in $(1); do sha256sum $$file; done; echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
++@mkdir -p $(@D)
++@{ for file in $(1); do sha256sum $$file; done; echo '$(2)'; } > $@.new
++@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
 # $(call logged,LOGFILE,COMMAND)
@@ -288,7 +289,7 @@ clean-top:
 	rm -rf $(TOP)
 
 versions:
-	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIVALENCE_VERSION); $(SIM_VERSION)
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIVALENCE_VERSION); $(SIM_VERSION); $(TIMER_VERSION)
 
 # CONTINUOUS INTEGRATION
 # Sign-off checks of the sources and the bench, the lane's flow through
@@ -687,3 +688,8 @@ signoff-lane:
 
 signoff-top:
 	signoff run signoff/rxdsp_top.toml -j 8 --out $(BUILD)/signoff/rxdsp_top
+
+# HAND-OFF
+# The views of both levels for the port's integration, built from the final databases
+# and the sign-off runs of this layout, into build/handoff with a manifest
+include handoff.mk
