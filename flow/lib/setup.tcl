@@ -70,18 +70,61 @@ set dont_use_cells {sg13g2_sdfrbp* sg13g2_sdfbbp* sg13g2_slgcp_1 sg13g2_lgcp_1 s
 set clock_tree_built 0
 set repair_corners {slow fast}
 
-proc read_constraints {{parasitics ""}} {
+# RC CORNERS
+# The kit's extraction rules are nominal. Each corner's timing takes the capacitance of
+# its RC corner, 12 % above nominal at slow and 12 % below at fast, as sign-off does; at
+# nominal RC the routed repair had kept up to 0.35 ns less in hand than sign-off then
+# read on the top's long nets.
+array set rc_capacitance {slow 1.12 fast 0.88 typ 1.0}
+
+proc corner_spef {nominal corner file} {
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} $text line value unit]} {
+    error "parasitics: no C_UNIT in $nominal"
+  }
+  set scaled [format "*C_UNIT %g %s" [expr {$value * $::rc_capacitance($corner)}] $unit]
+  set channel [open $file w]
+  puts -nonewline $channel [string map [list $line $scaled] $text]
+  close $channel
+}
+
+proc read_extracted {corners} {
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+  set nominal $::results/extracted.[pid].spef
+  write_spef $nominal
+  foreach corner $corners {
+    set file $::results/extracted.[pid].$corner.spef
+    corner_spef $nominal $corner $file
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $file
+    } else {
+      read_spef $file
+    }
+    file delete $file
+  }
+  file delete $nominal
+}
+
+proc read_constraints {{parasitics ""} {corners ""}} {
+  if {$corners eq ""} {
+    set corners $::corner
+  }
   source $::platform_dir/setRC.tcl
   switch -- $parasitics {
     placement { estimate_parasitics -placement }
     global_route { estimate_parasitics -global_routing }
-    extracted { extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules }
+    extracted { read_extracted $corners }
   }
   read_sdc $::env(SDC_FILE)
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
   set_dont_use $::dont_use_cells
+  if {[info exists ::repair_dont_use]} {
+    set_dont_use $::repair_dont_use
+  }
 }
 
 proc repair_design_options {} {
@@ -101,7 +144,7 @@ proc load_stage {name {corners ""} {parasitics ""}} {
   }
   read_db $::results/$name.odb
   read_timing $corners
-  read_constraints $parasitics
+  read_constraints $parasitics $corners
 }
 
 proc save_stage {name} {

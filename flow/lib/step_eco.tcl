@@ -31,6 +31,9 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
     incr count
   }
   if {$setup_miss} {
+    if {[info exists eco_area_per_period]} {
+      set_opt_config -area_per_period $eco_area_per_period
+    }
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
   if {$hold_miss} {
@@ -62,7 +65,7 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   check_antennas -report_file $results/11_eco.antenna.rpt
   puts "eco: [expr {[llength [$block getInsts]] - [llength $before]}] cells added"
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_extracted $repair_corners
 } else {
   puts "eco: nothing to mend"
 }

@@ -16,3 +16,11 @@ save_stage 12_fill
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
+
+# Routed parasitics of each corner for the project's flat checks
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final_nominal.spef
+foreach corner $repair_corners {
+  corner_spef $results/final_nominal.spef $corner $results/final_$corner.spef
+}
+file delete $results/final_nominal.spef

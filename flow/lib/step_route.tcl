@@ -9,7 +9,7 @@ read_guides $results/9_global_route.guide
 detailed_route -output_drc $results/10_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $results/10_route.antenna.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $repair_corners
 report_stage 10_route keep
 report_summary 10_route
 save_stage 10_route

@@ -21,15 +21,19 @@ set setup_margin 0.0
 set max_repair_buffers 0.1
 set max_wire_length 600
 
+# Repeaters of the smallest buffer and inverter left long nets with slews near 1 ns, which sign-off's
+# maximum RC read up to 0.35 ns later than the flow's extraction.
+set repair_dont_use {sg13g2_buf_1 sg13g2_inv_1}
+
 # FILL
 # Plain fill only, since the decap cells break M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTED REPAIR
-# Sign-off reads the slow corner with maximum RC, about 0.3 ns worse on the band's
-# longest rxclk path (-0.073 ns there against +0.244 here), so setup is mended with
-# that margin.
-set eco_setup_margin 0.35
+set eco_setup_margin 0.05
+# The few cells of a routed repair cost nothing worth counting, and at the default price
+# the repair stopped 0.1 ns short of the margin.
+set eco_area_per_period 10
 set eco_hold_margin 0.02
 set eco_hold_pins {}
 # The tester strobes the outputs at the mean test_clk arrival. Flat timing takes that
