@@ -57,7 +57,8 @@
       "+test=reset_all +seed=2",
       "+test=apb",
       "+test=dither",
-      "+test=fill +seed=3"
+      "+test=fill +seed=3",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",
