@@ -58,7 +58,8 @@
       "+test=apb",
       "+test=dither",
       "+test=fill +seed=3",
-      "+test=restart"
+      "+test=restart",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",
