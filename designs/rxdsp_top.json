@@ -96,7 +96,9 @@
       "+test=reset_all +seed=2",
       "+test=apb",
       "+test=dither",
-      "+test=fill +seed=3"
+      "+test=fill +seed=3",
+      "+test=restart",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",
