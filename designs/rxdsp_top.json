@@ -96,7 +96,8 @@
       "+test=reset_all +seed=2",
       "+test=apb",
       "+test=dither",
-      "+test=fill +seed=3"
+      "+test=fill +seed=3",
+      "+test=reset_txclk_traffic"
     ]
   },
   "spec": "doc/specification.rst",
