@@ -97,7 +97,8 @@
       "+test=apb",
       "+test=dither",
       "+test=fill +seed=3",
-      "+test=reset_txclk_traffic"
+      "+test=reset_txclk_traffic",
+      "+test=reset_minimum"
     ]
   },
   "spec": "doc/specification.rst",
