@@ -59,7 +59,9 @@
       "+test=dither",
       "+test=fill +seed=3",
       "+test=restart",
-      "+test=limits"
+      "+test=limits",
+      "+test=reset_txclk_traffic",
+      "+test=reset_minimum"
     ]
   },
   "spec": "doc/specification.rst",
