@@ -242,7 +242,9 @@ accesses to a domain in reset err.
 ``rst_txclk_n``
     The transmit input registers and every lane's write pointer clear. Rows
     read while txclk is in reset, and rows not yet written after it, enter
-    the canceller as zero. The lanes freeze slips and adaptation until the
+    the canceller as zero. Counting the lane's smp edges from the fall of the
+    raw reset, the row read at the first edge still carries its symbols, and
+    rows are zero from the second, the first frozen edge. The lanes freeze slips and adaptation until the
     pointer runs again, then resume with the read distance kept from before
     the reset, so the trained coefficients stay in place. STATUS bit 9 is
     set. The output stays aligned and valid.

@@ -218,14 +218,18 @@ module lane_tx_store #(
     end
   end
 
-  // Slip and freeze of this edge, kept beside read_row
+  // Slip, freeze and txclk reset of this edge, kept beside read_row, so that the
+  // row is zeroed from the edge that freezes it and not one edge earlier
   reg [2:0] control_read;
+  reg       in_reset_read;
 
   always @(posedge clk_smp or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
       control_read <= 3'd0;
+      in_reset_read <= 1'b0;
     end else begin
       control_read <= {freeze_edge, normal_edge & slip_behind, normal_edge & slip_ahead};
+      in_reset_read <= txclk_in_reset;
     end
   end
 
@@ -253,7 +257,7 @@ module lane_tx_store #(
       window2_address <= read_row - window2_offset;
       pointer_a <= pointer_previous;
       wrapped_a <= store_wrapped;
-      in_reset_a <= txclk_in_reset;
+      in_reset_a <= in_reset_read;
       control_a <= control_read;
     end
   end
