@@ -97,8 +97,7 @@
       "+test=apb",
       "+test=dither",
       "+test=fill +seed=3",
-      "+test=restart",
-      "+test=limits",
+      "+test=restart_limits",
       "+test=reset_txclk_traffic",
       "+test=reset_minimum"
     ]
