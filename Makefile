@@ -233,13 +233,25 @@ picture-lane: $(LANE)/12_fill.odb
 picture-top: $(TOP)/12_fill.odb
 	$(call logged,$(TOP)/logs/picture.log,$(call run_picture,$(abspath $(TOP)/final.def),$(abspath $(TOP_LEFS)),$(abspath doc/rxdsp_top_routed.png),3.5))
 
+# Close-ups of the merged GDS: the west edge of lane c beside the b-c channel, and the
+# port strip under lane a at a supply strap, in um
+CLOSEUP_channel_edge := 2118 728 2140 746
+CLOSEUP_port_strip := 228 0 254 16
+closeup = CLOSEUP_GDS=$(TOP)/final.gds CLOSEUP_LYP=$(PLATFORM_DIR)/sg13g2.lyp CLOSEUP_BOX="$(CLOSEUP_$(1))" \
+  CLOSEUP_PNG=$(2).full.png klayout -b -zz -r flow/lib/closeup.py && \
+  pngquant --force --quality 60-90 --output $(2) $(2).full.png && rm -f $(2).full.png
+
+picture-closeups: $(TOP)/final.gds flow/lib/closeup.py
+	$(call closeup,channel_edge,doc/rxdsp_top_channel_edge.png)
+	$(call closeup,port_strip,doc/rxdsp_top_port_strip.png)
+
 # TARGETS
 .PHONY: all check lane top synth-lane floorplan-lane scan-swap-lane pdn-lane global-place-lane \
   scan-stitch-lane place-lane check-lane equivalence-lane abstract-lane \
   clock-lane global-route-lane route-lane eco-lane fill-lane gds-lane \
   synth-top floorplan-top place-top check-top equivalence-top ci-flow check-floorplan-bad \
   clock-top global-route-top route-top eco-top fill-top gds-top \
-  outline-lane picture-lane picture-top clean-lane clean-top versions
+  outline-lane picture-lane picture-top picture-closeups clean-lane clean-top versions
 
 all: lane top
 check: check-lane check-top
