@@ -118,3 +118,42 @@ proc place_strip_buffers {} {
   }
   puts "place: $moved port buffers moved into the strip"
 }
+
+# Registers that take a block's pins stand right beside them: each pair names the
+# pins and the instances, which go to the pins' middle, one site row up from the
+# block's edge, and are fixed once legal.
+proc place_beside_pins {pairs} {
+  set block [ord::get_db_block]
+  set placed {}
+  foreach {pin_pattern inst_pattern} $pairs {
+    lassign [split $pin_pattern /] owner_pattern term_pattern
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {![string match $owner_pattern [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![string match $term_pattern [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yMax]
+      }
+    }
+    if {[llength $xs] == 0} {
+      error "place: no pin matches $pin_pattern"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathfunc::max {*}$ys] + [dbu 4.0]}]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match $inst_pattern [$inst getName]]} continue
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend placed $inst
+      incr count
+    }
+    if {$count == 0} {
+      error "place: no instance matches $inst_pattern"
+    }
+  }
+  return $placed
+}

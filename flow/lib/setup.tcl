@@ -90,7 +90,35 @@ proc corner_spef {nominal corner file} {
   close $channel
 }
 
+# The platform's RC settings give the vias a tenth of the kit's resistance, which left
+# the top's long nets up to 0.35 ns faster than sign-off reads them. The extraction
+# takes each cut layer's resistance from the kit's technology LEF.
+proc kit_via_resistances {} {
+  set channel [open $::platform_dir/lef/sg13g2_tech.lef]
+  set layer ""
+  set cut 0
+  set found {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  close $channel
+  if {[dict size $found] == 0} {
+    error "parasitics: no cut layer resistance in the technology LEF"
+  }
+  return $found
+}
+
 proc read_extracted {corners} {
+  dict for {layer ohms} [kit_via_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
   set nominal $::results/extracted.[pid].spef
   write_spef $nominal

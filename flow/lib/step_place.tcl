@@ -16,6 +16,14 @@ if {[info exists strip_rows]} {
   place_strip_buffers
   detailed_placement
 }
+if {[info exists pin_registers]} {
+  set beside [place_beside_pins $pin_registers]
+  detailed_placement
+  foreach inst $beside {
+    $inst setPlacementStatus FIRM
+  }
+  puts "place: [llength $beside] registers fixed beside their block pins"
+}
 
 estimate_parasitics -placement
 repair_design {*}[repair_design_options]

@@ -55,5 +55,16 @@ set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
 
 # PLACEMENT
 set place_density 0.60
+
+# Each lane's skew FIFO write pointer enters its synchronizer right above the lane's
+# pins, so that the six Gray bits take like wires of a few microns. Placed in the
+# centre slice with the rest of the alignment, single bits of the far lanes came out
+# up to 1.2 ns apart against the 1.0 ns spread limit.
+set pin_registers {
+  u_lane_a/fifo_wr_gray* u_align.u_sync_write_pointer_a.sync_stage*
+  u_lane_b/fifo_wr_gray* u_align.u_sync_write_pointer_b.sync_stage*
+  u_lane_c/fifo_wr_gray* u_align.u_sync_write_pointer_c.sync_stage*
+  u_lane_d/fifo_wr_gray* u_align.u_sync_write_pointer_d.sync_stage*
+}
 # The centre slice holds alignment, APB and the clock roots, and crowds Metal3 there.
 set place_routability_driven 1
