@@ -153,3 +153,55 @@ Second reading
        runs again, and the read row resumes at the distance kept.
      - Bench run ``test=reset_domains``
        (``txclk_reset_keeps_coefficients``).
+
+Closure
+-------
+
+Cases found while closing the layout and the reset tests, each with the run
+that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - A txclk reset in mid-traffic zeroed the row read at the last smp edge
+       before the freeze, one edge earlier than the freeze itself.
+     - medium
+     - The lane's view of the txclk reset travels beside the read row, so
+       rows turn zero from the first frozen edge, as the interface notes
+       state.
+     - Bench run ``test=reset_txclk_traffic`` (``txclk_traffic_*``,
+       seventeen resets of the minimum length).
+   * - 17
+     - All seven resets together at their minimum lengths, with a lane
+       leaving reset as the store pointer restarts, settle that lane at read
+       distance 3 where the model settles at 2, and the outputs then differ
+       by one LSB.
+     - medium
+     - *open*: the specification does not yet define the synchronized write
+       pointer while the lane's synchronizer holds its reset value.
+     - Bench run ``test=reset_minimum`` (``all_resets_minimum_*``), failing
+       and listed in ``signoff/pending``.
+   * - 18
+     - The lane's timing views held only the functional clocks, so the top's
+       sign-off never timed shift-mode paths across the lane boundary, and
+       flat timing missed shift hold by 1.168 ns.
+     - high
+     - The views carry the test clock with the lane's own insertion, and
+       the routed top balances the test clock at each lane's pin.
+     - ``make flat-timing`` (both modes, both corners) and the top's
+       sign-off in shift mode.
+   * - 19
+     - Shapes of the lane (cell wells, edge rails, via stacks) reached up to
+       0.63 um past its outline, and broke Metal5 and NWell spacing against
+       the top's own shapes.
+     - high
+     - The lane's rows stand one site in from its sides and two tracks up
+       from its south edge.
+     - ``make outline-shapes`` and the top's drc check.
