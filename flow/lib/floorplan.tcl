@@ -120,33 +120,33 @@ proc place_strip_buffers {} {
 }
 
 # Registers that take a block's pins stand right beside them: each pair names the
-# pins and the instances, which go to the pins' middle, one site row up from the
-# block's edge, and are fixed once legal.
+# pins and the instances. An instance goes above the pin of its own bit index, one row
+# up from the block's edge, and is fixed once legal.
 proc place_beside_pins {pairs} {
   set block [ord::get_db_block]
   set placed {}
   foreach {pin_pattern inst_pattern} $pairs {
     lassign [split $pin_pattern /] owner_pattern term_pattern
-    set xs {}
-    set ys {}
+    set pins {}
     foreach inst [$block getInsts] {
       if {![string match $owner_pattern [$inst getName]]} continue
       foreach iterm [$inst getITerms] {
-        if {![string match $term_pattern [[$iterm getMTerm] getName]]} continue
+        set name [[$iterm getMTerm] getName]
+        if {![string match $term_pattern $name] || ![regexp {\[([0-9]+)\]$} $name -> bit]} continue
         set box [$iterm getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yMax]
+        dict set pins $bit [list [$box xCenter] [expr {[$box yMax] + [dbu 4.0]}]]
       }
     }
-    if {[llength $xs] == 0} {
+    if {[dict size $pins] == 0} {
       error "place: no pin matches $pin_pattern"
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathfunc::max {*}$ys] + [dbu 4.0]}]
     set count 0
     foreach inst [$block getInsts] {
       if {![string match $inst_pattern [$inst getName]]} continue
-      $inst setLocation $x $y
+      if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> bit] || ![dict exists $pins $bit]} {
+        error "place: no pin of the bit of [$inst getName]"
+      }
+      $inst setLocation {*}[dict get $pins $bit]
       $inst setPlacementStatus PLACED
       lappend placed $inst
       incr count
