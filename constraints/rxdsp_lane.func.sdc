@@ -98,7 +98,7 @@ set_false_path -hold -from $fifo_entries -to [get_clocks rxclk]
 # last flop of each chain drives scan_out, which is bounded like any
 # asynchronous pin.
 set scan_data [get_pins -hierarchical */SCD]
-set_max_delay 8.0 -ignore_clock_latency -to $scan_data
+set_max_delay 4.0 -ignore_clock_latency -to $scan_data
 set_false_path -hold -to $scan_data
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 4.0 -ignore_clock_latency -to [get_ports scan_out*]

@@ -123,14 +123,11 @@ set_false_path -hold -from [get_clocks {rxclk txclk}] -to $pclk_syncs
 # SCAN PINS
 # With scan_en held low the scan data pins carry nothing, so paths into them,
 # across clocks too, are only bounded here with hold cut, and shift mode times
-# them. The bench asserts that scan_en stays low in every functional run. A
-# lane's scan_in pins lead only to such pins inside it. The last flop of each
-# chain drives scan_out, which is bounded like any asynchronous pin.
+# them. The bench asserts that scan_en stays low in every functional run. The
+# lanes' views give their scan_in pins no functional arcs. The last flop of
+# each chain drives scan_out, which is bounded like any asynchronous pin.
 set scan_data [get_pins -hierarchical */SCD]
-set_max_delay 8.0 -ignore_clock_latency -to $scan_data
+set_max_delay 4.0 -ignore_clock_latency -to $scan_data
 set_false_path -hold -to $scan_data
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports scan_in*]
-set lane_scan_inputs [get_pins {u_lane_*/scan_in*}]
-set_max_delay 8.0 -ignore_clock_latency -to $lane_scan_inputs
-set_false_path -hold -to $lane_scan_inputs
 set_max_delay 4.0 -ignore_clock_latency -to [get_ports scan_out*]
