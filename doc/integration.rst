@@ -9,6 +9,10 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
+Note that these figures have not yet been refreshed for the layout of commit
+88dc95a (run 016), whose lane has its rows inset from the outline, whose views
+carry the test clock, and whose top balances the test clock at each lane's
+pin; the status, clock and shift-mode figures below describe the older layout.
 Unless a figure names another run, it is from the build of commit a0f6c2f:
 the sign-off runs under ``build/signoff/rxdsp_lane`` and
 ``build/signoff/rxdsp_top`` (``make signoff``), the clock check under

@@ -1,29 +1,65 @@
 name,figure,value
+rxdsp_lane,bench_slew_backward_slips_a,6
+rxdsp_lane,bench_slew_backward_slips_b,3
+rxdsp_lane,bench_slew_backward_slips_c,1
+rxdsp_lane,bench_slew_backward_slips_d,3
+rxdsp_lane,bench_slew_fill_max_a,21
+rxdsp_lane,bench_slew_fill_max_b,21
+rxdsp_lane,bench_slew_fill_max_c,19
+rxdsp_lane,bench_slew_fill_max_d,21
+rxdsp_lane,bench_slew_fill_min_a,12
+rxdsp_lane,bench_slew_fill_min_b,16
+rxdsp_lane,bench_slew_fill_min_c,13
+rxdsp_lane,bench_slew_fill_min_d,13
+rxdsp_lane,bench_slew_forward_slips_a,52
+rxdsp_lane,bench_slew_forward_slips_b,49
+rxdsp_lane,bench_slew_forward_slips_c,54
+rxdsp_lane,bench_slew_forward_slips_d,56
+rxdsp_lane,bench_slew_latency_end_cycles,38
+rxdsp_lane,bench_slew_latency_start_cycles,38
 rxdsp_lane,bench_throughput_mbps,1000
-rxdsp_lane,cell_area_um2,366108
-rxdsp_lane,core_area_um2,906456
+rxdsp_lane,cell_area_um2,366835
+rxdsp_lane,core_area_um2,901737
 rxdsp_lane,die_area_um2,906456
-rxdsp_lane,excepted_endpoints,190
-rxdsp_lane,exceptions,18
-rxdsp_lane,hold_slack_ns,0.03052
+rxdsp_lane,excepted_endpoints,5446
+rxdsp_lane,exceptions,19
+rxdsp_lane,hold_slack_ns,0.03543
 rxdsp_lane,max_delays_ns,7
 rxdsp_lane,period_ns,8
-rxdsp_lane,power_mw,33.2247
-rxdsp_lane,setup_slack_ns,0.267347
-rxdsp_lane,synth_cells,19844
-rxdsp_lane,timed_endpoints,13228
-rxdsp_lane,wire_length_um,942823
+rxdsp_lane,power_mw,33.096
+rxdsp_lane,setup_slack_ns,0.245173
+rxdsp_lane,synth_cells,19858
+rxdsp_lane,timed_endpoints,13233
+rxdsp_lane,wire_length_um,935910
+rxdsp_top,bench_slew_backward_slips_a,6
+rxdsp_top,bench_slew_backward_slips_b,3
+rxdsp_top,bench_slew_backward_slips_c,1
+rxdsp_top,bench_slew_backward_slips_d,3
+rxdsp_top,bench_slew_fill_max_a,21
+rxdsp_top,bench_slew_fill_max_b,21
+rxdsp_top,bench_slew_fill_max_c,19
+rxdsp_top,bench_slew_fill_max_d,21
+rxdsp_top,bench_slew_fill_min_a,12
+rxdsp_top,bench_slew_fill_min_b,16
+rxdsp_top,bench_slew_fill_min_c,13
+rxdsp_top,bench_slew_fill_min_d,13
+rxdsp_top,bench_slew_forward_slips_a,52
+rxdsp_top,bench_slew_forward_slips_b,49
+rxdsp_top,bench_slew_forward_slips_c,54
+rxdsp_top,bench_slew_forward_slips_d,56
+rxdsp_top,bench_slew_latency_end_cycles,38
+rxdsp_top,bench_slew_latency_start_cycles,38
 rxdsp_top,bench_throughput_mbps,1000
-rxdsp_top,cell_area_um2,466660
+rxdsp_top,cell_area_um2,493863
 rxdsp_top,core_area_um2,4.44965e+06
 rxdsp_top,die_area_um2,4.44965e+06
-rxdsp_top,excepted_endpoints,780
-rxdsp_top,exceptions,23
-rxdsp_top,hold_slack_ns,0.019811
-rxdsp_top,max_delays_ns,4
+rxdsp_top,excepted_endpoints,7458
+rxdsp_top,exceptions,25
+rxdsp_top,hold_slack_ns,0.076709
+rxdsp_top,max_delays_ns,7.4
 rxdsp_top,period_ns,8
-rxdsp_top,power_mw,166.149
-rxdsp_top,setup_slack_ns,0.152572
-rxdsp_top,synth_cells,25414
-rxdsp_top,timed_endpoints,17251
-rxdsp_top,wire_length_um,1.81263e+06
+rxdsp_top,power_mw,166.041
+rxdsp_top,setup_slack_ns,0.102244
+rxdsp_top,synth_cells,25335
+rxdsp_top,timed_endpoints,17675
+rxdsp_top,wire_length_um,1.89495e+06

@@ -35,4 +35,10 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 010  top    placement   -0.618    -0.875  +0.367  n/a       n/a    n/a         lockup latch into a scan data pin
 011  lane   sign-off    +0.267    0.000   +0.031  n/a       0      366,108     SIGNOFF PASS
 012  top    sign-off    +0.153    0.000   +0.020  n/a       239    466,660     drc open, all else passes
+014  lane   placement   +0.234    0.000   -0.249  n/a       n/a    n/a         233 rows inset from the outline
+014  top    placement   +0.082    0.000   +0.055  n/a       n/a    n/a         scan data bounded, 600 um wires
+014  top    route       +0.075    0.000   +0.078  n/a       0      n/a         test clock balanced at lane pins
+015  both   sign-off    n/a       n/a     n/a     n/a       0      n/a         clean clone of 42be15c, drc passes
+016  lane   sign-off    +0.245    0.000   +0.035  n/a       0      366,835     OPEN on test=reset_minimum
+016  top    sign-off    +0.102    0.000   +0.077  n/a       0      493,860     FAIL on one slew, OPEN as lane
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
