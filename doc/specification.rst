@@ -104,9 +104,11 @@ PAM5 values (-2 to +2), the lane's own pair in bits 2:0 and the other three
 pairs above it. When ``tx_sym_valid`` is low the row is written as zero
 symbols, so that row time is always transmit time.
 
-Each lane writes every row, on every txclk cycle out of reset, into three
-two-port 256x16 SRAMs (``RM_IHPSG13_2P_256x16_c2_bm_bist``) at row
-``W mod 256``, where ``W`` counts the rows written since the txclk reset. The
+Each lane writes one row on every txclk cycle from the second edge out of
+its txclk reset (at the first, its input register takes the first row from
+the top's register), into three two-port 256x16 SRAMs
+(``RM_IHPSG13_2P_256x16_c2_bm_bist``) at row ``W mod 256``, where ``W``
+counts the rows written since the txclk reset. The
 word is the row in bits 11:0, the previous row's own-pair symbol in bits
 14:12, and zero in bit 15. Port A writes on txclk and port B reads on smp.
 The other three pairs of the last 16 rows are also kept in flip-flops on
@@ -115,7 +117,8 @@ txclk, so that a forward slip can take two rows in one cycle (below).
 The write pointer crosses to smp as an 8-bit Gray count with a wrapped flag
 that is set once ``W`` has reached 256. Let ``W_k`` be the count seen on the
 smp side at edge ``k``. It is the pointer register's value just before smp
-edge ``k-2`` (two synchronizer flops).
+edge ``k-2`` (two synchronizer flops). At the first two smp edges out of
+reset the synchronizer still holds its reset value, and ``W_k`` is 0 there.
 
 Validity is kept outside the SRAM. A row read at edge ``k`` enters as zero
 symbols if txclk is in reset as seen on the smp side, or if the row has not
@@ -126,8 +129,10 @@ stale SRAM value can then reach the canceller.
 Read row and slips
 ~~~~~~~~~~~~~~~~~~
 
-The read row ``r_k`` is an smp counter (8 bits, modulo 256). At the first smp
-edge out of reset it is ``W_k - 3``. At each later edge it advances by one,
+The read row ``r_k`` is an smp counter (8 bits, modulo 256). At each of the
+first three smp edges out of reset it is ``W_k - 3``, with no slip and no
+freeze, since the pointer synchronizer fills over the first two; the row of
+the third is the one that counts. From the fourth edge it advances by one,
 and it is corrected by one row (a slip) only when the distance
 ``d = W_k - r_(k-1) - 1``, taken as an 8-bit signed number, leaves the band
 2 to 4:
@@ -138,6 +143,14 @@ and it is corrected by one row (a slip) only when the distance
 
 A free-running counter with this band cannot step back and forth when smp sits
 on a txclk edge, since one step moves ``d`` to the middle of the band.
+
+The first text left two points open: the txclk edge of the first write, and
+the read row while the pointer synchronizer still holds its reset value. The
+testbench's run of all resets together from a random state showed the lane
+settling one row from the model wherever the lane's start met the first
+writes after a txclk reset: the model wrote from the first txclk edge and
+decided slips from the second smp edge out of reset. The text above states
+what the lane does, and the model follows it.
 
 Between two smp edges the count moves by 0, 1 or 2 rows at equal
 frequencies. A larger move can come only from a sample clock that stopped or
