@@ -132,6 +132,57 @@ proc serpentine {insts band} {
   lmap entry [lsort -integer -index 0 $sorted] { lindex $entry 3 }
 }
 
+# Nearest neighbour, from the serpentine's first flop or from the flop nearest to where
+# the previous domain ended. Where the flops lie in separate regions (a band, a strip
+# and channels between blocks), a serpentine over the whole die crosses it at each row.
+proc nearest_order {insts band from} {
+  set count [llength $insts]
+  if {$count == 0} {
+    return {}
+  }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$from eq ""} {
+    set current [lsearch -exact $insts [lindex [serpentine $insts $band] 0]]
+  } else {
+    lassign $from fx fy
+    set current 0
+    set best_distance inf
+    for {set i 0} {$i < $count} {incr i} {
+      set distance [expr {abs([lindex $xs $i] - $fx) + abs([lindex $ys $i] - $fy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set current $i
+      }
+    }
+  }
+  set used [lrepeat $count 0]
+  set order {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend order [lindex $insts $current]
+    lset used $current 1
+    set cx [lindex $xs $current]
+    set cy [lindex $ys $current]
+    set next -1
+    set best_distance inf
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $used $i]} continue
+      set distance [expr {abs([lindex $xs $i] - $cx) + abs([lindex $ys $i] - $cy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set next $i
+      }
+    }
+    set current $next
+  }
+  return $order
+}
+
 proc add_cell {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -206,8 +257,10 @@ proc scan_stitch {} {
   }
   set band [dbu $::scan_band]
 
-  # Domains in the configured order, each in serpentine order
+  # Domains in the configured order, each in serpentine or nearest-neighbour order
+  set method [expr {[info exists ::scan_order] ? $::scan_order : "serpentine"}]
   set ordered {}
+  set from ""
   foreach domain $::scan_domain_order {
     set members {}
     foreach inst $flops {
@@ -216,10 +269,27 @@ proc scan_stitch {} {
       }
     }
     puts "scan: domain $domain has [llength $members] flops"
-    foreach inst [serpentine $members $band] {
+    if {$method eq "nearest"} {
+      set members [nearest_order $members $band $from]
+    } elseif {$method eq "serpentine"} {
+      set members [serpentine $members $band]
+    } else {
+      error "scan: unknown order $method"
+    }
+    foreach inst $members {
       lappend ordered [list $domain $inst]
     }
+    if {[llength $members]} {
+      set from [[lindex $members end] getLocation]
+    }
   }
+  set length 0
+  for {set i 1} {$i < [llength $ordered]} {incr i} {
+    lassign [[lindex $ordered [expr {$i - 1}] 1] getLocation] x0 y0
+    lassign [[lindex $ordered $i 1] getLocation] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  puts "scan: $method order, [format %.0f [microns $length]] um from flop to flop"
   if {[llength $ordered] != [llength $flops]} {
     error "scan: [expr {[llength $flops] - [llength $ordered]}] flops have no known domain"
   }

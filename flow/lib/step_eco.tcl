@@ -40,6 +40,16 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
   }
 
+  # SLEW AND CAPACITANCE
+  # The setup repair at global route can rebuffer a long wire down to one driver at its
+  # far end, which no later stage mends. Slew and load are repaired once more here, on
+  # the routes of this database, with a margin for sign-off's maximum RC. Wire length is
+  # left alone: buffering every long wire again slowed the bounded scan data paths.
+  if {[info exists eco_slew_margin]} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  }
+
   # SHIFT HOLD
   # On extracted wires the test clock reaches the blocks' registers later than the
   # clock step estimated, so the test clock is balanced again and the ends that only

@@ -35,6 +35,11 @@ set eco_setup_margin 0.05
 # the repair stopped 0.1 ns short of the margin.
 set eco_area_per_period 10
 set eco_hold_margin 0.02
+# With the serpentine stitch the setup repair at global route rebuffered a 3.2 mm scan
+# data wire down to one inv_4 at its far end: 2.69 ns of slew against 2.51 at sign-off's
+# slow corner. The stitch now takes the nearest flop, and the routed repair of slew and
+# load stays as a guard, with 20 % in hand for sign-off's maximum RC.
+set eco_slew_margin 20
 set eco_hold_pins {}
 # The tester strobes the outputs at the mean test_clk arrival. Flat timing takes that
 # mean over the lanes' registers too, which read about 0.1 ns later there than their

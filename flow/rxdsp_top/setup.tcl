@@ -51,6 +51,11 @@ set scan_enable_port scan_en
 set scan_first_chain 16
 set scan_domain_order {txclk pclk rxclk}
 set scan_band 20.0
+# The top's flops lie in the band, the port strip and the channels between the lanes. A
+# serpentine over the whole die crossed it at each 20 um row that held a flop outside the
+# band, with hops of up to 4.1 mm from flop to flop and 176 mm in all after global
+# placement; the nearest-neighbour order takes about half of that.
+set scan_order nearest
 set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
 
 # PLACEMENT
