@@ -184,10 +184,14 @@ that now covers it.
        distance 3 where the model settles at 2, and the outputs then differ
        by one LSB.
      - medium
-     - *open*: the specification does not yet define the synchronized write
-       pointer while the lane's synchronizer holds its reset value.
-     - Bench run ``test=reset_minimum`` (``all_resets_minimum_*``), failing
-       and listed in ``signoff/pending``.
+     - The bench wrote from the first txclk edge out of reset and the model
+       decided slips from the second smp edge, where the lane writes from
+       the second txclk edge and restarts the row at ``W_k - 3`` on its
+       first three edges. The specification now states both (Transmit store,
+       Read row and slips), and the model and bench follow it; the RTL is
+       unchanged.
+     - Bench run ``test=reset_minimum`` (``all_resets_minimum_*``), passing
+       at both levels since commit ce06094.
    * - 18
      - The lane's timing views held only the functional clocks, so the top's
        sign-off never timed shift-mode paths across the lane boundary, and
@@ -205,3 +209,14 @@ that now covers it.
      - The lane's rows stand one site in from its sides and two tracks up
        from its south edge.
      - ``make outline-shapes`` and the top's drc check.
+   * - 20
+     - The top's scan chains, stitched in a serpentine over the whole die,
+       crossed it at each row that held a flop outside the band (hops up to
+       4.1 mm); the setup repair left one such scan data wire on a single
+       inverter, 2.687 ns of slew against 2.507 ns.
+     - medium
+     - The top's chains take the nearest flop (79 mm of scan wire in place
+       of 176 mm), and the routed repair mends slew and load with 20 %
+       margin.
+     - The top's electrical check (slew) and the scan shift check of all
+       24 chains.
