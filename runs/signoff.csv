@@ -50,16 +50,16 @@ rxdsp_top,bench_slew_forward_slips_d,56
 rxdsp_top,bench_slew_latency_end_cycles,38
 rxdsp_top,bench_slew_latency_start_cycles,38
 rxdsp_top,bench_throughput_mbps,1000
-rxdsp_top,cell_area_um2,493863
+rxdsp_top,cell_area_um2,490487
 rxdsp_top,core_area_um2,4.44965e+06
 rxdsp_top,die_area_um2,4.44965e+06
 rxdsp_top,excepted_endpoints,7458
 rxdsp_top,exceptions,25
-rxdsp_top,hold_slack_ns,0.076709
+rxdsp_top,hold_slack_ns,0.076195
 rxdsp_top,max_delays_ns,7.4
 rxdsp_top,period_ns,8
-rxdsp_top,power_mw,166.041
-rxdsp_top,setup_slack_ns,0.102244
+rxdsp_top,power_mw,165.486
+rxdsp_top,setup_slack_ns,0.394214
 rxdsp_top,synth_cells,25335
 rxdsp_top,timed_endpoints,17675
-rxdsp_top,wire_length_um,1.89495e+06
+rxdsp_top,wire_length_um,1.77155e+06
