@@ -9,30 +9,38 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
-Note that these figures have not yet been refreshed for the layout of commit
-88dc95a (run 016), whose lane has its rows inset from the outline, whose views
-carry the test clock, and whose top balances the test clock at each lane's
-pin; the status, clock and shift-mode figures below describe the older layout.
-Unless a figure names another run, it is from the build of commit a0f6c2f:
-the sign-off runs under ``build/signoff/rxdsp_lane`` and
-``build/signoff/rxdsp_top`` (``make signoff``), the clock check under
-``build/checks/clock`` (``make clock-check``), the flat timing under
-``build/checks/flat`` (``make flat-timing``) and the views of ``make
-handoff``. Rebuilding the design and running those targets again gives the
-figures of the new layout. Budgets are the specification's and the
-constraints'. Measured figures are kept in tables of their own, and a figure
-that rests on the lane's abstract is marked as an estimate.
+Unless a figure names another run, sign-off figures come from the whole
+sign-off of both levels on the working build of commit ec19043 (run 017),
+under ``build/signoff/rxdsp_lane`` and ``build/signoff/rxdsp_top``. The clock
+check, the flat timing and the scan trace come from ``make clock-check``,
+``make flat-timing`` and ``make scan-shift`` on the same build (run 017),
+under ``build/checks``. The layout of that build is the one of commit
+1550411. The views of ``make handoff`` were not rebuilt from it (see Views).
+Budgets are the specification's and the constraints'. Measured figures are
+kept in tables of their own, and a figure that rests on the lane's abstract is
+marked as an estimate.
 
 Status
 ------
 
-The block is not signed off. The lane's sign-off passes. The top's run is
-open on ``drc`` with 264 markers (M3.b 25, M5.b 61, M5.e 60, NW.b1 118), all
-inside the outline at the top of the port strip and at the channel edges.
-Its ``slack`` and ``levels`` checks failed only on pending rows that no longer
-held, and passed once those were removed (run 012). Flat shift-mode hold across
-the lane boundary misses by 1.168 ns at slow and 0.549 ns at fast. The
-markers and the flat miss are listed in ``signoff/pending``.
+Both levels pass their whole sign-off (``SIGNOFF PASS``, run 017), and
+``signoff/pending`` is empty. Every bench run passes at both levels,
+``test=reset_txclk_traffic`` and ``test=reset_minimum`` included, and so do
+the gate-level runs on the synthesized and final netlists. The top's drc finds
+no marker, and its electrical check finds no pin over its slew, load or fanout
+limit. Flat timing passes both modes at both corners, and shift-mode hold
+across the lane boundary, which missed in the older layout, has passed since
+run 016 (``make flat-timing``, runs 016 and 017).
+
+=====  ==========  =========  =======  ===========  =======
+Level  Setup (ns)  Hold (ns)  IR drop  DRC markers  Verdict
+=====  ==========  =========  =======  ===========  =======
+Lane   +0.245      +0.035     0.076 %  0            PASS
+Top    +0.394      +0.076     0.086 %  0            PASS
+=====  ==========  =========  =======  ===========  =======
+
+Slacks are the worst of both modes and three corners. The top's rest on the
+lane's abstract and are estimates.
 
 Views
 -----
@@ -42,6 +50,14 @@ sign-off runs of the same layout, into ``build/handoff``. It first checks that
 every layout and constraint file that each sign-off run read is the one built
 now, and it fails on a view that is missing or empty. ``MANIFEST.tsv`` lists
 each file with its size, sha256, commit and the command that made it.
+
+``make handoff`` was not run on the build of run 017. The views now in
+``build/handoff`` come from run 016 (commit 88dc95a). Their lane GDS, LEF and
+Liberty are the same files as in this build (equal sha256), and the top's LEF
+has its 273 signal pins where this build has them. The top's other views
+describe the top as it was placed and routed before the scan stitch changed.
+``make handoff`` must therefore run on this build before the views are
+delivered. Figures below that come from those views name run 016.
 
 ==========================================  =====================================================
 File                                        Contents
@@ -70,33 +86,35 @@ the project's constraints count from the mean clock arrival is resolved to a
 number on the ideal clock (below). Clocks are propagated inside the block, as
 in the sign-off runs. Each file is read back in a fresh session of the open
 timer with the netlist, Liberty and SPEF of the hand-off, and every timing end
-keeps the slack of the sign-off run of its mode and corner to 4 fs. Reading the
-top's functional files gives 24 warnings for ``cfg_data`` bits 5 to 7 of the
-lanes, which have no timing check in the lane's model. The sign-off runs give
-the same warnings.
+keeps the slack of the sign-off run of its mode and corner, to 4 fs in the
+views of run 016. Reading the top's functional files gives 24 warnings for
+``cfg_data`` bits 5 to 7 of the lanes, which have no timing check in the
+lane's model. The top's sign-off gives the same 24 warnings at each corner
+(run 017).
 
 Pins
 ----
 
 Every signal pin is a Metal4 shape of 0.20 x 0.72 um on the north or south
-edge. The x spans below are the pin placer's in this build. The LEF of the
-hand-off is the reference.
+edge. The x spans below are read from the top's final layout of run 017,
+from the left edge of the first pin to the right edge of the last, or at the
+centre of a single pin. The LEF of the hand-off is the reference.
 
 ======================================================  =====  ==================
 Interface                                               Edge   x (um)
 ======================================================  =====  ==================
-Pair a: ``smp_a``, ``afe_adc_a``, ``afe_phase_a``       south  518.60 to 854.80
-Pair b: ``smp_b``, ``afe_adc_b``, ``afe_phase_b``       south  1583.30 to 1919.50
-Pair c: ``smp_c``, ``afe_adc_c``, ``afe_phase_c``       south  2648.00 to 2984.20
-Pair d: ``smp_d``, ``afe_adc_d``, ``afe_phase_d``       south  3712.70 to 4048.90
-``rxclk``                                               south  2118.80
-Decoder: ``rx_sym_valid``, ``rx_soft_p``, ``rx_dec_p``  north  803.36 to 3785.56
-Transmit: ``tx_sym_p``, ``tx_sym_valid``                north  2981.48 to 3006.88
-``txclk``                                               north  2165.00
-``pclk``                                                north  2103.68
+Pair a: ``smp_a``, ``afe_adc_a``, ``afe_phase_a``       south  521.96 to 804.40
+Pair b: ``smp_b``, ``afe_adc_b``, ``afe_phase_b``       south  1586.66 to 1869.10
+Pair c: ``smp_c``, ``afe_adc_c``, ``afe_phase_c``       south  2651.36 to 2933.80
+Pair d: ``smp_d``, ``afe_adc_d``, ``afe_phase_d``       south  3716.06 to 3998.50
+``rxclk``                                               south  2100.42
+Decoder: ``rx_sym_valid``, ``rx_soft_p``, ``rx_dec_p``  north  773.96 to 3880.48
+Transmit: ``tx_sym_p``, ``tx_sym_valid``                north  1850.84 to 1880.44
+``txclk``                                               north  2062.62
+``pclk``                                                north  2050.02
 APB: ``apb_*``                                          north  19.64 to 4206.40
-Resets: ``rst_*``                                       north  2398.52 to 3129.52
-Test: ``test_clk``, ``test_mode``, ``scan_en``          north  2152.40 to 2876.68
+Resets: ``rst_*``                                       north  1643.36 to 2388.64
+Test: ``test_clk``, ``test_mode``, ``scan_en``          north  1952.48 to 2181.16
 Scan: ``scan_in``, ``scan_out``                         north  10.40 to 4205.56
 Supplies: ``VDD``, ``VSS``                              (all)  TopMetal2 straps
 ======================================================  =====  ==================
@@ -125,35 +143,36 @@ Skew in a lane, one domain         0.6 ns
 Skew across the block, one domain  0.8 ns
 =================================  ==================================
 
-Measured by the clock check, the late arrival of the rising edge at every flop
-and SRAM clock pin, flat with the lane netlists and the flow's extracted RC
-(the same RC at both corners). Times in ns.
+Measured by the clock check (``make clock-check``, run 017), the late arrival
+of the rising edge at every flop and SRAM clock pin, flat with the lane
+netlists on the flow's extraction, whose capacitance is taken 12 % above
+nominal at slow and 12 % below at fast, as in sign-off. Times in ns.
 
 ======  =====  ===============  =========  ===============  =========
 Clock   Sinks  Slow insertion   Slow skew  Fast insertion   Fast skew
 ======  =====  ===============  =========  ===============  =========
-rxclk   2981   2.433 to 2.674   0.240      1.144 to 1.283   0.139
-txclk   779    1.508 to 1.852   0.344      0.625 to 0.804   0.179
-pclk    449    1.606 to 1.759   0.153      0.678 to 0.777   0.099
-smp_p   2422   1.361 to 1.717   0.355      0.591 to 0.734   0.143
+rxclk   2981   2.722 to 2.898   0.175      1.111 to 1.200   0.089
+txclk   779    1.606 to 2.043   0.437      0.672 to 0.863   0.191
+pclk    449    1.466 to 1.781   0.315      0.580 to 0.726   0.146
+smp_p   2423   1.298 to 1.670   0.370      0.530 to 0.705   0.174
 ======  =====  ===============  =========  ===============  =========
 
 The smp rows are those of each lane, which agree to 2 ps, timed from the
-top's driver of the lane pin. Within a lane, txclk skews by 0.256 ns at slow
-and rxclk, which clocks only 24 registers there, by 0.003 ns.
+top's driver of the lane pin. Within a lane, txclk skews by 0.361 ns at slow
+and rxclk, which clocks only 24 registers there, by 0.009 ns.
 
 The neighbours' trees should put their interface registers at the mean
 arrival of our registers, since the port budgets count from there. Measured
-by the top's sign-off run at its registers, in ns. They are estimates, since
-the lanes' clock pins load the top's tree through their views.
+by the top's sign-off (run 017) at its registers, in ns. They are estimates,
+since the lanes' clock pins load the top's tree through their views.
 
 ==========================  =====  =====  =====
 Clock                       Slow   Typ    Fast
 ==========================  =====  =====  =====
-rxclk                       2.621  1.709  1.164
-txclk                       1.859  1.172  0.776
-pclk                        1.650  1.038  0.690
-test_clk (shift)            4.067  2.499  1.619
+rxclk                       2.656  1.663  1.104
+txclk                       1.909  1.205  0.805
+pclk                        1.435  0.895  0.586
+test_clk (shift)            3.498  2.079  1.307
 ==========================  =====  =====  =====
 
 I/O budgets
@@ -228,39 +247,46 @@ carry only a bound from the pin.
 Every input is driven by ``sg13g2_buf_4`` and every output sees 20 fF. The
 setup uncertainty is 0.24 ns on the 125 MHz clocks and 0.5 ns on pclk and
 test_clk, hold 0.05 ns, with 5 % early and late derates on cells and nets.
+``test_clk`` is held low in ``func``.
 
 In ``shift`` every tester input (``afe_adc_*``, ``tx_sym_*``, the APB inputs
 and ``scan_in``) has 0.0 to 10.0 ns and every output 10.0 ns, from the mean
-test_clk arrival. ``smp_p``, ``rxclk`` and ``txclk`` are held low, since the
-lanes' muxes sit inside their views.
+test_clk arrival. ``smp_p``, ``rxclk`` and ``txclk`` are held low. The lanes'
+views time their registers from test_clk as well, with each lane's own
+insertion, so paths across the lane boundary are timed at the top and the
+lanes' inner paths at the lane level.
 
 The hand-off constraints add the arrival of the register that the sign-off
 took as nearest the mean at that corner, early for ``-min`` and late for
-``-max``, to each input delay and take it off each output delay. For example
-``tx_sym_a[0]`` at slow reads 1.765 ns and 5.553 ns after the ideal txclk edge.
-Measured reference arrivals of the top, in ns:
+``-max``, to each input delay and take it off each output delay. The reference
+registers and arrivals below are those of the views of run 016 (``make
+handoff`` on the build of commit 88dc95a). They were not measured in the build
+of run 017, whose top was placed and routed again, and will change when the
+views are rebuilt. In those views ``tx_sym_a[0]`` at slow reads 1.936 ns and
+5.740 ns after the ideal txclk edge. Reference arrivals of the top, in ns:
 
-========  ======  ========================================  =====  =====
-Clock     Corner  Reference register                        Early  Late
-========  ======  ========================================  =====  =====
-rxclk     slow    ``u_dfe_d.threshold[8][0]``               2.487  2.755
-rxclk     typ     ``u_config_rxclk.value[24]``              1.622  1.796
-rxclk     fast    ``u_dfe_d.threshold[19][3]``              1.105  1.223
-txclk     slow    ``u_config_txclk.value[0]``               1.765  1.953
-txclk     typ     ``u_tx_input.valid``                      1.113  1.231
-txclk     fast    ``u_tx_input.symbol_c[1]``                0.737  0.815
-pclk      slow    ``u_apb.lane_adapt[2][1]``                1.566  1.734
-pclk      typ     ``u_apb.lane_adapt[1][0]``                0.985  1.090
-pclk      fast    ``u_apb.lane_adapt[2][0]``                0.655  0.725
-test_clk  slow    ``u_dfe_c.threshold[6][8]``               3.849  4.260
-test_clk  typ     ``u_dfe_b.threshold[3][1]``               2.366  2.619
-test_clk  fast    ``u_dfe_b.threshold[3][1]``               1.535  1.699
-========  ======  ========================================  =====  =====
+========  ======  =========================================================  =====  =====
+Clock     Corner  Reference register                                         Early  Late
+========  ======  =========================================================  =====  =====
+rxclk     slow    ``u_dfe_c.threshold[10][1]``                               2.241  2.479
+rxclk     typ     ``u_dfe_c.product_minus_2[2]``                             1.421  1.572
+rxclk     fast    ``u_dfe_c.tap_1[12]``                                      0.955  1.056
+txclk     slow    ``u_clocks.u_rst_sync_txclk.sync_stage2``                  1.936  2.140
+txclk     typ     ``u_config_txclk.value[3]``                                1.214  1.342
+txclk     fast    ``u_tx_input.symbol_b[1]``                                 0.803  0.888
+pclk      slow    ``u_apb.u_sender_lane_c.u_sync_handshake.sync_stage1[1]``  1.347  1.491
+pclk      typ     ``u_apb.u_sender_lane_d.held[27]``                         0.855  0.946
+pclk      fast    ``u_apb.u_sender_lane_c.held[27]``                         0.568  0.629
+test_clk  slow    ``u_dfe_a.tap_10[4]``                                      3.330  3.682
+test_clk  typ     ``u_dfe_c.error[11]``                                      2.047  2.264
+test_clk  fast    ``u_apb.prdata[4]``                                        1.335  1.476
+========  ======  =========================================================  =====  =====
 
 The reference arrivals are estimates for the same reason as the mean
 arrivals. Read with the bare budgets on the ideal clock instead, the lane's
-functional constraints at slow miss setup by 0.079 ns and hold by 0.665 ns
-(``make handoff-bad``), so the resolved files must be used.
+functional constraints at slow missed setup by 0.079 ns and hold by 0.665 ns
+(``make handoff-bad`` on the build of commit a0f6c2f, not measured in this
+build), so the resolved files must be used.
 
 Resets
 ------
@@ -282,15 +308,24 @@ Port                                  Domain     Shortest assertion
 ====================================  =========  ============================
 
 The resets need no order. Each can be applied alone, with the effects that the
-interface document lists, and the bench applies them alone and together
-(``test=reset_smp``, ``test=reset_domains``, ``test=reset_all``, all passing
-in the top's sign-off run). After its own reset a domain asks for its
-configuration again, and the pclk side resends it. The first APB access
-that succeeds completes at the fourth pclk edge after the raw reset rises.
-Alignment starts once every lane has written 24 words after the last reset
-ends, with ``CONTROL.align_enable`` set (its reset value). Through a scan test
-every raw reset must be held high, since in test mode the resets bypass their
-synchronizers and would clear the chains.
+interface document lists. The bench applies them alone, together and at
+their minimum lengths, during traffic too (``test=reset_smp``,
+``test=reset_domains``, ``test=reset_all``, ``test=reset_txclk_traffic``,
+``test=reset_minimum``), and every one passes at both levels in run 017.
+After its own reset a domain asks for its configuration again, and the pclk
+side resends it. The first APB access that succeeds completes at the fourth
+pclk edge after the raw reset rises. Alignment starts once every lane has
+written 24 words after the last reset ends, with ``CONTROL.align_enable`` set
+(its reset value). Through a scan test every raw reset must be held high,
+since in test mode the resets bypass their synchronizers and would clear the
+chains.
+
+After a txclk reset each lane writes its first row at the second txclk edge
+out of reset, since at the first its input register takes that row from the
+top's register. At each of the first three smp edges out of a lane's reset its
+read row restarts at ``W_k - 3``, with no slip and no freeze, because the
+pointer synchronizer fills over the first two. The specification gives both
+under Transmit store and Read row and slips.
 
 Supplies
 --------
@@ -309,20 +344,20 @@ Measured by the sign-off ``ir`` check at the power of the bench workload:
 =====  ======  ================  ===================
 Level  Budget  Measured          Power
 =====  ======  ================  ===================
-Lane   2 %     0.083 %, 1.0 mV   33.2 mW
-Top    1 %     0.108 %, 1.3 mV   166.1 mW (estimate)
+Lane   2 %     0.076 %, 0.9 mV   33.1 mW
+Top    1 %     0.086 %, 1.0 mV   165.5 mW (estimate)
 =====  ======  ================  ===================
 
 The top's run counts the lanes through their views and their own runs' power
-(132.9 mW of the 166.1 mW), so its figures are estimates. Current density was
+(132.4 mW of the 165.5 mW), so its figures are estimates. Current density was
 not judged.
 
 Keep-outs and channels
 ----------------------
 
-The block's abstract obstructs every layer from Metal1 to TopMetal2 over the
-whole outline, with a notch at each pin on Metal4, so the port routes nothing
-across the block. On TopMetal2 the obstruction also covers the supply straps,
+The block's abstract (in the views of run 016) obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, with a notch at each pin on
+Metal4, so the port routes nothing across the block. On TopMetal2 the obstruction also covers the supply straps,
 as the lane's does on TopMetal1, where the top's grid tool still connected to
 them. Inside, the lanes stand at x 0.00, 1064.70, 2129.40 and
 3194.10 um on a strip of two rows (7.56 um) along the south edge, leaving
@@ -337,13 +372,16 @@ Scan and test
 
 Scan is mux-D with 20 chains. Chains 4p to 4p+3 run through lane p (pair a is
 p = 0) and chains 16 to 19 through the top, each ordered by clock domain with
-a lockup latch where it changes domain. Measured by the chain trace
-(``build/checks/scan/rxdsp_top.chains``):
+a lockup latch where it changes domain. Within a domain the top's chains
+take the nearest flop, which needs 79 mm of scan wire after global placement
+against 176 mm in the serpentine order used up to commit 88dc95a. Measured by
+the chain trace (``build/checks/scan/rxdsp_top.chains``, ``make scan-shift``,
+run 017):
 
 ==========  =====================  ===============
 Chains      Flops                  Lockup latches
 ==========  =====================  ===============
-4p to 4p+3  658, 658, 658, 655     1, 0, 0, 1
+4p to 4p+3  658, 658, 658, 656     1, 0, 0, 1
 16 to 19    840, 840, 840, 837     2, 0, 0, 0
 ==========  =====================  ===============
 
@@ -352,7 +390,8 @@ Chains      Flops                  Lockup latches
 shift and is low in functional use, where ``scan_out`` is don't-care.
 ``afe_adc_*`` and ``tx_sym_*`` are tester inputs in shift mode. The SRAMs'
 BIST inputs are tied inactive. The scan check shifts every chain on the
-routed netlists but does not test capture.
+routed netlists (21,920 bits through the top's 20 chains, run 017) but does
+not test capture.
 
 The lane's abstract
 -------------------
@@ -361,28 +400,32 @@ The lane LEF gives the outline, 130 signal pins of the same shape as the
 top's, on the north and south edges, and ``VDD`` and ``VSS`` as TopMetal1
 straps. Every layer from Metal1 to TopMetal1 is obstructed over the whole
 lane, notched at the pins. The lane Liberty is one cell for each corner with
-setup, hold and clock-to-output arcs and the clock tree delays of smp, rxclk
-and txclk, written on the flow's own extraction.
+setup, hold and clock-to-output arcs and the clock tree delays of smp, rxclk,
+txclk and test_clk. The test_clk arcs come from the lane's shift constraints
+and the others from its functional ones.
 
 Its limits:
 
-* It times no path from ``test_clk``. The mean test_clk arrival at the lane's
-  registers from its pin (2.117 ns at slow, 1.345 ns typ, 0.887 ns fast) is
-  written beside the abstract, not into it. Flat, the lanes' test clock
-  arrives later than their views state, which is the shift hold miss above.
+* The mean test_clk arrival at the lane's registers from its pin (2.3671 ns
+  at slow, 1.4401 ns typ, 0.9105 ns fast) is written beside the abstract in
+  ``rxdsp_lane_CORNER.test_clock.tcl``, not into it. The top's flow reads it
+  to balance the test clock at each lane's pin, and a top built on another
+  lane layout must read that layout's files.
 * It leaves out path exceptions with ``-through`` or ``-to``, so arcs through
   such paths may be tighter than the lane's constraints.
-* Its obstruction hides the via stacks on the lane's south edge rails. The
-  top's Metal5 comes within 0.21 um of them (M5.b and M5.e, open).
-* It is written on one RC corner for all three timing corners, where the
-  sign-off parasitics use max RC at slow and min RC at fast.
+* Its obstruction hides every shape near the lane's edge. The lane's rows
+  stand one site in from its sides and two tracks up from its south edge, so
+  that no shape of its GDS reaches past the outline (``make outline-shapes``,
+  run 017), and the top's drc finds no marker against them.
+* It is written on the flow's own extraction, with the capacitance of each
+  corner's RC corner, and not on the lane's sign-off parasitics.
 
 Estimates
 ---------
 
 These figures rest on the lane abstract, and are estimates:
 
-* the top's sign-off slack (setup +0.153 ns, hold +0.020 ns, worst of both
+* the top's sign-off slack (setup +0.394 ns, hold +0.076 ns, worst of both
   modes and three corners), its clock skew and latency, which count the top's
   registers only, and the mean arrivals and reference registers above;
 * the top's Liberty, which models the lanes by their Liberty and, like the
@@ -390,21 +433,26 @@ These figures rest on the lane abstract, and are estimates:
 * the top's IR drop and power.
 
 The SRAM has the kit's Liberty at all three corners, so no figure here rests on
-a typical-only model. The clock check and the flat timing use the lane
-netlists, so their figures are measured, on the flow's extraction.
+a typical-only model. Its fast view is characterized at -55 C, where the
+cells' is at -40 C. The clock check and the flat timing use the lane netlists,
+so their figures are measured, on the flow's extraction.
 
 Not checked
 -----------
 
 * Flat timing of the block at the sign-off parasitics. The project's flat
-  timing uses the flow's extraction. There, ``func`` passes (setup +0.264 ns
-  at slow, hold +0.063 ns at fast) and ``shift`` hold misses (-1.168 ns at
-  slow, -0.549 ns at fast).
+  timing uses the flow's extraction at the sign-off RC corners. There, both
+  modes pass (``make flat-timing``, run 017). ``func`` has setup +0.239 ns at
+  slow and hold +0.043 ns at fast, and ``shift`` has hold +0.104 ns at slow
+  and +0.010 ns at fast.
+* The views of this build. ``make handoff`` and ``make handoff-bad`` were not
+  run on it.
 * The top's Liberty and LEF against its layout, and their use in a port-level
   run. The top's Liberty is checked only to be written and not empty.
 * Spacing and density at the block outline against the port's neighbours, and
   routing to the pins from outside.
 * LVS of the supply netlists of the hand-off. The sign-off LVS compares the
   GDS with the netlist that it writes from the same layout.
-* Crosstalk, current density and the clock check at the typical corner.
+* Crosstalk, current density, metal density (the sign-off drc leaves it out)
+  and the clock check at the typical corner.
 * Scan capture.
