@@ -401,16 +401,16 @@ top's, on the north and south edges, and ``VDD`` and ``VSS`` as TopMetal1
 straps. Every layer from Metal1 to TopMetal1 is obstructed over the whole
 lane, notched at the pins. The lane Liberty is one cell for each corner with
 setup, hold and clock-to-output arcs and the clock tree delays of smp, rxclk,
-txclk and test_clk. The test_clk arcs come from the lane's shift constraints
-and the others from its functional ones.
+txclk and test_clk. The test_clk arcs come from the lane's shift constraints,
+the asynchronous pins' arcs from a view with ideal clocks and the others from
+its functional constraints.
 
 Its limits:
 
 * The mean test_clk arrival at the lane's registers from its pin (2.3671 ns
   at slow, 1.4401 ns typ, 0.9105 ns fast) is written beside the abstract in
   ``rxdsp_lane_CORNER.test_clock.tcl``, not into it. The top's flow reads it
-  to balance the test clock at each lane's pin, and a top built on another
-  lane layout must read that layout's files.
+  to balance the test clock at each lane's pin.
 * It leaves out path exceptions with ``-through`` or ``-to``, so arcs through
   such paths may be tighter than the lane's constraints.
 * Its obstruction hides every shape near the lane's edge. The lane's rows
@@ -456,3 +456,4 @@ Not checked
 * Crosstalk, current density, metal density (the sign-off drc leaves it out)
   and the clock check at the typical corner.
 * Scan capture.
+* The release form of the sign-off (``signoff run --release``).
