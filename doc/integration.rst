@@ -15,7 +15,7 @@ under ``build/signoff/rxdsp_lane`` and ``build/signoff/rxdsp_top``. The clock
 check, the flat timing and the scan trace come from ``make clock-check``,
 ``make flat-timing`` and ``make scan-shift`` on the same build (run 017),
 under ``build/checks``. The layout of that build is the one of commit
-1550411. The views of ``make handoff`` were not rebuilt from it (see Views).
+1550411, and ``make handoff`` built the views from it (run 017).
 Budgets are the specification's and the constraints'. Measured figures are
 kept in tables of their own, and a figure that rests on the lane's abstract is
 marked as an estimate.
@@ -51,14 +51,6 @@ every layout and constraint file that each sign-off run read is the one built
 now, and it fails on a view that is missing or empty. ``MANIFEST.tsv`` lists
 each file with its size, sha256, commit and the command that made it.
 
-``make handoff`` was not run on the build of run 017. The views now in
-``build/handoff`` come from run 016 (commit 88dc95a). Their lane GDS, LEF and
-Liberty are the same files as in this build (equal sha256), and the top's LEF
-has its 273 signal pins where this build has them. The top's other views
-describe the top as it was placed and routed before the scan stitch changed.
-``make handoff`` must therefore run on this build before the views are
-delivered. Figures below that come from those views name run 016.
-
 ==========================================  =====================================================
 File                                        Contents
 ==========================================  =====================================================
@@ -86,8 +78,8 @@ the project's constraints count from the mean clock arrival is resolved to a
 number on the ideal clock (below). Clocks are propagated inside the block, as
 in the sign-off runs. Each file is read back in a fresh session of the open
 timer with the netlist, Liberty and SPEF of the hand-off, and every timing end
-keeps the slack of the sign-off run of its mode and corner, to 4 fs in the
-views of run 016. Reading the top's functional files gives 24 warnings for
+keeps the slack of the sign-off run of its mode and corner, to 4 fs (``make
+handoff``, run 017). Reading the top's functional files gives 24 warnings for
 ``cfg_data`` bits 5 to 7 of the lanes, which have no timing check in the
 lane's model. The top's sign-off gives the same 24 warnings at each corner
 (run 017).
@@ -259,27 +251,25 @@ lanes' inner paths at the lane level.
 The hand-off constraints add the arrival of the register that the sign-off
 took as nearest the mean at that corner, early for ``-min`` and late for
 ``-max``, to each input delay and take it off each output delay. The reference
-registers and arrivals below are those of the views of run 016 (``make
-handoff`` on the build of commit 88dc95a). They were not measured in the build
-of run 017, whose top was placed and routed again, and will change when the
-views are rebuilt. In those views ``tx_sym_a[0]`` at slow reads 1.936 ns and
-5.740 ns after the ideal txclk edge. Reference arrivals of the top, in ns:
+registers and arrivals below are those of ``make handoff`` on the build of run
+017. There ``tx_sym_a[0]`` at slow reads 1.814 ns and 5.605 ns after the ideal
+txclk edge. Reference arrivals of the top, in ns:
 
 ========  ======  =========================================================  =====  =====
 Clock     Corner  Reference register                                         Early  Late
 ========  ======  =========================================================  =====  =====
-rxclk     slow    ``u_dfe_c.threshold[10][1]``                               2.241  2.479
-rxclk     typ     ``u_dfe_c.product_minus_2[2]``                             1.421  1.572
-rxclk     fast    ``u_dfe_c.tap_1[12]``                                      0.955  1.056
-txclk     slow    ``u_clocks.u_rst_sync_txclk.sync_stage2``                  1.936  2.140
-txclk     typ     ``u_config_txclk.value[3]``                                1.214  1.342
-txclk     fast    ``u_tx_input.symbol_b[1]``                                 0.803  0.888
-pclk      slow    ``u_apb.u_sender_lane_c.u_sync_handshake.sync_stage1[1]``  1.347  1.491
-pclk      typ     ``u_apb.u_sender_lane_d.held[27]``                         0.855  0.946
-pclk      fast    ``u_apb.u_sender_lane_c.held[27]``                         0.568  0.629
-test_clk  slow    ``u_dfe_a.tap_10[4]``                                      3.330  3.682
-test_clk  typ     ``u_dfe_c.error[11]``                                      2.047  2.264
-test_clk  fast    ``u_apb.prdata[4]``                                        1.335  1.476
+rxclk     slow    ``u_dfe_b.tap_4[8]``                                       2.523  2.789
+rxclk     typ     ``u_dfe_b.threshold[15][10]``                              1.579  1.747
+rxclk     fast    ``u_config_rxclk.value[0]``                                1.048  1.159
+txclk     slow    ``u_tx_input.symbol_d[2]``                                 1.814  2.005
+txclk     typ     ``u_tx_input.symbol_d[2]``                                 1.145  1.265
+txclk     fast    ``u_tx_input.symbol_d[2]``                                 0.765  0.846
+pclk      slow    ``u_apb.u_sender_lane_b.held[21]``                         1.367  1.512
+pclk      typ     ``u_apb.u_sender_lane_b.held[21]``                         0.850  0.940
+pclk      fast    ``u_apb.u_sender_lane_a.u_sync_handshake.sync_stage2[1]``  0.556  0.616
+test_clk  slow    ``u_dfe_b.partial[14]``                                    3.323  3.673
+test_clk  typ     ``u_dfe_d.tap_12[12]``                                     1.975  2.184
+test_clk  fast    ``u_dfe_d.level_used[9]``                                  1.241  1.373
 ========  ======  =========================================================  =====  =====
 
 The reference arrivals are estimates for the same reason as the mean
@@ -355,7 +345,7 @@ not judged.
 Keep-outs and channels
 ----------------------
 
-The block's abstract (in the views of run 016) obstructs every layer from
+The block's abstract obstructs every layer from
 Metal1 to TopMetal2 over the whole outline, with a notch at each pin on
 Metal4, so the port routes nothing across the block. On TopMetal2 the obstruction also covers the supply straps,
 as the lane's does on TopMetal1, where the top's grid tool still connected to
@@ -445,8 +435,7 @@ Not checked
   modes pass (``make flat-timing``, run 017). ``func`` has setup +0.239 ns at
   slow and hold +0.043 ns at fast, and ``shift`` has hold +0.104 ns at slow
   and +0.010 ns at fast.
-* The views of this build. ``make handoff`` and ``make handoff-bad`` were not
-  run on it.
+* ``make handoff-bad`` on this build. Its figures are from commit a0f6c2f.
 * The top's Liberty and LEF against its layout, and their use in a port-level
   run. The top's Liberty is checked only to be written and not empty.
 * Spacing and density at the block outline against the port's neighbours, and
