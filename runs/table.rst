@@ -43,4 +43,5 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 016  top    sign-off    +0.102    0.000   +0.077  n/a       0      493,860     FAIL on one slew, OPEN as lane
 017  lane   sign-off    +0.245    0.000   +0.035  n/a       0      366,835     SIGNOFF PASS
 017  top    sign-off    +0.394    0.000   +0.076  n/a       0      490,487     SIGNOFF PASS, nearest-flop stitch
+018  both   sign-off    +0.394    0.000   +0.076  n/a       0      490,487     clean clone of 14672bf, --release PASS
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
