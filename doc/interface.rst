@@ -128,8 +128,11 @@ STATUS     3:0      fill error of lane p (sticky)
            7:4      smp reset of lane p seen (sticky)
            8        rxclk reset seen (sticky)
            9        txclk reset seen (sticky)
+           13:10    error-return fault of lane p: LANE_STAT bit 0 or 1 of
+                    lane p reads one (level, read only, from release 1.1)
            16       ``aligned``: level, read only
-IRQ_EN     9:0      interrupt enable for STATUS bits 9:0
+IRQ_EN     13:0     interrupt enable for STATUS bits 13:0 (bits 13:10 from
+                    release 1.1)
 LANE_CFG   0        DC adaptation
            1        echo adaptation
            2        window adaptation
@@ -141,9 +144,24 @@ LANE_STAT  3:0      ``lane_status`` of lane p (sticky levels, read through
                     synchronizers)
 =========  =======  ===========================================================
 
-``apb_irq`` is high while any STATUS bit 9:0 is set with its enable. A write
-of one to a STATUS bit clears it. An event in the same cycle as its clear
+``apb_irq`` is high while any STATUS bit 13:0 is set with its enable. A write
+of one to a STATUS bit 9:0 clears it. An event in the same cycle as its clear
 leaves the bit set.
+
+STATUS bits 13:10 are not sticky. Bit 10+p reads one in exactly the cycles in
+which LANE_STAT of lane p reads one in bit 0 (late error) or bit 1
+(out-of-sequence error), so it falls once a LANE_STAT write has cleared both
+flags and the clear has crossed back, and also once an smp reset of lane p
+has cleared them and that has crossed. A write to STATUS bits 13:10 has no
+effect. The slip and store-wrap flags (LANE_STAT bits 3:2) do not count.
+
+``apb_irq`` is a register. At each pclk edge it takes the OR, over STATUS bits
+13:0, of bit and enable, with bits 9:0 and every enable as they are after that
+edge, and bits 13:10 as they read before it. A fault that reaches STATUS bit
+10+p therefore raises ``apb_irq`` one edge after the bit reads one, while an
+IRQ_EN write that enables a bit already set raises it at the edge that ends
+the write. Release 1.0 has no bits 13:10: there they read zero, their enables
+are not stored, and they never raise ``apb_irq``.
 
 A write to LANE_STAT sends a configuration transfer to that lane with the
 written bits 3:0 in ``cfg_data`` bits 27:24, and the lane clears the flags
@@ -217,6 +235,11 @@ A DESKEW write while aligned                    the read pointer of each
                                                 changed lane steps by the
                                                 change; no restart
 STATUS clear and event in one cycle             the bit stays set
+IRQ_EN write and a lane fault reaching STATUS   ``apb_irq`` rises at the write's
+bits 13:10 in one cycle                         edge if the enable is written
+                                                one, and stays low otherwise
+Write of one to STATUS bits 13:10 while set     no effect; the bit falls only
+                                                when the LANE_STAT flags clear
 ==============================================  ==============================
 
 Resets alone

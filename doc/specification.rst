@@ -409,6 +409,20 @@ its toggle. The lane synchronizes the toggle, takes the held value at the
 edge after the change, and checks the sequence number against its pending
 tagged sample.
 
+Status and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+``top_apb`` keeps sticky STATUS bits for fill errors and for each domain's
+reset, and from release 1.1 one level bit per lane for an error-return
+fault. That bit is the OR of the lane's late and out-of-sequence flags as the
+pclk side holds them after their two-flop synchronizers, so the firmware sees
+the fault through the interrupt without polling each lane. Only these two
+flags count, because the lane also sets its slip flag on every slip under
+normal wander, and its store-wrap flag 256 rows after each txclk reset, so
+both are set on a working link and would keep ``apb_irq`` high. The bit is not
+sticky, since the lane's flags already are, and it is cleared through
+LANE_STAT. ``apb_irq`` is registered on pclk.
+
 Crossings
 ---------
 
