@@ -405,6 +405,76 @@ xcheck-bad:
 	  { echo "FAILED: xcheck failed for another reason, see $(CHECKS)/logs/xcheck_bad.log"; exit 1; }
 	@echo "xcheck refused the run without a reset, as it must"
 
+# FOUR-STATE RESET ON THE NETLISTS
+# The top's bench runs unchanged on the top's netlist with the lane's in each lane.
+# The lane's own bench drives the lane netlist alone, as the top would. Both watch
+# the window 2 store by its RTL names, which a view bound into the lane netlist
+# gives back.
+XCHECK_LANE_NETLIST ?= $(LANE)/final.v
+XCHECK_TOP_NETLIST ?= $(TOP)/final.v
+XCHECK_TOP_BENCH ?= tb/rxdsp_xcheck_tb.sv
+XCHECK_LANE_BENCH ?= tb/rxdsp_lane_xcheck_tb.sv
+XCHECK_VIEWS := tb/rxdsp_xcheck_netlist_views.sv
+XCHECK_INPUTS = $(XCHECK_TOP_BENCH) $(XCHECK_LANE_BENCH) $(XCHECK_VIEWS)
+
+# $(call xcheck_netlist,BENCH,FILES,LOG): prints the bench's lines, or the first of
+# the log where the bench printed none, and the run time
+xcheck_netlist = ( start=$$(date +%s); \
+  $(call run_netlist_sim,$(1),$(abspath $(2) $(XCHECK_VIEWS))) > $(3) 2>&1; status=$$?; \
+  if grep -q "^xcheck:" $(3); then grep "^xcheck:" $(3) | head -40; else head -5 $(3); fi; \
+  echo "run time $$(( $$(date +%s) - start )) s"; \
+  test $$status -eq 0 && grep -q "^xcheck: PASS$$" $(3) && ! grep -q "^xcheck: FAIL" $(3) )
+
+# Both levels run, whatever the first gives
+xcheck-netlist: $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST) $(XCHECK_INPUTS)
+	@mkdir -p $(CHECKS)/logs
+	@echo "run xcheck on $(XCHECK_TOP_NETLIST) with $(XCHECK_LANE_NETLIST) in each lane"
+	@$(call xcheck_netlist,rxdsp_xcheck_tb,$(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST) $(XCHECK_TOP_BENCH),$(CHECKS)/logs/xcheck_netlist_top.log); \
+	  top=$$?; \
+	  echo "run xcheck on $(XCHECK_LANE_NETLIST) alone"; \
+	  $(call xcheck_netlist,rxdsp_lane_xcheck_tb,$(XCHECK_LANE_NETLIST) $(XCHECK_LANE_BENCH),$(CHECKS)/logs/xcheck_netlist_lane.log); \
+	  lane=$$?; \
+	  test $$top -eq 0 || echo "FAILED: the top, see $(CHECKS)/logs/xcheck_netlist_top.log"; \
+	  test $$lane -eq 0 || echo "FAILED: the lane, see $(CHECKS)/logs/xcheck_netlist_lane.log"; \
+	  test $$top -eq 0 && test $$lane -eq 0
+
+# Copies with the reset pin of one register tied high: the top's alignment flag,
+# which gates rx_sym_valid, and the lane's reload request. Each holds its value
+# while its domain is in reset, so it stays unknown past the release. A register
+# that only follows reset registers would not show, since it fills while the
+# clocks run in reset.
+XCHECK_BAD := $(CHECKS)/bad/xcheck
+
+# $(call tie_reset,REGISTER): the netlist on standard input, with the reset pin of
+# the flop of REGISTER tied high
+tie_reset = awk -v tie="1'b1" '/^ sg13g2_sdfrbpq_[0-9]+ $(1)\$$/ { found = 1 } \
+  found && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(" tie ")"); found = 0 } { print }'
+
+$(XCHECK_BAD)/rxdsp_top.aligned.v: $(XCHECK_TOP_NETLIST) FORCE
+	@mkdir -p $(@D)
+	$(call tie_reset,\\u_align\.aligned) < $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of the alignment flag in $<"; exit 1; fi
+
+$(XCHECK_BAD)/rxdsp_lane.cfg_reload.v: $(XCHECK_LANE_NETLIST) FORCE
+	@mkdir -p $(@D)
+	$(call tie_reset,\\u_config\.cfg_reload) < $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of the reload request in $<"; exit 1; fi
+
+xcheck-netlist-bad: $(XCHECK_BAD)/rxdsp_top.aligned.v $(XCHECK_BAD)/rxdsp_lane.cfg_reload.v $(XCHECK_LANE_NETLIST) \
+    $(XCHECK_INPUTS)
+	@mkdir -p $(CHECKS)/logs
+	@if $(call xcheck_netlist,rxdsp_xcheck_tb,$(XCHECK_LANE_NETLIST) $(XCHECK_BAD)/rxdsp_top.aligned.v $(XCHECK_TOP_BENCH),$(CHECKS)/logs/xcheck_netlist_bad_top.log); then \
+	  echo "FAILED: xcheck passed a top whose alignment flag has no reset"; exit 1; fi
+	@grep -q "^xcheck: FAIL at [0-9]* ps: rx_sym_valid is unknown$$" $(CHECKS)/logs/xcheck_netlist_bad_top.log || \
+	  { echo "FAILED: xcheck failed the top for another reason, see $(CHECKS)/logs/xcheck_netlist_bad_top.log"; exit 1; }
+	@if $(call xcheck_netlist,rxdsp_lane_xcheck_tb,$(XCHECK_BAD)/rxdsp_lane.cfg_reload.v $(XCHECK_LANE_BENCH),$(CHECKS)/logs/xcheck_netlist_bad_lane.log); then \
+	  echo "FAILED: xcheck passed a lane whose reload request has no reset"; exit 1; fi
+	@grep -q "^xcheck: FAIL at [0-9]* ps: cfg_reload is x$$" $(CHECKS)/logs/xcheck_netlist_bad_lane.log || \
+	  { echo "FAILED: xcheck failed the lane for another reason, see $(CHECKS)/logs/xcheck_netlist_bad_lane.log"; exit 1; }
+	@echo "xcheck refused the top and the lane with a reset left out, as it must"
+
+.PHONY: xcheck-netlist xcheck-netlist-bad
+
 # SCAN SHIFT
 # The chains are traced in each netlist, and their lengths drive the shift benches.
 # These and the timing runs below take seconds, so they run every time, whatever
@@ -677,7 +747,7 @@ loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.s
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
   clock-check clock-check-bad outline-shapes outline-shapes-bad slew-netlist slew-netlist-bad loop-latency \
   loop-latency-bad checks-bad
-checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad \
+checks-bad: xcheck-bad xcheck-netlist-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad \
   slew-netlist-bad loop-latency-bad
 
 # SIGN-OFF
