@@ -756,14 +756,15 @@ checks-bad: xcheck-bad xcheck-netlist-bad scan-shift-bad flat-timing-bad gray-ta
 # the top's levels check reads its report.
 .PHONY: signoff project-checks
 
-PROJECT_CHECKS := check-lane check-top outline-shapes xcheck scan-shift flat-timing gray-table clock-check \
-  slew-netlist loop-latency
+PROJECT_CHECKS := check-lane check-top outline-shapes xcheck xcheck-netlist scan-shift flat-timing gray-table \
+  clock-check slew-netlist loop-latency
 project-checks: $(PROJECT_CHECKS)
 
 # Each step runs whatever the ones before it gave, and the verdicts are listed at
-# the end. The target fails if any step failed.
-SIGNOFF_STEPS := signoff-lane signoff-top $(PROJECT_CHECKS)
-signoff: all
+# the end. The target fails if any step failed. The ECOs are signed off after
+# release 1.0, and the project's checks run on their layouts too.
+SIGNOFF_STEPS = signoff-lane signoff-top signoff-eco1 $(PROJECT_CHECKS) $(ECO1_PROJECT_CHECKS)
+signoff: all eco
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \

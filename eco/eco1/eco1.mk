@@ -53,3 +53,28 @@ eco eco1: $(ECO1)/synth/rxdsp_top.v $(ECO1)/final.gds
 
 signoff-eco1:
 	signoff run signoff/rxdsp_top_eco1.toml -j 8 --out $(BUILD)/signoff/rxdsp_top_eco1
+
+# PROJECT CHECKS ON THE ECO LAYOUT
+# The project's checks of release 1.0 run again on the ECO's layout, with its netlist,
+# parasitics, sign-off run and patched sources, into build/checks_eco1. The floorplan
+# targets are read from the final database, since the ECO has no placement stage.
+ECO1_CHECKS := $(BUILD)/checks_eco1
+ECO1_SIGNED := $(BUILD)/signoff/rxdsp_top_eco1
+ECO1_CHECK_VARS = CHECKS=$(ECO1_CHECKS) TOP_CHECK_STAGE=final CHECK_TOP_NETLIST=$(ECO1)/final.v \
+  CHECK_TOP_SPEF_slow=$(ECO1)/final_slow.spef CHECK_TOP_SPEF_fast=$(ECO1)/final_fast.spef \
+  SIGNED_OFF_TOP_NETLIST=$(ECO1_SIGNED)/layout/final.v XCHECK_TOP_NETLIST=$(ECO1)/final.v \
+  SIGNED_OFF_TOP_SPEF=$(ECO1_SIGNED)/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER)) \
+  NETLIST_BENCH_FILES="$(addprefix $(ECO1_SRC)/,$(sort $(wildcard model/*.sv)) tb/rxdsp_tb.sv) tb/rxdsp_netlist_watch.sv" \
+  XCHECK_FILES="$(abspath $(addprefix $(ECO1_SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/top/*.v))) tb/rxdsp_xcheck_tb.sv)"
+ECO1_PROJECT_CHECKS := eco1-check-top $(addprefix eco1-,xcheck xcheck-netlist scan-shift flat-timing gray-table clock-check slew-netlist loop-latency)
+
+.PHONY: eco1-check-top eco1-project-checks $(ECO1_PROJECT_CHECKS)
+
+eco1-check-top: $(ECO1)/final.odb
+	$(call logged,$(ECO1)/logs/check.log,CHECK_STAGE=final $(call pnr_env,rxdsp_top,$(ECO1),$(TOP_SDC)) $(call run_pnr,flow/lib/step_check.tcl))
+	$(call logged,$(ECO1)/logs/check_floorplan.log,CHECK_STAGE=final $(call pnr_env,rxdsp_top,$(ECO1),$(TOP_SDC)) $(call run_pnr,flow/check_floorplan.tcl))
+
+$(filter-out eco1-check-top,$(ECO1_PROJECT_CHECKS)): eco1-%: $(ECO1)/final.odb $(ECO1_SRC)/patched
+	@$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS)
+
+eco1-project-checks: $(ECO1_PROJECT_CHECKS)
