@@ -1,8 +1,8 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` ran once in a fresh clone of commit 22b5772, with no
-``../shared`` beside it (so ``lock`` was not compared) and four place-and-route
+``make signoff`` ran once in a fresh clone of commit 22b5772, outside the
+project's folder, where the lock check had no lock to compare, and four place-and-route
 threads. It took 46 minutes: both levels from RTL to GDS, the lane's whole
 sign-off, then the top's. Its verdict lines are in
 ``013_make_signoff.excerpt.txt``.

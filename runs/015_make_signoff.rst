@@ -1,8 +1,8 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` ran once in a fresh clone of commit 42be15c, with no
-``../shared`` beside it and four place-and-route threads. It took 2,209 s
+``make signoff`` ran once in a fresh clone of commit 42be15c, outside the
+project's folder, where the lock check had no lock to compare, and four place-and-route threads. It took 2,209 s
 (37 minutes): both levels from RTL to GDS, the lane's whole sign-off, the
 top's, then every project check, each run to its end whatever the ones before
 gave. Its verdict lines are in ``015_make_signoff.excerpt.txt``.
