@@ -78,3 +78,11 @@ $(filter-out eco1-check-top,$(ECO1_PROJECT_CHECKS)): eco1-%: $(ECO1)/final.odb $
 	@$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS)
 
 eco1-project-checks: $(ECO1_PROJECT_CHECKS)
+
+# Close-up of the new cells for the run record
+eco1-picture: $(ECO1)/final.gds eco/eco1/closeup.py
+	CLOSEUP_GDS=$(ECO1)/final.gds CLOSEUP_LYP=$(PLATFORM_DIR)/sg13g2.lyp CLOSEUP_CELLS=$(ECO1)/eco1_cells.txt \
+	  CLOSEUP_PNG=doc/rxdsp_top_eco1_cells.png.full.png klayout -b -zz -r eco/eco1/closeup.py && \
+	  pngquant --force --quality 60-90 --output doc/rxdsp_top_eco1_cells.png doc/rxdsp_top_eco1_cells.png.full.png && \
+	  rm -f doc/rxdsp_top_eco1_cells.png.full.png
+.PHONY: eco1-picture

@@ -541,8 +541,9 @@ check_placement
 
 set channel [open $results/eco1_cells.txt w]
 foreach inst $added {
-  lassign [$inst getLocation] x y
-  puts $channel [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+  set box [$inst getBBox]
+  puts $channel [format "%s %s %.2f %.2f %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 close $channel
 set channel [open $results/eco1_nets.txt w]
