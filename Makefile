@@ -780,11 +780,11 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/rxdsp_top.toml -j 8 --out $(BUILD)/signoff/rxdsp_top
 
+# ECOS
+# Changes on the routed layout of release 1.0, each from its own patches and script
+include eco/eco1/eco1.mk
+
 # HAND-OFF
 # The views of both levels for the port's integration, built from the final databases
 # and the sign-off runs of this layout, into build/handoff with a manifest
 include handoff.mk
-
-# ECOS
-# Changes on the routed layout of release 1.0, each from its own patches and script
-include eco/eco1/eco1.mk

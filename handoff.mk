@@ -8,6 +8,24 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_COMMIT := $(or $(shell git describe --always --dirty --abbrev=12 2>/dev/null),unknown)
 
+# RELEASES
+# Release 1.1 is ECO 1 on the top of release 1.0; the lane is the same in both.
+# make handoff RELEASE=1.0 builds the views of release 1.0.
+RELEASE ?= 1.1
+HANDOFF_TOP_DIR_1.0 := $(TOP)
+HANDOFF_TOP_RUN_1.0 := rxdsp_top
+HANDOFF_LAYOUT_1.0 := release 1.0: rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
+HANDOFF_TOP_DIR_1.1 := $(ECO1)
+HANDOFF_TOP_RUN_1.1 := rxdsp_top_eco1
+HANDOFF_LAYOUT_1.1 := release 1.1: rxdsp_top from $(ECO1) (ECO 1 on the routed top of release 1.0), rxdsp_lane from $(LANE)
+HANDOFF_TOP_DIR := $(HANDOFF_TOP_DIR_$(RELEASE))
+HANDOFF_TOP_RUN := $(HANDOFF_TOP_RUN_$(RELEASE))
+ifeq ($(HANDOFF_TOP_DIR),)
+$(error RELEASE must be 1.0 or 1.1)
+endif
+# $(call signoff_run,LEVEL): the sign-off run of the level's layout in this release
+signoff_run = $(SIGNOFF_RUNS)/$(if $(filter rxdsp_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
+
 # CORNERS
 # The sign-off runs name each corner by its cell library. The SRAM's fast view is
 # characterized at -55 C.
@@ -53,12 +71,13 @@ endef
 # built now, or the parasitics and budgets would belong to another layout.
 $(HANDOFF_WORK)/rxdsp_lane.signed: $(SIGNOFF_RUNS)/rxdsp_lane/report.json $(LANE)/final.def $(LANE)/final.gds \
   constraints/rxdsp_lane.func.sdc constraints/rxdsp_lane.shift.sdc flow/checks/signed_inputs.py
-$(HANDOFF_WORK)/rxdsp_top.signed: $(SIGNOFF_RUNS)/rxdsp_top/report.json $(TOP)/final.def $(TOP)/final.gds $(LANE_VIEWS) \
+$(HANDOFF_WORK)/rxdsp_top.signed: $(call signoff_run,rxdsp_top)/report.json $(HANDOFF_TOP_DIR)/final.def \
+  $(HANDOFF_TOP_DIR)/final.gds $(LANE_VIEWS) \
   constraints/rxdsp_top.func.sdc constraints/rxdsp_top.shift.sdc flow/checks/signed_inputs.py
 
 $(HANDOFF_WORK)/%.signed:
 	@mkdir -p $(@D)
-	@python3 flow/checks/signed_inputs.py $(SIGNOFF_RUNS)/$*/report.json > $@.log; status=$$?; cat $@.log; \
+	@python3 flow/checks/signed_inputs.py $(call signoff_run,$*)/report.json > $@.log; status=$$?; cat $@.log; \
 	  test $$status -eq 0 || { echo "FAILED: the sign-off run of $* is not of this layout, run make signoff"; exit 1; }
 	@mv $@.log $@
 
@@ -76,8 +95,8 @@ $(HANDOFF)/netlist/$(1).v: $(2)/12_fill.odb $(HANDOFF_WORK)/$(1).signed flow/lib
 $(HANDOFF)/netlist/$(1).pg.v: $(HANDOFF)/netlist/$(1).v ;
 
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF)/spef/$(1)_$(corner).spef: $(SIGNOFF_RUNS)/$(1)/parasitics/$(signoff_corner_$(corner)).spef $(HANDOFF_WORK)/$(1).signed
-	$$(call handoff_copy,$(SIGNOFF_RUNS)/$(1)/parasitics/$(signoff_corner_$(corner)).spef)
+$(HANDOFF)/spef/$(1)_$(corner).spef: $(call signoff_run,$(1))/parasitics/$(signoff_corner_$(corner)).spef $(HANDOFF_WORK)/$(1).signed
+	$$(call handoff_copy,$(call signoff_run,$(1))/parasitics/$(signoff_corner_$(corner)).spef)
 )
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
@@ -107,12 +126,12 @@ handoff_sdc = BLOCK=$(1) LIBS="$(call cell_lib,$(4)) $(call macro_libs,$(1),$(4)
 # $(call handoff_sdc_check,LEVEL,MODE,CORNER,SDC[,SPEF])
 handoff_sdc_check = BLOCK=$(1) LIBS="$(call cell_lib,$(3)) $(call macro_libs,$(1),$(3))" \
   NETLIST=$(HANDOFF)/netlist/$(1).v SPEF_FILE=$(or $(5),$(HANDOFF)/spef/$(1)_$(3).spef) SDC_FILE=$(4) \
-  SIGNOFF_FACTS=$(SIGNOFF_RUNS)/$(1)/timing/$(2)/$(signoff_corner_$(3))/sta.tsv \
-  SIGNOFF_LOG=$(SIGNOFF_RUNS)/$(1)/timing/$(2)/$(signoff_corner_$(3))/sta.log \
+  SIGNOFF_FACTS=$(call signoff_run,$(1))/timing/$(2)/$(signoff_corner_$(3))/sta.tsv \
+  SIGNOFF_LOG=$(call signoff_run,$(1))/timing/$(2)/$(signoff_corner_$(3))/sta.log \
   $(call run_open_timer,flow/checks/handoff_sdc.tcl)
 
 $(eval $(call handoff_level_rules,rxdsp_lane,$(LANE),$(LANE_SDC)))
-$(eval $(call handoff_level_rules,rxdsp_top,$(TOP),$(TOP_SDC)))
+$(eval $(call handoff_level_rules,rxdsp_top,$(HANDOFF_TOP_DIR),$(TOP_SDC)))
 
 # LANE VIEWS
 # The lane's abstract as the top's sign-off used it
@@ -130,10 +149,10 @@ $(HANDOFF_WORK)/rxdsp_top.views.sdc: $(TOP_SDC)
 	grep -v "^ *set_driving_cell" $< > $@
 
 handoff_views = CORNER=$(1) SPEF_FILE=$(abspath $(HANDOFF)/spef/rxdsp_top_$(1).spef) \
-  $(call handoff_pnr,rxdsp_top,$(TOP),$(HANDOFF_WORK)/rxdsp_top.views.sdc,step_views)
+  $(call handoff_pnr,rxdsp_top,$(HANDOFF_TOP_DIR),$(HANDOFF_WORK)/rxdsp_top.views.sdc,step_views)
 
 define top_views_rule
-$(HANDOFF)/lib/rxdsp_top_$(1).lib: $(HANDOFF_WORK)/rxdsp_top.views.sdc $(TOP)/12_fill.odb \
+$(HANDOFF)/lib/rxdsp_top_$(1).lib: $(HANDOFF_WORK)/rxdsp_top.views.sdc $(HANDOFF_TOP_DIR)/12_fill.odb \
     $(HANDOFF)/spef/rxdsp_top_$(1).spef $(LANE_VIEWS) flow/lib/step_views.tcl flow/lib/abstract.tcl \
     $(FLOW_COMMON) $(HANDOFF_WORK)/rxdsp_top.signed
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef
@@ -146,7 +165,7 @@ $(HANDOFF)/lef/rxdsp_top.lef: $(HANDOFF)/lib/rxdsp_top_slow.lib ;
 
 # MANIFEST
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_VIEWS) flow/lib/manifest.py
-	python3 flow/lib/manifest.py $(HANDOFF) $(HANDOFF_WORK)/records $@
+	HANDOFF_LAYOUT="$(HANDOFF_LAYOUT_$(RELEASE))" python3 flow/lib/manifest.py $(HANDOFF) $(HANDOFF_WORK)/records $@
 
 # VIEW CHECK
 # Every view must be there and hold something, and the manifest must list exactly them
@@ -162,9 +181,10 @@ check_views = status=0; \
 
 handoff: $(HANDOFF)/MANIFEST.tsv
 	@$(call check_views,$(HANDOFF_VIEWS) $<) || { echo "FAILED: a view is missing or empty"; exit 1; }
-	@diff <(printf '%s\n' $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) | sort) <(tail -n +2 $< | cut -f1 | sort) || \
+	@diff <(printf '%s\n' $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) | sort) <(grep -v '^#' $< | tail -n +2 | cut -f1 | sort) || \
 	  { echo "FAILED: the manifest does not list exactly the views"; exit 1; }
 	@cat $(HANDOFF_WORK)/*.signed
+	@head -1 $<
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $<"
 
 # The sign-off guard gets a run of another layout, and the view check one view removed

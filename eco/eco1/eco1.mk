@@ -86,3 +86,7 @@ eco1-picture: $(ECO1)/final.gds eco/eco1/closeup.py
 	  pngquant --force --quality 60-90 --output doc/rxdsp_top_eco1_cells.png doc/rxdsp_top_eco1_cells.png.full.png && \
 	  rm -f doc/rxdsp_top_eco1_cells.png.full.png
 .PHONY: eco1-picture
+
+# The hand-off scripts read a level's final database under the fill stage's name
+$(ECO1)/12_fill.odb: $(ECO1)/final.odb
+	cp $< $@

@@ -19,7 +19,11 @@ for folder, _, names in sorted(os.walk(views)):
                 digest.update(block)
         rows.append((view, str(os.path.getsize(path)), digest.hexdigest(), commit, command))
 
+layout = os.environ.get("HANDOFF_LAYOUT", "")
+if not layout:
+    raise SystemExit("manifest: HANDOFF_LAYOUT does not say which layout the views are of")
 with open(manifest, "w") as handle:
+    handle.write(f"# {layout}\n")
     handle.write("file\tbytes\tsha256\tcommit\tcommand\n")
     for row in rows:
         handle.write("\t".join(row) + "\n")
