@@ -315,10 +315,11 @@ SIGNOFF_CI := $(BUILD)/signoff/ci
 ci: ci-function ci-flow place-top check-top ci-early
 
 # Mutants are drawn at the top, over the RTL of both levels, and coverage
-# counts from the RTL freeze on.
-ci-function:
+# counts from the RTL freeze on. The ECO's patched sources get the bench too.
+ci-function: $(ECO1_SRC)/patched
 	signoff run signoff/rxdsp_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_CI)/rxdsp_top.function
 	signoff run signoff/rxdsp_lane.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_lane.function
+	signoff run signoff/rxdsp_top_eco1.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_top_eco1.function
 
 ci-early: place-lane place-top
 	signoff run signoff/rxdsp_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane.early
