@@ -762,11 +762,24 @@ PROJECT_CHECKS := check-lane check-top outline-shapes xcheck xcheck-netlist scan
 project-checks: $(PROJECT_CHECKS)
 
 # Each step runs whatever the ones before it gave, and the verdicts are listed at
-# the end. The target fails if any step failed. The ECOs are signed off after
-# release 1.0, and the project's checks run on their layouts too.
-SIGNOFF_STEPS = signoff-lane signoff-top signoff-eco1 $(PROJECT_CHECKS) $(ECO1_PROJECT_CHECKS)
+# the end. The target fails if any step failed. The lane runs first, then the top
+# of release 1.0 and the ECO side by side, since each reads the lane's report and
+# most of their time is the single-threaded drc. The project's checks then run on
+# both tops.
+SIGNOFF_PARALLEL_STEPS := signoff-top signoff-eco1
+SIGNOFF_STEPS = $(PROJECT_CHECKS) $(ECO1_PROJECT_CHECKS)
 signoff: all eco
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory signoff-lane; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict signoff-lane" >> $(BUILD)/signoff/verdicts.txt
+	@for step in $(SIGNOFF_PARALLEL_STEPS); do \
+	  ( if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$$verdict $$step" > $(BUILD)/signoff/$$step.verdict ) & \
+	done; wait; \
+	for step in $(SIGNOFF_PARALLEL_STEPS); do \
+	  cat $(BUILD)/signoff/$$step.log; \
+	  cat $(BUILD)/signoff/$$step.verdict 2>/dev/null >> $(BUILD)/signoff/verdicts.txt || echo "FAIL $$step" >> $(BUILD)/signoff/verdicts.txt; \
+	done
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $$step" >> $(BUILD)/signoff/verdicts.txt; \
@@ -776,10 +789,10 @@ signoff: all eco
 
 .PHONY: signoff-lane signoff-top
 signoff-lane:
-	signoff run signoff/rxdsp_lane.toml -j 8 --out $(BUILD)/signoff/rxdsp_lane
+	signoff run signoff/rxdsp_lane.toml -j 12 --out $(BUILD)/signoff/rxdsp_lane
 
 signoff-top:
-	signoff run signoff/rxdsp_top.toml -j 8 --out $(BUILD)/signoff/rxdsp_top
+	signoff run signoff/rxdsp_top.toml -j 6 --out $(BUILD)/signoff/rxdsp_top
 
 # ECOS
 # Changes on the routed layout of release 1.0, each from its own patches and script

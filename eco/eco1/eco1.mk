@@ -52,7 +52,7 @@ $(ECO1)/final.gds: $(ECO1)/gds.stamp
 eco eco1: $(ECO1)/synth/rxdsp_top.v $(ECO1)/final.gds
 
 signoff-eco1:
-	signoff run signoff/rxdsp_top_eco1.toml -j 8 --out $(BUILD)/signoff/rxdsp_top_eco1
+	signoff run signoff/rxdsp_top_eco1.toml -j 6 --out $(BUILD)/signoff/rxdsp_top_eco1
 
 # PROJECT CHECKS ON THE ECO LAYOUT
 # The project's checks of release 1.0 run again on the ECO's layout, with its netlist,
