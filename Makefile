@@ -385,6 +385,29 @@ flat_now = $(call flat_env,$(1),$(2),$(3),$(CHECK_LANE_NETLIST),$(CHECK_TOP_NETL
 flat_inputs = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(call check_lane_spef,$(1)) $(call check_top_spef,$(1)) \
   flow/checks/flat_design.tcl $(FLOW_COMMON) $(TOP_SETUP)
 
+# A copy of the top's SPEF without the net at one lane pin, for the *-bad targets. The
+# lane's half of that net still annotates its driver, so the timer's own count of
+# drivers without parasitics stays as it was.
+# $(call drop_lane_net,SPEF,LANE,PIN,OUT)
+drop_lane_net = awk -v lane=$(2) -v pin='$(3)' ' \
+  $$0 == "*NAME_MAP" { names = 1 } \
+  names && $$2 == lane { id = $$1 } \
+  /^\*D_NET / { block = ""; held = 1 } \
+  held { block = block $$0 "\n" } \
+  held && $$1 == "*I" && ($$2 == id ":" pin || $$2 == lane ":" pin) { drop = 1 } \
+  held && $$1 == "*END" { if (drop) dropped++; else printf "%s", block; held = 0; drop = 0; next } \
+  !held { print } \
+  END { exit (dropped != 1) }' $(1) > $(4) || { echo "FAILED: no single net at $(2)/$(3) in $(1)"; exit 1; }
+
+# Lane a's first skew FIFO pointer bit, from its lane pin to the top's synchronizer
+GRAY_CUT := $(CHECKS)/bad/rxdsp_top.gray_cut
+define gray_cut_rule
+$(GRAY_CUT).$(1).spef: $(call check_top_spef,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@$$(call drop_lane_net,$$<,u_lane_a,fifo_wr_gray[0],$$@)
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call gray_cut_rule,$(corner))))
+
 # FOUR-STATE RESET
 XCHECK_FILES := $(abspath $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/top/*.v)) tb/rxdsp_xcheck_tb.sv)
 
@@ -474,35 +497,53 @@ endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
 
 FLAT_SUMMARIES := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode).$(corner).summary))
+FLAT_LINE := '^(func|shift) +(slow|fast) +(-?[0-9]+\.[0-9]+ +){4}[0-9]+ +[0-9]+ (pass|fail)$$'
 
 $(CHECKS)/flat_timing.txt: $(FLAT_SUMMARIES)
 	@{ echo "Flat timing of $(CHECK_TOP_NETLIST) with $(CHECK_LANE_NETLIST) in each lane"; \
 	  $(foreach corner,$(CHECK_CORNERS),echo "Parasitics at $(corner): $(call check_parasitics,$(corner))";) \
 	  echo "Hold is judged only on a built clock tree, here $(if $(filter 1,$(CHECK_CLOCK_TREE)),built,not built yet)."; \
-	  echo "Times in ns. 'No RC' counts the drivers whose nets have no parasitics."; \
+	  echo "Times in ns. 'No RC' counts the drivers whose nets have no parasitics, and 'judged' those of"; \
+	  echo "them that a constrained path runs through. A run with a judged driver fails."; \
 	  echo ""; \
-	  printf "%-6s %-5s %9s %9s %9s %9s %6s %s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "no RC" result; \
-	  cat $^; } > $@
+	  printf "%-6s %-5s %9s %9s %9s %9s %6s %6s %s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "no RC" judged result; \
+	  cat $^; \
+	  echo ""; \
+	  echo "Drivers without RC by class"; \
+	  printf "%-6s %-5s %6s %6s  %s\n" mode corner count judged class; \
+	  cat $(^:.summary=.rc); } > $@
 
 # Every run must give one well-formed line, and every line must pass
 flat-timing: $(CHECKS)/flat_timing.txt
 	@cat $<
-	@test $$(cat $(FLAT_SUMMARIES) | grep -c -E '^(func|shift) +(slow|fast) +(-?[0-9]+\.[0-9]+ +){4}[0-9]+ (pass|fail)$$') -eq $(words $(FLAT_SUMMARIES)) || \
+	@test $$(cat $(FLAT_SUMMARIES) | grep -c -E $(FLAT_LINE)) -eq $(words $(FLAT_SUMMARIES)) || \
 	  { echo "FAILED: a flat timing summary is missing or unreadable"; exit 1; }
-	@if grep -q " fail$$" $(FLAT_SUMMARIES); then echo "FAILED: flat timing misses, see $(CHECKS)/flat/*.rpt"; exit 1; fi
+	@if grep -q " fail$$" $(FLAT_SUMMARIES); then \
+	  grep -h "^flat: FAIL" $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/logs/flat_$(mode)_$(corner).log)) | head -20; \
+	  echo "FAILED: flat timing misses, see $(CHECKS)/flat/*.rpt"; exit 1; fi
 
 # The func constraints with every 8 ns clock at 5 ns
 $(CHECKS)/bad/rxdsp_top.func.fast_clocks.sdc: $(CHECK_SDC_func)
 	@mkdir -p $(@D)
 	sed 's/-period 8\.0 /-period 5.0 /' $< > $@
 
-flat-timing-bad: $(CHECKS)/bad/rxdsp_top.func.fast_clocks.sdc $(call flat_inputs,slow) flow/checks/flat_timing.tcl
+# Each of two inputs must fail: the fast clocks, and the top's SPEF without the net of
+# lane a's fifo_wr_gray[0] pin, whose slacks all stay met
+flat-timing-bad: $(CHECKS)/bad/rxdsp_top.func.fast_clocks.sdc $(GRAY_CUT).slow.spef $(call flat_inputs,slow) flow/checks/flat_timing.tcl
 	@mkdir -p $(CHECKS)/logs
 	@$(call run_check_script,$(call flat_now,func,slow,$(CHECKS)/bad/flat_func_slow) SDC_FILE=$(abspath $<),flow/checks/flat_timing.tcl,$(CHECKS)/logs/flat_bad.log) || \
 	  { echo "FAILED: flat timing did not run on the fast clocks"; exit 1; }
 	@cat $(CHECKS)/bad/flat_func_slow.summary
 	@grep -q " fail$$" $(CHECKS)/bad/flat_func_slow.summary || { echo "FAILED: flat timing passed 5 ns clocks"; exit 1; }
 	@echo "flat timing refused the 5 ns clocks, as it must"
+	@$(call run_check_script,$(call flat_now,func,slow,$(CHECKS)/bad/flat_gray_cut) TOP_SPEF=$(abspath $(GRAY_CUT).slow.spef),flow/checks/flat_timing.tcl,$(CHECKS)/logs/flat_bad_gray_cut.log) || \
+	  { echo "FAILED: flat timing did not run without the top's net"; exit 1; }
+	@cat $(CHECKS)/bad/flat_gray_cut.summary $(CHECKS)/bad/flat_gray_cut.rc
+	@grep "^flat: FAIL" $(CHECKS)/logs/flat_bad_gray_cut.log
+	@grep -q -E '^func +slow +([0-9]+\.[0-9]+ +){4}[0-9]+ +[1-9][0-9]* fail$$' $(CHECKS)/bad/flat_gray_cut.summary && \
+	  grep -q "^flat: FAIL u_lane_a/.* has no RC and lies on a judged path (lane pin nets without the top's RC)" $(CHECKS)/logs/flat_bad_gray_cut.log || \
+	  { echo "FAILED: flat timing did not refuse the lane pin net without the top's RC, see $(CHECKS)/logs/flat_bad_gray_cut.log"; exit 1; }
+	@echo "flat timing refused the lane pin net without the top's RC, as it must"
 
 # GRAY-CODED BUSES
 define gray_rule
@@ -511,26 +552,37 @@ $(CHECKS)/gray/$(1).rows: $(call flat_inputs,$(1)) $(CHECK_SDC_func) flow/checks
 	@echo "run Gray buses at $(1)"
 	@$$(call run_check_script,$$(call flat_now,func,$(1),$(CHECKS)/gray/$(1)),flow/checks/gray_buses.tcl,$(CHECKS)/logs/gray_$(1).log) || \
 	  { tail -20 $(CHECKS)/logs/gray_$(1).log; rm -f $$@; exit 1; }
+	@grep "^gray: $(1) drivers without RC" $(CHECKS)/logs/gray_$(1).log
 endef
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call gray_rule,$(corner))))
 
 # $(call gray_table,OUT,ROWS)
 gray_table = tclsh flow/checks/gray_table.tcl $(1) "$(call check_parasitics,slow)" "$(CHECK_NETLISTS)" $(2)
 
-# The table also goes into doc/gray_buses.rst below its title, with the commit and build
-# it comes from
+# The table is built with the commit and build that it comes from below its title. Only
+# gray-table-doc copies it into doc/gray_buses.rst, so a build leaves the checkout as
+# it was.
+GRAY_TABLE := $(CHECKS)/gray_table.rst
+
 gray-table: $(CHECK_CORNERS:%=$(CHECKS)/gray/%.rows) flow/checks/gray_table.tcl
-	@$(call gray_table,$(CHECKS)/gray_table.rst,$(CHECK_CORNERS:%=$(CHECKS)/gray/%.rows)); status=$$?; \
-	  cat $(CHECKS)/gray_table.rst; \
-	  { sed -n 1,3p $(CHECKS)/gray_table.rst; \
+	@rm -f $(CHECKS)/gray/table.rst $(GRAY_TABLE)
+	@$(call gray_table,$(CHECKS)/gray/table.rst,$(CHECK_CORNERS:%=$(CHECKS)/gray/%.rows)); status=$$?; \
+	  { sed -n 1,3p $(CHECKS)/gray/table.rst; \
 	    echo "This table is generated by \`\`make gray-table\`\` (flow/checks/gray_table.tcl) from the"; \
 	    echo "routed lane and top of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ' with local changes')," \
-	      "built in \`\`$(BUILD)\`\`. It is not edited by hand."; \
-	    echo; sed -n '4,$$p' $(CHECKS)/gray_table.rst; } > doc/gray_buses.rst; \
+	      "built in \`\`$(BUILD)\`\`,"; \
+	    echo "and copied here by \`\`make gray-table-doc\`\`. It is not edited by hand."; \
+	    echo; sed -n '4,$$p' $(CHECKS)/gray/table.rst; } > $(GRAY_TABLE); \
+	  cat $(GRAY_TABLE); \
 	  exit $$status
 
-# One bit of lane b's skew FIFO pointer reaches its synchronizer 1.5 ns late
-gray-table-bad: $(foreach corner,$(CHECK_CORNERS),$(call flat_inputs,$(corner))) $(CHECK_SDC_func) \
+gray-table-doc: gray-table
+	cp $(GRAY_TABLE) doc/gray_buses.rst
+
+# Two faulty inputs, each of which must fail the table: one bit of lane b's skew FIFO
+# pointer reaching its synchronizer 1.5 ns late, and the top's SPEF without the net of
+# lane a's fifo_wr_gray[0] pin
+gray-table-bad: $(foreach corner,$(CHECK_CORNERS),$(call flat_inputs,$(corner)) $(GRAY_CUT).$(corner).spef) $(CHECK_SDC_func) \
     flow/checks/gray_buses.tcl flow/checks/late_gray_bit.tcl flow/checks/gray_table.tcl
 	@mkdir -p $(CHECKS)/bad $(CHECKS)/logs
 	@$(foreach corner,$(CHECK_CORNERS),\
@@ -539,6 +591,17 @@ gray-table-bad: $(foreach corner,$(CHECK_CORNERS),$(call flat_inputs,$(corner)))
 	@if $(call gray_table,$(CHECKS)/bad/gray_table.rst,$(CHECK_CORNERS:%=$(CHECKS)/bad/gray_%.rows)); then \
 	  echo "FAILED: the Gray table passed a late bit"; exit 1; fi
 	@echo "the Gray table refused the late bit, as it must"
+	@$(foreach corner,$(CHECK_CORNERS),\
+	  $(call run_check_script,$(call flat_now,func,$(corner),$(CHECKS)/bad/gray_cut_$(corner)) TOP_SPEF=$(abspath $(GRAY_CUT).$(corner).spef),flow/checks/gray_buses.tcl,$(CHECKS)/logs/gray_bad_cut_$(corner).log) || \
+	  { echo "FAILED: the Gray buses were not measured without the top's net"; exit 1; };)
+	@grep -h "runs through .* which has no RC" $(CHECKS)/logs/gray_bad_cut_*.log
+	@if $(call gray_table,$(CHECKS)/bad/gray_cut_table.rst,$(CHECK_CORNERS:%=$(CHECKS)/bad/gray_cut_%.rows)) > $(CHECKS)/logs/gray_bad_cut_table.log; then \
+	  echo "FAILED: the Gray table passed a bus without RC"; exit 1; fi
+	@grep "^gray: FAIL" $(CHECKS)/logs/gray_bad_cut_table.log
+	@test $$(grep -c "^gray: FAIL fifo_pointer of u_lane_a at [a-z]*: drivers without RC on its paths: 1$$" $(CHECKS)/logs/gray_bad_cut_table.log) -eq 2 && \
+	  ! grep "^gray: FAIL [a-z]" $(CHECKS)/logs/gray_bad_cut_table.log | grep -v -q "drivers without RC" || \
+	  { echo "FAILED: the Gray table failed for another reason, see $(CHECKS)/logs/gray_bad_cut_table.log"; exit 1; }
+	@echo "the Gray table refused lane a's skew FIFO pointer without the top's RC, as it must"
 
 # CLOCK TREE
 # $(call clock_check,CORNER,OUT,LANE_NETLIST,TOP_NETLIST,LANE_SPEF,TOP_SPEF,LOG)
@@ -665,7 +728,13 @@ $(LOOP_BAD)/rxdsp_top.spef: $(SIGNED_OFF_TOP_SPEF) FORCE
 	sed 's/u_timing_recovery_b\\\.phase\\\[15\\\]\\\$$/u_timing_recovery_b\\.spare_phase\\[15\\]\\$$/' $< > $@
 	@if cmp -s $< $@; then echo "FAILED: no register of phase code bit 15 of pair b in $<"; exit 1; fi
 
-loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.spef
+# The signed-off top's SPEF without the net of lane a's fifo_rd_data[0] pin, which the
+# loop's second step crosses
+$(LOOP_BAD)/rxdsp_top.read_data_cut.spef: $(SIGNED_OFF_TOP_SPEF) FORCE
+	@mkdir -p $(@D)
+	@$(call drop_lane_net,$<,u_lane_a,fifo_rd_data[0],$@)
+
+loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.spef $(LOOP_BAD)/rxdsp_top.read_data_cut.spef
 	@mkdir -p $(CHECKS)/logs
 	@if $(call run_check_script,$(call loop_env,$(LOOP_BAD)/loop_latency,$(LOOP_BAD)/rxdsp_top.v,$(LOOP_BAD)/rxdsp_top.spef),flow/checks/loop_latency.tcl,$(CHECKS)/logs/loop_latency_bad.log); then \
 	  echo "FAILED: the loop latency passed a netlist without a register of the path"; exit 1; fi
@@ -673,8 +742,15 @@ loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.s
 	@grep -q "^loop: missing register u_timing_recovery_b.phase\[15\] " $(CHECKS)/logs/loop_latency_bad.log || \
 	  { echo "FAILED: the loop latency failed for another reason, see $(CHECKS)/logs/loop_latency_bad.log"; exit 1; }
 	@echo "the loop latency refused the netlist without the register, as it must"
+	@if $(call run_check_script,$(call loop_env,$(LOOP_BAD)/loop_read_data_cut,$(SIGNED_OFF_TOP_NETLIST),$(LOOP_BAD)/rxdsp_top.read_data_cut.spef),flow/checks/loop_latency.tcl,$(CHECKS)/logs/loop_latency_bad_cut.log); then \
+	  echo "FAILED: the loop latency passed a lane pin net without the top's RC"; exit 1; fi
+	@grep "^loop: " $(CHECKS)/logs/loop_latency_bad_cut.log
+	@grep -q "^loop: no RC at u_lane_a/.* (lane pin nets without the top's RC) on pair a after edge 1$$" $(CHECKS)/logs/loop_latency_bad_cut.log && \
+	  grep -q "^loop: FAIL drivers without RC on the loop: 1$$" $(CHECKS)/logs/loop_latency_bad_cut.log || \
+	  { echo "FAILED: the loop latency failed for another reason, see $(CHECKS)/logs/loop_latency_bad_cut.log"; exit 1; }
+	@echo "the loop latency refused the lane pin net without the top's RC, as it must"
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-bad \
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-doc gray-table-bad \
   clock-check clock-check-bad outline-shapes outline-shapes-bad slew-netlist slew-netlist-bad loop-latency \
   loop-latency-bad checks-bad
 checks-bad: xcheck-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad \

@@ -3,6 +3,7 @@ source $flow_dir/checks/flat_design.tcl
 
 load_flat
 set_propagated_clock [all_clocks]
+puts "clock: drivers without RC: [rc_text [missing_rc]]"
 
 # LIMITS
 # Taken from the clock settings of each level

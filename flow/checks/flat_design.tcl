@@ -39,12 +39,154 @@ proc read_flat_parasitics {} {
   puts "flat: parasitics $::env(PARASITICS): top [file tail $::env(TOP_SPEF)], lanes [file tail $::env(LANE_SPEF)]"
 }
 
-proc unannotated_drivers {} {
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found ([0-9]+) unannotated drivers} $text -> count]} {
-    error "flat: no count of unannotated drivers"
+# DRIVERS WITHOUT PARASITICS
+# The timer counts a net that crosses a lane pin as annotated as soon as either level's
+# file holds its half, and then leaves the other half without wire. Each half is
+# therefore looked up by name in its own file, as well as in the timer's report.
+proc spef_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {line index name} [regexp -all -line -inline {^\*([0-9]+) (\S+)$} $text] {
+    dict set names *$index $name
   }
-  return $count
+  set nets {}
+  foreach {line net} [regexp -all -line -inline {^\*D_NET (\S+) } $text] {
+    if {[dict exists $names $net]} {
+      set net [dict get $names $net]
+    }
+    dict set nets [string map {\\ {}} $net] 1
+  }
+  if {![dict size $nets]} {
+    error "flat: no nets in [file tail $file]"
+  }
+  return $nets
+}
+
+proc object_of {name} {
+  foreach object [list [get_pins -quiet $name] [get_ports -quiet $name]] {
+    if {[llength $object] == 1} {
+      return $object
+    }
+  }
+  error "flat: no pin or port $name"
+}
+
+# Drivers and load count of a net, across the lane pins
+proc net_connections {net} {
+  set name [get_full_name $net]
+  with_output_to_variable text {report_net $name}
+  if {![regexp {Number of loads: ([0-9]+)} $text -> loads] ||
+      ![regexp {\nDriver pins\n((?: [^\n]+\n)+)} $text -> block]} {
+    error "flat: no drivers or loads of $name"
+  }
+  set drivers [lmap line [split [string trim $block "\n"] "\n"] { lindex $line 0 }]
+  list $drivers $loads
+}
+
+proc driver_class {name loads} {
+  if {![llength [get_pins -quiet $name]]} {
+    return [expr {$loads ? "loaded top ports" : "top input ports without load"}]
+  }
+  set object [get_pins $name]
+  set master [get_property [get_cells -of_objects $object] ref_name]
+  if {[string match sg13g2_tie* $master]} {
+    return "tie cells"
+  }
+  if {$loads} {
+    return "loaded nets"
+  }
+  if {[string match RM_IHPSG13_* $master]} {
+    return "SRAM outputs without load"
+  }
+  if {[llength [get_property $object clocks]]} {
+    return "clock buffers without sinks"
+  }
+  return "outputs without load"
+}
+
+# Driver name to class, for every driver without parasitics
+proc missing_rc {} {
+  set missing {}
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set counts {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+      dict set counts $section $count
+      continue
+    }
+    if {[string trim $line] eq ""} continue
+    if {$section eq "" || [llength $line] != 1} {
+      error "flat: unreadable line in the annotation report: $line"
+    }
+    set name [lindex $line 0]
+    if {$section eq "unannotated"} {
+      set object [object_of $name]
+      set loads [lindex [net_connections [get_nets -of_objects $object]] 1]
+      dict set missing $name [driver_class $name $loads]
+    } else {
+      dict set missing $name "nets partly annotated"
+    }
+  }
+  if {[dict size $counts] != 2} {
+    error "flat: no driver counts in the annotation report"
+  }
+  if {[dict size $missing] != [tcl::mathop::+ {*}[dict values $counts]]} {
+    error "flat: the annotation report lists [dict size $missing] drivers for counts [dict values $counts]"
+  }
+
+  # Lane pins
+  # A half is needed where its level has pins on the net. A lane input that the lane
+  # leaves unused has no net in the lane's file.
+  set top_nets [spef_nets $::env(TOP_SPEF)]
+  set lane_nets [spef_nets $::env(LANE_SPEF)]
+  foreach lane $::lanes {
+    foreach pin [get_pins $lane/*] {
+      set name [get_full_name $pin]
+      set port [string range $name [string length $lane/] end]
+      set halves {}
+      set inner [get_nets -quiet $name]
+      if {[llength $inner] == 1 && [llength [get_pins -quiet -of_objects $inner]]
+          && ![dict exists $lane_nets [string map {\\ {}} $port]]} {
+        lappend halves "lane pin nets without the lane's RC"
+      }
+      set outer [get_nets -quiet -of_objects $pin]
+      if {[llength $outer] == 1} {
+        set others [expr {[llength [get_pins -quiet -of_objects $outer]] - 1 + [llength [get_ports -quiet -of_objects $outer]]}]
+        if {$others && ![dict exists $top_nets [string map {\\ {}} [get_full_name $outer]]]} {
+          lappend halves "lane pin nets without the top's RC"
+        }
+      }
+      if {![llength $halves]} continue
+      lassign [net_connections [expr {[llength $outer] == 1 ? $outer : $inner}]] drivers
+      foreach driver $drivers {
+        dict set missing $driver [lindex $halves 0]
+      }
+    }
+  }
+  return $missing
+}
+
+# Class and count, largest first
+proc rc_classes {missing} {
+  set counts {}
+  foreach class [dict values $missing] {
+    dict incr counts $class
+  }
+  lsort -stride 2 -index 1 -integer -decreasing $counts
+}
+
+proc rc_text {missing} {
+  if {![dict size $missing]} {
+    return "none"
+  }
+  join [lmap {class count} [rc_classes $missing] { format "%d %s" $count $class }] ", "
+}
+
+proc has_slack {slack} {
+  expr {[string is double -strict $slack] && abs($slack) < 1e29}
 }
 
 # CONSTRAINTS

@@ -35,6 +35,21 @@ proc arrivals {pin clock} {
   list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
 
+# DRIVERS WITHOUT RC
+# A bus is judged on the data paths of its bits and on the tree of its launch clock,
+# whose latency the spread counts.
+set missing [missing_rc]
+puts "gray: $corner drivers without RC: [rc_text $missing]"
+set clock_drivers {}
+foreach driver [dict keys $missing] {
+  set object [object_of $driver]
+  if {[has_slack [get_property $object slack_max]]} {
+    foreach clock [get_property $object clocks] {
+      dict lappend clock_drivers [get_name $clock] $driver
+    }
+  }
+}
+
 # DELAY AND SPREAD
 # The delay of a bit runs from its launching register's clock pin to the D pin, as the
 # bound with -ignore_clock_latency counts it. The spread is the latest late arrival
@@ -48,12 +63,22 @@ foreach bus $buses {
   set delays {}
   set earliest {}
   set latest {}
+  set unannotated {}
+  if {[dict exists $clock_drivers $launch]} {
+    set unannotated [dict get $clock_drivers $launch]
+  }
   foreach pin $pins {
     set ends [find_timing_paths -to $pin -path_delay max]
     if {[llength $ends] != 1} {
       error "gray: no bounded path to [get_full_name $pin]"
     }
     set end [lindex $ends 0]
+    foreach point [get_property $end points] {
+      set point_pin [get_full_name [get_property $point pin]]
+      if {[dict exists $missing $point_pin]} {
+        lappend unannotated $point_pin
+      }
+    }
     set clock [get_name [get_property $end startpoint_clock]]
     if {$clock ne $launch} {
       error "gray: [get_full_name $pin] is launched by $clock, expected $launch"
@@ -70,7 +95,11 @@ foreach bus $buses {
   }
   set delay [tcl::mathfunc::max {*}$delays]
   set spread [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
-  set row [format "%s %s %s %s %d %.3f %.3f" $name $instance $launch $capture $width $delay $spread]
+  set unannotated [lsort -unique $unannotated]
+  foreach driver $unannotated {
+    puts "gray: $corner $name of $instance runs through $driver, which has no RC ([dict get $missing $driver])"
+  }
+  set row [format "%s %s %s %s %d %.3f %.3f %d" $name $instance $launch $capture $width $delay $spread [llength $unannotated]]
   puts "gray: $corner $row"
   puts $channel "$corner $row"
 }

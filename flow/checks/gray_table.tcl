@@ -14,17 +14,19 @@ set keys {}
 foreach file $files {
   set channel [open $file]
   foreach line [split [string trim [read $channel]] "\n"] {
-    if {[llength $line] != 8 || ![string is double -strict [lindex $line 6]] || ![string is double -strict [lindex $line 7]]} {
+    if {[llength $line] != 9 || ![string is double -strict [lindex $line 6]] || ![string is double -strict [lindex $line 7]]
+        || ![string is digit -strict [lindex $line 8]]} {
       puts "gray: FAIL unreadable line in $file: $line"
       incr failures
       continue
     }
-    lassign $line corner bus instance launch capture width delay spread
+    lassign $line corner bus instance launch capture width delay spread unannotated
     set key [list $bus $instance $launch $capture $width]
     if {$key ni $keys} {
       lappend keys $key
     }
     set result($key,$corner) [list $delay $spread]
+    set without_rc($key,$corner) $unannotated
   }
   close $channel
 }
@@ -59,6 +61,11 @@ foreach key [lsort -index 0 -decreasing [lsort -index 1 $keys]] {
     set delay [lindex $values $index]
     set spread [lindex $values [expr {$index + 1}]]
     set corner [lindex $corners [expr {$index / 2}]]
+    if {[info exists without_rc($key,$corner)] && $without_rc($key,$corner)} {
+      puts "gray: FAIL $bus of $instance at $corner: drivers without RC on its paths: $without_rc($key,$corner)"
+      incr failures
+      set verdict FAIL
+    }
     if {$delay ne "-" && $delay > $delay_limit} {
       puts "gray: FAIL $bus of $instance at $corner: delay $delay ns over $delay_limit ns"
       incr failures
@@ -117,7 +124,8 @@ puts $channel [wrap "Each Gray-coded bus is timed flat from its launching regist
   spread is the latest arrival less the earliest at the synchronizer's D pins, clock\
   latency included. The store pointer's nine bits are its Gray count and the\
   wrapped flag. A bus passes with a delay of at most $delay_limit ns and a spread\
-  of at most $spread_limit ns at both corners. Times are in ns."]
+  of at most $spread_limit ns at both corners, and only if every driver on its\
+  bits' paths and in its launch clock's tree has parasitics. Times are in ns."]
 puts $channel ""
 puts $channel [rule $widths]
 puts $channel [row $widths $header]

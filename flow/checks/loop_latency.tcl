@@ -95,6 +95,39 @@ foreach pair $pairs {
   }
 }
 
+# DRIVERS WITHOUT RC
+# The loop runs on rxclk, so a timed driver of its tree is on the loop. Any other timed
+# driver is looked for on the paths of each step and of the last segment.
+set missing [missing_rc]
+set unannotated {}
+foreach {name class} $missing {
+  set object [object_of $name]
+  if {![has_slack [get_property $object slack_max]]} continue
+  if {"rxclk" in [lmap clock [get_property $object clocks] { get_name $clock }]} {
+    lappend unannotated "$name ($class) in the rxclk tree"
+    continue
+  }
+  foreach pair $pairs {
+    for {set edge 1} {$edge <= $edges + 1} {incr edge} {
+      set from [dict get $found $pair [expr {$edge - 1}]]
+      if {$edge <= $edges} {
+        set to [dict get $found $pair $edge]
+      } else {
+        set to [get_ports -quiet afe_phase_${pair}*]
+      }
+      if {[llength [find_timing_paths -from $from -through $object -to $to -path_delay max]]} {
+        lappend unannotated "$name ($class) on pair $pair after edge [expr {$edge - 1}]"
+      }
+    }
+  }
+}
+if {[llength $unannotated]} {
+  foreach text $unannotated {
+    puts "loop: no RC at $text"
+  }
+  fail "drivers without RC on the loop: [llength $unannotated]"
+}
+
 # LAST SEGMENT
 # From the rxclk edge at the block pin, through the lane's tree and its phase register,
 # to the worst afe_phase bit of each pair
@@ -147,7 +180,8 @@ close $channel
 set lines {}
 lappend lines "Timing recovery loop at $corner"
 lappend lines "Netlists: $::env(TOP_NETLIST) with $::env(LANE_NETLIST) in each lane"
-lappend lines "Parasitics: $::env(PARASITICS), top $::env(TOP_SPEF), lanes $::env(LANE_SPEF), [unannotated_drivers] drivers without RC"
+lappend lines "Parasitics: $::env(PARASITICS), top $::env(TOP_SPEF), lanes $::env(LANE_SPEF)"
+lappend lines "Drivers without RC, none on the loop: [rc_text $missing]"
 lappend lines [format "rxclk period %.3f ns, limit %d cycles from the read pointer edge to the code at the pin" $period $limit_cycles]
 lappend lines ""
 lappend lines "Registers of pair a in path order, each found in all four pairs (bits per pair a to d)"
