@@ -153,7 +153,9 @@ which LANE_STAT of lane p reads one in bit 0 (late error) or bit 1
 (out-of-sequence error), so it falls once a LANE_STAT write has cleared both
 flags and the clear has crossed back, and also once an smp reset of lane p
 has cleared them and that has crossed. A write to STATUS bits 13:10 has no
-effect. The slip and store-wrap flags (LANE_STAT bits 3:2) do not count.
+effect. The slip and store-wrap flags (LANE_STAT bits 3:2) do not count. A
+pclk reset does not clear the lanes' flags, so after it the bits read zero
+until the flags have crossed again through the synchronizers.
 
 ``apb_irq`` is a register. At each pclk edge it takes the OR, over STATUS bits
 13:0, of bit and enable, with bits 9:0 and every enable as they are after that
@@ -167,8 +169,8 @@ A write to LANE_STAT sends a configuration transfer to that lane with the
 written bits 3:0 in ``cfg_data`` bits 27:24, and the lane clears the flags
 named there when it takes the transfer. Every other transfer carries a zero
 mask. LANE_STAT reads
-zero in a bit until its flag has crossed, about 3 pclk cycles after the lane
-sets it.
+zero in a bit until its flag has crossed, 3 or 4 pclk edges after the lane
+sets it, by where the lane's edge falls in the pclk cycle.
 
 Reads of write-only bits and of unused addresses return zero. Writes to
 unused addresses are ignored. Neither sets ``apb_pslverr``.
@@ -234,9 +236,12 @@ An error that is late for sample n+56           not applied, LANE_STAT bit 0
 A DESKEW write while aligned                    the read pointer of each
                                                 changed lane steps by the
                                                 change; no restart
+A DESKEW step back over a tagged sample whose   its error returns a second
+error has been returned                         time, is not applied, and
+                                                sets LANE_STAT bit 1
 STATUS clear and event in one cycle             the bit stays set
-IRQ_EN write and a lane fault reaching STATUS   ``apb_irq`` rises at the write's
-bits 13:10 in one cycle                         edge if the enable is written
+IRQ_EN write in the first cycle in which a      ``apb_irq`` rises at the write's
+STATUS bit 13:10 reads one                      edge if the enable is written
                                                 one, and stays low otherwise
 Write of one to STATUS bits 13:10 while set     no effect; the bit falls only
                                                 when the LANE_STAT flags clear
