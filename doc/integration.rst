@@ -9,63 +9,141 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
-Unless a figure names another run, sign-off figures come from the whole
-sign-off of both levels on the working build of commit ec19043 (run 017),
-under ``build/signoff/rxdsp_lane`` and ``build/signoff/rxdsp_top``. The clock
-check, the flat timing and the scan trace come from ``make clock-check``,
-``make flat-timing`` and ``make scan-shift`` on the same build (run 017),
-under ``build/checks``. The layout of that build is the one of commit
-1550411, and ``make handoff`` built the views from it (run 017).
-Budgets are the specification's and the constraints'. Measured figures are
-kept in tables of their own, and a figure that rests on the lane's abstract is
-marked as an estimate.
+Release 1.1 is ECO 1 on the routed and signed-off top of release 1.0 (commit
+14672bf). It adds a fault bit for each lane to STATUS and its enable to IRQ_EN
+(below). The change was made on the filled layout of release 1.0, where 34
+cells were added in free sites of the band and 76 nets were routed again. No
+cell of release 1.0 was moved or removed, and the lanes, the ports, the pins
+and the outline are those of release 1.0. The RTL, bench and model of release
+1.0 stay in the tree as they were, and release 1.1 applies its change to them
+as a patch.
+
+Figures of release 1.1 come from run 019, on the working build of commit
+0bb5ab1. That run holds the lane's sign-off (``build/signoff/rxdsp_lane``),
+the sign-off of the ECO's layout (``build/signoff/rxdsp_top_eco1``) and the
+project's checks on that layout (``build/checks_eco1``). Release 1.0's top was
+signed off and checked again in the same run (``build/signoff/rxdsp_top`` and
+``build/checks``), with the figures of run 017, and its figures are kept
+where a reader needs both releases. The hand-off figures are still those of
+``make handoff`` on release 1.0 (run 017). Budgets are the specification's
+and the constraints'. Measured figures are kept in tables of their own, and a
+figure that rests on the lane's abstract is marked as an estimate.
 
 Status
 ------
 
-Both levels pass their whole sign-off (``SIGNOFF PASS``, run 017), and
-``signoff/pending`` is empty. Every bench run passes at both levels,
+Release 1.1 passes its whole sign-off (``SIGNOFF PASS rxdsp_top_eco1``, run
+019), and the lane and release 1.0's top pass theirs in the same run.
+``signoff/pending`` is empty. The ECO's sign-off finds 34 cells added and none
+moved, resized or removed, keeps the ports, pins, pin order, outline and
+placement of release 1.0, and counts 102 nets as rerouted (the ECO script
+itself routed 76 again). It proves the layout equal to the patched RTL to the
+same extent as release 1.0's, with the next states of 56 registers resting on
+random runs in both. Every bench run passes at both levels,
 ``test=reset_txclk_traffic`` and ``test=reset_minimum`` included, and so do
 the gate-level runs on the synthesized and final netlists. The top's drc finds
 no marker, and its electrical check finds no pin over its slew, load or fanout
-limit. Flat timing passes both modes at both corners, and shift-mode hold
-across the lane boundary, which missed in the older layout, has passed since
-run 016 (``make flat-timing``, runs 016 and 017).
+limit.
+
+The project's checks pass on the ECO's layout in run 019: flat timing in both
+modes at both corners (``make eco1-flat-timing``), the clock check, the scan
+shift, the Gray table, the four-state reset on RTL and netlists, the bench's
+slew test on the signed-off netlists (``make eco1-slew-netlist``) and the loop
+latency, at most 6.552 cycles against 7 (``make eco1-loop-latency``).
+
+The top's slacks of both releases at each mode and corner, from their
+sign-off runs in run 019, in ns:
+
+=====  ======  ===========  ===========  ===========  ===========
+Mode   Corner  Setup 1.0    Setup 1.1    Hold 1.0     Hold 1.1
+=====  ======  ===========  ===========  ===========  ===========
+func   slow    +0.394       +0.394       +0.277       +0.328
+func   typ     +1.611       +1.611       +0.151       +0.181
+func   fast    +2.223       +2.223       +0.076       +0.093
+shift  slow    +18.283      +18.283      +0.481       +0.482
+shift  typ     +18.760      +18.760      +0.225       +0.225
+shift  fast    +18.973      +18.973      +0.101       +0.101
+=====  ======  ===========  ===========  ===========  ===========
 
 =====  ==========  =========  =======  ===========  =======
 Level  Setup (ns)  Hold (ns)  IR drop  DRC markers  Verdict
 =====  ==========  =========  =======  ===========  =======
 Lane   +0.245      +0.035     0.076 %  0            PASS
-Top    +0.394      +0.076     0.086 %  0            PASS
+Top    +0.394      +0.093     0.086 %  0            PASS
 =====  ==========  =========  =======  ===========  =======
 
-Slacks are the worst of both modes and three corners. The top's rest on the
-lane's abstract and are estimates.
+The second table gives the worst of both modes and three corners, from run
+019. The top's slacks rest on the lane's abstract and are estimates.
+
+Registers of release 1.1
+------------------------
+
+Release 1.1 adds two fields to registers that release 1.0 already has:
+
+* STATUS bits 13:10, read only. Bit 10+p is one while LANE_STAT of lane p
+  reads one in bit 0 (late error) or bit 1 (out-of-sequence error).
+* IRQ_EN bits 13:10, the interrupt enables of these bits.
+
+The addresses, the ports, the other fields and every reset value are those of
+release 1.0, and ID reads the same. The fields are defined in "Opunake-RXDSP
+interface", section Registers.
+
+The firmware takes ``apb_irq`` and reads STATUS as before. A set bit 10+p
+points it to LANE_STAT of lane p, which tells a late error from an
+out-of-sequence error. Writing ones to LANE_STAT bits 1:0 clears the lane's
+flags, and STATUS bit 10+p falls once the clear has reached the lane and the
+cleared flags have crossed back. A write to STATUS bits 13:10 has no effect.
+The slip and store-wrap flags (LANE_STAT bits 3:2) do not count, because both
+are set on a working link.
+
+``apb_irq`` is still a pclk register. A lane's flag reaches STATUS 3 or 4 pclk
+edges after the lane sets it, and raises ``apb_irq`` one edge later if it is
+enabled. An IRQ_EN write that enables a bit already set raises ``apb_irq`` at
+the edge that ends the write. The cases where writes and faults meet are
+listed in "Opunake-RXDSP interface", section Outcomes where requests meet.
+
+In release 1.0 bits 13:10 of both registers read zero and their enables are
+not stored, so the firmware can tell the releases apart by writing ones to
+IRQ_EN bits 13:10 and reading them back.
 
 Views
 -----
 
-``make handoff`` builds every view from the final databases and from the
-sign-off runs of the same layout, into ``build/handoff``. It first checks that
-every layout and constraint file that each sign-off run read is the one built
-now, and it fails on a view that is missing or empty. ``MANIFEST.tsv`` lists
-each file with its size, sha256, commit and the command that made it.
+``make handoff`` builds the views of release 1.1 into ``build/handoff``, and
+``make handoff RELEASE=1.0`` those of release 1.0. The top's views of release
+1.1 come from the ECO's final database and GDS and from the ECO's sign-off
+run, and the lane's views are the same in both releases. The first line of
+``MANIFEST.tsv`` names the release and the layout of each level, and the rest
+list each file with its size, sha256, commit and the command that made it.
+Before it writes anything, the target checks that every layout and
+constraint file that each sign-off run read is the one built now, and it
+fails on a view that is missing or empty. It has not been run on the build of
+run 019.
 
-==========================================  =====================================================
-File                                        Contents
-==========================================  =====================================================
-``gds/rxdsp_top.gds``                       the block with the four lanes and their SRAMs merged
-``gds/rxdsp_lane.gds``                      the lane
-``lef/rxdsp_top.lef``                       abstract of the block, written from its final layout
-``lef/rxdsp_lane.lef``                      the lane's abstract, as the top's sign-off used it
-``lib/rxdsp_top_CORNER.lib``                timing model of the block at slow, typ and fast
-``lib/rxdsp_lane_CORNER.lib``               the lane's timing model, as the top's sign-off used it
-``netlist/LEVEL.v``                         final netlist after the routed repair and fill,
-                                            without supplies and fill cells
-``netlist/LEVEL.pg.v``                      the same with ``VDD`` and ``VSS`` and every instance
-``spef/LEVEL_CORNER.spef``                  the sign-off parasitics (max RC at slow, min at fast)
-``sdc/LEVEL.MODE.CORNER.sdc``               constraints of ``func`` and ``shift`` at each corner
-==========================================  =====================================================
+==============================  ========================================  ====================================
+File                            Contents                                  Release 1.1 source
+==============================  ========================================  ====================================
+``gds/rxdsp_top.gds``           the block with the four lanes and their   the ECO's final GDS
+                                SRAMs merged
+``gds/rxdsp_lane.gds``          the lane                                  the lane's final GDS
+``lef/rxdsp_top.lef``           abstract of the block, written from its   the ECO's final database
+                                final layout
+``lef/rxdsp_lane.lef``          the lane's abstract, as the top's         the lane's abstract
+                                sign-off used it
+``lib/rxdsp_top_CORNER.lib``    timing model of the block at slow, typ    the ECO's final database, on the
+                                and fast                                  ECO's sign-off parasitics
+``lib/rxdsp_lane_CORNER.lib``   the lane's timing model, as the top's     the lane's abstract
+                                sign-off used it
+``netlist/LEVEL.v``             final netlist after the routed repair     the final database of the ECO or the
+                                and fill, without supplies and fill       lane
+                                cells
+``netlist/LEVEL.pg.v``          the same with ``VDD`` and ``VSS`` and     as ``netlist/LEVEL.v``
+                                every instance
+``spef/LEVEL_CORNER.spef``      the sign-off parasitics (max RC at slow,  the sign-off run of the ECO or the
+                                min at fast)                              lane
+``sdc/LEVEL.MODE.CORNER.sdc``   constraints of ``func`` and ``shift`` at  resolved on the final DEF and the
+                                each corner                               SPEF of the same level
+==============================  ========================================  ====================================
 
 The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The top's Liberty of each corner is written in a session
@@ -78,11 +156,12 @@ the project's constraints count from the mean clock arrival is resolved to a
 number on the ideal clock (below). Clocks are propagated inside the block, as
 in the sign-off runs. Each file is read back in a fresh session of the open
 timer with the netlist, Liberty and SPEF of the hand-off, and every timing end
-keeps the slack of the sign-off run of its mode and corner, to 4 fs (``make
-handoff``, run 017). Reading the top's functional files gives 24 warnings for
-``cfg_data`` bits 5 to 7 of the lanes, which have no timing check in the
-lane's model. The top's sign-off gives the same 24 warnings at each corner
-(run 017).
+must keep the slack of the sign-off run of its mode and corner. For release
+1.0 they kept it to 4 fs (``make handoff``, run 017). Reading the top's
+functional files of release 1.0 gives 24 warnings for ``cfg_data`` bits 5 to
+7 of the lanes, which have no timing check in the lane's model, and the top's
+sign-off gives the same 24 warnings at each corner (run 017). The ECO's
+sign-off gives the same 24 at each corner (run 019).
 
 Pins
 ----
@@ -90,7 +169,10 @@ Pins
 Every signal pin is a Metal4 shape of 0.20 x 0.72 um on the north or south
 edge. The x spans below are read from the top's final layout of run 017,
 from the left edge of the first pin to the right edge of the last, or at the
-centre of a single pin. The LEF of the hand-off is the reference.
+centre of a single pin. The ECO keeps the ports, the pins, their order and
+the outline of release 1.0, which the frozen check of its sign-off confirms
+(run 019), so the spans hold for both releases. The LEF of the hand-off is the
+reference.
 
 ======================================================  =====  ==================
 Interface                                               Edge   x (um)
@@ -123,6 +205,8 @@ south edge below the channel between lanes b and c and climbs that channel to
 its root in the centre slice. txclk and pclk enter at the north centre. Each
 smp_p runs straight across the strip into lane p. test_clk enters at the
 north edge and reaches every domain through the clock muxes in shift mode.
+The ECO's four flops take existing pclk leaf nets, and no clock buffer was
+added.
 
 Budgets, from the specification:
 
@@ -135,36 +219,40 @@ Skew in a lane, one domain         0.6 ns
 Skew across the block, one domain  0.8 ns
 =================================  ==================================
 
-Measured by the clock check (``make clock-check``, run 017), the late arrival
-of the rising edge at every flop and SRAM clock pin, flat with the lane
-netlists on the flow's extraction, whose capacitance is taken 12 % above
-nominal at slow and 12 % below at fast, as in sign-off. Times in ns.
+Measured by the clock check on the ECO's layout (``make eco1-clock-check``,
+run 019), the late arrival of the rising edge at every flop and SRAM clock pin,
+flat with the lane netlists on the flow's extraction, whose capacitance is
+taken 12 % above nominal at slow and 12 % below at fast, as in sign-off.
+Times in ns.
 
 ======  =====  ===============  =========  ===============  =========
 Clock   Sinks  Slow insertion   Slow skew  Fast insertion   Fast skew
 ======  =====  ===============  =========  ===============  =========
 rxclk   2981   2.722 to 2.898   0.175      1.111 to 1.200   0.089
 txclk   779    1.606 to 2.043   0.437      0.672 to 0.863   0.191
-pclk    449    1.466 to 1.781   0.315      0.580 to 0.726   0.146
+pclk    453    1.467 to 1.782   0.315      0.580 to 0.726   0.146
 smp_p   2423   1.298 to 1.670   0.370      0.530 to 0.705   0.174
 ======  =====  ===============  =========  ===============  =========
 
-The smp rows are those of each lane, which agree to 2 ps, timed from the
-top's driver of the lane pin. Within a lane, txclk skews by 0.361 ns at slow
-and rxclk, which clocks only 24 registers there, by 0.009 ns.
+Only pclk differs from release 1.0, which has 449 sinks from 1.466 to 1.781
+ns at slow (``make clock-check``, run 019). The smp rows are those of each lane, which agree to 2
+ps, timed from the top's driver of the lane pin. Within a lane, txclk skews
+by 0.361 ns at slow and rxclk, which clocks only 24 registers there, by 0.009
+ns.
 
 The neighbours' trees should put their interface registers at the mean
 arrival of our registers, since the port budgets count from there. Measured
-by the top's sign-off (run 017) at its registers, in ns. They are estimates,
-since the lanes' clock pins load the top's tree through their views.
+by the ECO's sign-off (run 019) at its registers, in ns. They lie within 2 ps
+of release 1.0's, and they are estimates, since the lanes' clock pins load the
+top's tree through their views.
 
 ==========================  =====  =====  =====
 Clock                       Slow   Typ    Fast
 ==========================  =====  =====  =====
 rxclk                       2.656  1.663  1.104
-txclk                       1.909  1.205  0.805
-pclk                        1.435  0.895  0.586
-test_clk (shift)            3.498  2.079  1.307
+txclk                       1.910  1.205  0.805
+pclk                        1.436  0.895  0.587
+test_clk (shift)            3.498  2.080  1.307
 ==========================  =====  =====  =====
 
 I/O budgets
@@ -251,9 +339,11 @@ lanes' inner paths at the lane level.
 The hand-off constraints add the arrival of the register that the sign-off
 took as nearest the mean at that corner, early for ``-min`` and late for
 ``-max``, to each input delay and take it off each output delay. The reference
-registers and arrivals below are those of ``make handoff`` on the build of run
-017. There ``tx_sym_a[0]`` at slow reads 1.814 ns and 5.605 ns after the ideal
-txclk edge. Reference arrivals of the top, in ns:
+registers and arrivals below are those of ``make handoff`` on release 1.0
+(run 017). Release 1.1 takes its own from the ECO's sign-off when its views
+are built. In release 1.0 ``tx_sym_a[0]`` at slow reads 1.814 ns and 5.605
+ns after the ideal txclk edge. Reference arrivals of the top of release 1.0,
+in ns:
 
 ========  ======  =========================================================  =====  =====
 Clock     Corner  Reference register                                         Early  Late
@@ -297,11 +387,11 @@ Port                                  Domain     Shortest assertion
 ``rst_pclk_n``                        pclk       4 cycles, 80 ns
 ====================================  =========  ============================
 
-The resets need no order. Each can be applied alone, with the effects that the
-interface document lists. The bench applies them alone, together and at
+The resets need no order. Each can be applied alone, with the effects listed
+in "Opunake-RXDSP interface", section Resets alone. The bench applies them alone, together and at
 their minimum lengths, during traffic too (``test=reset_smp``,
 ``test=reset_domains``, ``test=reset_all``, ``test=reset_txclk_traffic``,
-``test=reset_minimum``), and every one passes at both levels in run 017.
+``test=reset_minimum``), and every one passes at both levels in run 019.
 After its own reset a domain asks for its configuration again, and the pclk
 side resends it. The first APB access that succeeds completes at the fourth
 pclk edge after the raw reset rises. Alignment starts once every lane has
@@ -317,6 +407,44 @@ read row restarts at ``W_k - 3``, with no slip and no freeze, because the
 pointer synchronizer fills over the first two. The specification gives both
 under Transmit store and Read row and slips.
 
+A pclk reset leaves the lanes' flags as they are, so STATUS bits 13:10 read
+zero after it until the flags have crossed again. An smp reset of lane p
+clears its flags, and STATUS bit 10+p falls once that has crossed.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+We check that every control output is known after reset, on the RTL (``make
+xcheck``) and on the final netlists (``make xcheck-netlist``). Every register
+and SRAM row starts unknown. The resets are held for 20 cycles with the
+clocks running and released together, and from then on no control output may
+be unknown at an rxclk or pclk edge. The top runs with the routed lane in
+each lane, and the routed lane also runs alone, in a bench that drives its
+ports as the top does. Scan is held in functional use.
+
+=====================================  ===========  ===================
+Run                                    rxclk edges  Unknown store reads
+=====================================  ===========  ===================
+RTL of release 1.0 (``xcheck``)        608          236
+RTL of release 1.1 (``eco1-xcheck``)   608          236
+Top netlist of release 1.0             608          236
+Top netlist of release 1.1             608          236
+Lane netlist, alone                    600          248
+=====================================  ===========  ===================
+
+The RTL figures are from ``make xcheck`` and ``make eco1-xcheck``, and the
+netlist figures from ``make xcheck-netlist`` and ``make eco1-xcheck-netlist``,
+all in run 019, and every run passes. The lane is the same in both releases.
+The unknown reads are smp edges that read an unknown word from the window 2
+store (of lane a in the top's runs).
+
+The check cannot see every reset left out. A register that only follows
+other registers is filled while the clocks run in reset, so its missing reset
+does not show. With the reset of one flop tied high at a time, the check
+caught 27 of 100 lane flops and 14 of 60 top flops drawn at random (a one-off
+probe when the check was written, not a make target). The resets must
+therefore be applied with running clocks.
+
 Supplies
 --------
 
@@ -329,7 +457,8 @@ straps at the same pitch, fed by the top's TopMetal2, with Metal5 straps over
 its SRAMs.
 
 The static IR budget of 3 % is shared as 2 % in the lane and 1 % in the top.
-Measured by the sign-off ``ir`` check at the power of the bench workload:
+Measured by the sign-off ``ir`` check at the power of the bench workload (run
+019):
 
 =====  ======  ================  ===================
 Level  Budget  Measured          Power
@@ -339,8 +468,8 @@ Top    1 %     0.086 %, 1.0 mV   165.5 mW (estimate)
 =====  ======  ================  ===================
 
 The top's run counts the lanes through their views and their own runs' power
-(132.4 mW of the 165.5 mW), so its figures are estimates. Current density was
-not judged.
+(132.4 mW of the 165.5 mW), so its figures are estimates. Current density
+was not judged.
 
 Keep-outs and channels
 ----------------------
@@ -363,16 +492,19 @@ Scan and test
 Scan is mux-D with 20 chains. Chains 4p to 4p+3 run through lane p (pair a is
 p = 0) and chains 16 to 19 through the top, each ordered by clock domain with
 a lockup latch where it changes domain. Within a domain the top's chains
-take the nearest flop, which needs 79 mm of scan wire after global placement
-against 176 mm in the serpentine order used up to commit 88dc95a. Measured by
-the chain trace (``build/checks/scan/rxdsp_top.chains``, ``make scan-shift``,
-run 017):
+take the nearest flop, which in release 1.0 needed 79 mm of scan wire after
+global placement against 176 mm in the serpentine order used up to commit
+88dc95a. The ECO stitched its four IRQ_EN flops into the pclk part of chain
+16, between ``u_apb.kp[3]`` and ``u_apb.kp[1]``, so that chain grows from 840
+flops to 844. Measured by the chain trace on the ECO's layout
+(``build/checks_eco1/scan/rxdsp_top.chains``, ``make eco1-scan-shift``, run
+019):
 
 ==========  =====================  ===============
 Chains      Flops                  Lockup latches
 ==========  =====================  ===============
 4p to 4p+3  658, 658, 658, 656     1, 0, 0, 1
-16 to 19    840, 840, 840, 837     2, 0, 0, 0
+16 to 19    844, 840, 840, 837     2, 0, 0, 0
 ==========  =====================  ===============
 
 ``test_mode`` is held high through a scan test, so every clock mux selects
@@ -380,8 +512,9 @@ Chains      Flops                  Lockup latches
 shift and is low in functional use, where ``scan_out`` is don't-care.
 ``afe_adc_*`` and ``tx_sym_*`` are tester inputs in shift mode. The SRAMs'
 BIST inputs are tied inactive. The scan check shifts every chain on the
-routed netlists (21,920 bits through the top's 20 chains, run 017) but does
-not test capture.
+routed netlists but does not test capture. It shifts 22,000 bits through the
+top's 20 chains on the ECO's layout and 21,920 on release 1.0 (``make
+eco1-scan-shift`` and ``make scan-shift``, run 019).
 
 The lane's abstract
 -------------------
@@ -393,7 +526,8 @@ lane, notched at the pins. The lane Liberty is one cell for each corner with
 setup, hold and clock-to-output arcs and the clock tree delays of smp, rxclk,
 txclk and test_clk. The test_clk arcs come from the lane's shift constraints,
 the asynchronous pins' arcs from a view with ideal clocks and the others from
-its functional constraints.
+its functional constraints. Both releases use the same lane and the same
+abstract.
 
 Its limits:
 
@@ -406,18 +540,54 @@ Its limits:
 * Its obstruction hides every shape near the lane's edge. The lane's rows
   stand one site in from its sides and two tracks up from its south edge, so
   that no shape of its GDS reaches past the outline (``make outline-shapes``,
-  run 017), and the top's drc finds no marker against them.
+  run 019), and the top's drc finds no marker against them.
 * It is written on the flow's own extraction, with the capacitance of each
   corner's RC corner, and not on the lane's sign-off parasitics.
+
+Drivers without parasitics
+--------------------------
+
+Flat timing, the Gray table and the loop latency list by class every driver
+whose net has no RC. In run 019 both releases give the same classes.
+
+==================================  ===========  ===============
+Class                               Flow's SPEF  Signed-off SPEF
+==================================  ===========  ===============
+SRAM outputs without load           276          276
+Clock buffers without sinks         16           16
+Top input ports without load        0            10
+==================================  ===========  ===============
+
+The counts on the flow's SPEF come from flat timing and the Gray table, and
+those on the signed-off SPEF from the loop latency, each run on both releases
+in run 019 (``make flat-timing``, ``make gray-table``, ``make loop-latency``
+and their ``eco1-`` forms). An SRAM output has no load because port A is
+write-only and the store reads only part of port B, and a net with one pin is
+not routed. The clock buffers are leaf buffers whose SRAM clock pin the clock
+tree stage moved up the tree. The ten ports are ``apb_paddr[1:0]`` and
+``apb_pwdata[31:24]``, which the block does not read. None of these drivers
+has a load, so none lies on a path that a check judges. Nothing was
+annotated, and no figure changed.
+
+A net through a lane pin has one half in each level's SPEF, and the timer
+counts it as annotated when either half is there. A missing half therefore
+went unseen before, and the checks now look up each half in its own level's
+file. On release 1.0 every lane-pin net has both halves, except
+``cfg_data[7:5]``, which the lane does not use. Flat timing, the Gray table
+and the loop latency fail when a driver on a path they judge has no RC, a
+lane-pin net with one half missing included. ``make flat-timing-bad``,
+``make gray-table-bad`` and ``make loop-latency-bad`` show this on a copy of
+the top's SPEF with one lane-pin net removed (on the build of run 019).
 
 Estimates
 ---------
 
 These figures rest on the lane abstract, and are estimates:
 
-* the top's sign-off slack (setup +0.394 ns, hold +0.076 ns, worst of both
-  modes and three corners), its clock skew and latency, which count the top's
-  registers only, and the mean arrivals and reference registers above;
+* the top's sign-off slack (setup +0.394 ns and hold +0.093 ns in release
+  1.1, worst of both modes and three corners), its clock skew and latency,
+  which count the top's registers only, and the mean arrivals and reference
+  registers above;
 * the top's Liberty, which models the lanes by their Liberty and, like the
   lane's, leaves out exceptions with ``-through`` or ``-to``;
 * the top's IR drop and power.
@@ -432,9 +602,12 @@ Not checked
 
 * Flat timing of the block at the sign-off parasitics. The project's flat
   timing uses the flow's extraction at the sign-off RC corners. There, both
-  modes pass (``make flat-timing``, run 017). ``func`` has setup +0.239 ns at
-  slow and hold +0.043 ns at fast, and ``shift`` has hold +0.104 ns at slow
-  and +0.010 ns at fast.
+  modes pass on the ECO's layout (``make eco1-flat-timing``, run 019). ``func``
+  has setup +0.239 ns at slow and hold +0.043 ns at fast, and ``shift`` has
+  hold +0.105 ns at slow and +0.010 ns at fast (+0.104 ns and +0.010 ns in
+  release 1.0).
+* ``make handoff`` on release 1.1, and so the read-back of its views. The
+  hand-off figures above are from release 1.0 (run 017).
 * ``make handoff-bad`` on this build. Its figures are from commit a0f6c2f.
 * The top's Liberty and LEF against its layout, and their use in a port-level
   run. The top's Liberty is checked only to be written and not empty.
@@ -445,4 +618,5 @@ Not checked
 * Crosstalk, current density, metal density (the sign-off drc leaves it out)
   and the clock check at the typical corner.
 * Scan capture.
-* The release form of the sign-off (``signoff run --release``).
+* The release form of the sign-off (``signoff run --release``) for release
+  1.1. Release 1.0 passed it in run 018.
