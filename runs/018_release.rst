@@ -1,8 +1,8 @@
 Release 1.0: clean clones and the release bars
 ==============================================
 
-The release commit is 14672bf, tagged ``v1.0``. Its layout is that of commit
-1550411. Every commit after 1550411 up to the tag changes only documents and
+The release commit is 14672bf. Its layout is that of commit
+1550411. Every commit after 1550411 up to the release changes only documents and
 records (the specification's text was changed at ce06094, before it).
 
 Each run below started from a fresh clone under the cache folder, with an

@@ -63,3 +63,35 @@ rxdsp_top,setup_slack_ns,0.394214
 rxdsp_top,synth_cells,25335
 rxdsp_top,timed_endpoints,17675
 rxdsp_top,wire_length_um,1.77155e+06
+rxdsp_top_eco1,bench_slew_backward_slips_a,6
+rxdsp_top_eco1,bench_slew_backward_slips_b,3
+rxdsp_top_eco1,bench_slew_backward_slips_c,1
+rxdsp_top_eco1,bench_slew_backward_slips_d,3
+rxdsp_top_eco1,bench_slew_fill_max_a,21
+rxdsp_top_eco1,bench_slew_fill_max_b,21
+rxdsp_top_eco1,bench_slew_fill_max_c,19
+rxdsp_top_eco1,bench_slew_fill_max_d,21
+rxdsp_top_eco1,bench_slew_fill_min_a,12
+rxdsp_top_eco1,bench_slew_fill_min_b,16
+rxdsp_top_eco1,bench_slew_fill_min_c,13
+rxdsp_top_eco1,bench_slew_fill_min_d,13
+rxdsp_top_eco1,bench_slew_forward_slips_a,52
+rxdsp_top_eco1,bench_slew_forward_slips_b,49
+rxdsp_top_eco1,bench_slew_forward_slips_c,54
+rxdsp_top_eco1,bench_slew_forward_slips_d,56
+rxdsp_top_eco1,bench_slew_latency_end_cycles,38
+rxdsp_top_eco1,bench_slew_latency_start_cycles,38
+rxdsp_top_eco1,bench_throughput_mbps,1000
+rxdsp_top_eco1,cell_area_um2,491076
+rxdsp_top_eco1,core_area_um2,4.44965e+06
+rxdsp_top_eco1,die_area_um2,4.44965e+06
+rxdsp_top_eco1,excepted_endpoints,7466
+rxdsp_top_eco1,exceptions,25
+rxdsp_top_eco1,hold_slack_ns,0.09331
+rxdsp_top_eco1,max_delays_ns,7.4
+rxdsp_top_eco1,period_ns,8
+rxdsp_top_eco1,power_mw,165.497
+rxdsp_top_eco1,setup_slack_ns,0.394214
+rxdsp_top_eco1,synth_cells,25549
+rxdsp_top_eco1,timed_endpoints,17695
+rxdsp_top_eco1,wire_length_um,1.77501e+06
