@@ -316,7 +316,7 @@ ci: ci-function ci-flow place-top check-top ci-early
 
 # Mutants are drawn at the top, over the RTL of both levels, and coverage
 # counts from the RTL freeze on. The ECO's patched sources get the bench too.
-ci-function: $(ECO1_SRC)/patched
+ci-function: $(BUILD)/eco1/src/patched
 	signoff run signoff/rxdsp_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_CI)/rxdsp_top.function
 	signoff run signoff/rxdsp_lane.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_lane.function
 	signoff run signoff/rxdsp_top_eco1.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_top_eco1.function
