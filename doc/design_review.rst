@@ -220,3 +220,14 @@ that now covers it.
        margin.
      - The top's electrical check (slew) and the scan shift check of all
        24 chains.
+   * - 21
+     - ECO 1 (release 1.1): an interrupt bit that ORs all four LANE_STAT
+       flags is set on every working link, since each lane takes 49 to 56
+       forward slips in ``test=slew`` and sets its store-wrap flag 256 rows
+       after each txclk reset, so ``apb_irq`` would stay high.
+     - medium
+     - STATUS bit 10+p counts only the late and out-of-sequence flags of
+       lane p (specification, Status and interrupt).
+     - Bench checks ``status_fault_slip`` (``test=slew``) and
+       ``status_fault_lanes`` (``test=apb``), in the ECO's sign-off (run
+       019).

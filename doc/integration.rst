@@ -24,8 +24,8 @@ the sign-off of the ECO's layout (``build/signoff/rxdsp_top_eco1``) and the
 project's checks on that layout (``build/checks_eco1``). Release 1.0's top was
 signed off and checked again in the same run (``build/signoff/rxdsp_top`` and
 ``build/checks``), with the figures of run 017, and its figures are kept
-where a reader needs both releases. The hand-off figures are still those of
-``make handoff`` on release 1.0 (run 017). Budgets are the specification's
+where a reader needs both releases. ``make handoff`` built the views of
+release 1.1 on the same build (run 019). Budgets are the specification's
 and the constraints'. Measured figures are kept in tables of their own, and a
 figure that rests on the lane's abstract is marked as an estimate.
 
@@ -117,8 +117,10 @@ run, and the lane's views are the same in both releases. The first line of
 list each file with its size, sha256, commit and the command that made it.
 Before it writes anything, the target checks that every layout and
 constraint file that each sign-off run read is the one built now, and it
-fails on a view that is missing or empty. It has not been run on the build of
-run 019.
+fails on a view that is missing or empty. On the build of run 019 it wrote
+the 32 views, and the manifest's first line reads ``release 1.1: rxdsp_top
+from build/eco1 (ECO 1 on the routed top of release 1.0), rxdsp_lane from
+build/rxdsp_lane``.
 
 ==============================  ========================================  ====================================
 File                            Contents                                  Release 1.1 source
@@ -157,7 +159,9 @@ number on the ideal clock (below). Clocks are propagated inside the block, as
 in the sign-off runs. Each file is read back in a fresh session of the open
 timer with the netlist, Liberty and SPEF of the hand-off, and every timing end
 must keep the slack of the sign-off run of its mode and corner. For release
-1.0 they kept it to 4 fs (``make handoff``, run 017). Reading the top's
+1.0 they kept it to 4 fs (``make handoff``, run 017), and for release 1.1 too,
+at 17,435 functional and 14,268 shift ends of the top (``make handoff``, run
+019). Reading the top's
 functional files of release 1.0 gives 24 warnings for ``cfg_data`` bits 5 to
 7 of the lanes, which have no timing check in the lane's model, and the top's
 sign-off gives the same 24 warnings at each corner (run 017). The ECO's
@@ -340,8 +344,10 @@ The hand-off constraints add the arrival of the register that the sign-off
 took as nearest the mean at that corner, early for ``-min`` and late for
 ``-max``, to each input delay and take it off each output delay. The reference
 registers and arrivals below are those of ``make handoff`` on release 1.0
-(run 017). Release 1.1 takes its own from the ECO's sign-off when its views
-are built. In release 1.0 ``tx_sym_a[0]`` at slow reads 1.814 ns and 5.605
+(run 017). Release 1.1 takes its own from the ECO's sign-off (run 019). At
+slow they are the same registers for rxclk, txclk and pclk, and at the other
+corners and for test_clk another register near the mean was taken in places.
+The hand-off files of each release carry their own. In release 1.0 ``tx_sym_a[0]`` at slow reads 1.814 ns and 5.605
 ns after the ideal txclk edge. Reference arrivals of the top of release 1.0,
 in ns:
 
@@ -364,9 +370,8 @@ test_clk  fast    ``u_dfe_d.level_used[9]``                                  1.2
 
 The reference arrivals are estimates for the same reason as the mean
 arrivals. Read with the bare budgets on the ideal clock instead, the lane's
-functional constraints at slow missed setup by 0.079 ns and hold by 0.665 ns
-(``make handoff-bad`` on the build of commit a0f6c2f, not measured in this
-build), so the resolved files must be used.
+functional constraints at slow miss setup by 0.076 ns and hold by 0.687 ns
+(``make handoff-bad``, run 019), so the resolved files must be used.
 
 Resets
 ------
@@ -606,9 +611,6 @@ Not checked
   has setup +0.239 ns at slow and hold +0.043 ns at fast, and ``shift`` has
   hold +0.105 ns at slow and +0.010 ns at fast (+0.104 ns and +0.010 ns in
   release 1.0).
-* ``make handoff`` on release 1.1, and so the read-back of its views. The
-  hand-off figures above are from release 1.0 (run 017).
-* ``make handoff-bad`` on this build. Its figures are from commit a0f6c2f.
 * The top's Liberty and LEF against its layout, and their use in a port-level
   run. The top's Liberty is checked only to be written and not empty.
 * Spacing and density at the block outline against the port's neighbours, and

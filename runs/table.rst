@@ -44,4 +44,8 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 017  lane   sign-off    +0.245    0.000   +0.035  n/a       0      366,835     SIGNOFF PASS
 017  top    sign-off    +0.394    0.000   +0.076  n/a       0      490,487     SIGNOFF PASS, nearest-flop stitch
 018  both   sign-off    +0.394    0.000   +0.076  n/a       0      490,487     clean clone of 14672bf, --release PASS
+019  lane   sign-off    +0.245    0.000   +0.035  n/a       0      366,835     SIGNOFF PASS, release 1.0 rebuilt
+019  top    sign-off    +0.394    0.000   +0.076  n/a       0      490,487     SIGNOFF PASS, release 1.0 rebuilt
+019  eco1   sign-off    +0.394    0.000   +0.093  n/a       0      491,076     SIGNOFF PASS, 34 cells added
+020  both   checks      n/a       n/a     n/a     n/a       n/a    n/a         four-state on netlists, RC classes
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
