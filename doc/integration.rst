@@ -18,16 +18,18 @@ and the outline are those of release 1.0. The RTL, bench and model of release
 1.0 stay in the tree as they were, and release 1.1 applies its change to them
 as a patch.
 
-Figures of release 1.1 come from run 019, on the working build of commit
-0bb5ab1. That run holds the lane's sign-off (``build/signoff/rxdsp_lane``),
+Release 1.1 is commit 16aff6e. Its figures come from run 019, on the working
+build of commit 0bb5ab1, whose sources and layout scripts are those of the
+release, and ``make signoff`` from a clean clone of the release gave the same
+(run 021). Run 019 holds the lane's sign-off (``build/signoff/rxdsp_lane``),
 the sign-off of the ECO's layout (``build/signoff/rxdsp_top_eco1``) and the
 project's checks on that layout (``build/checks_eco1``). Release 1.0's top was
 signed off and checked again in the same run (``build/signoff/rxdsp_top`` and
-``build/checks``), with the figures of run 017, and its figures are kept
-where a reader needs both releases. ``make handoff`` built the views of
-release 1.1 on the same build (run 019). Budgets are the specification's
-and the constraints'. Measured figures are kept in tables of their own, and a
-figure that rests on the lane's abstract is marked as an estimate.
+``build/checks``), with the figures of run 017, and its figures are kept where
+a reader needs both releases. ``make handoff`` built the views of release 1.1
+on the same build (run 019). Budgets are the specification's and the
+constraints'. Measured figures are kept in tables of their own, and a figure
+that rests on the lane's abstract is marked as an estimate.
 
 Status
 ------

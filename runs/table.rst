@@ -48,4 +48,5 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 019  top    sign-off    +0.394    0.000   +0.076  n/a       0      490,487     SIGNOFF PASS, release 1.0 rebuilt
 019  eco1   sign-off    +0.394    0.000   +0.093  n/a       0      491,076     SIGNOFF PASS, 34 cells added
 020  both   checks      n/a       n/a     n/a     n/a       n/a    n/a         four-state on netlists, RC classes
+021  all    sign-off    +0.394    0.000   +0.093  n/a       0      491,076     clean clone of 16aff6e, --release PASS
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
