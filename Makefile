@@ -315,11 +315,10 @@ SIGNOFF_CI := $(BUILD)/signoff/ci
 ci: ci-function ci-flow place-top check-top ci-early
 
 # Mutants are drawn at the top, over the RTL of both levels, and coverage
-# counts from the RTL freeze on. The ECO's patched sources get the bench too.
-ci-function: $(BUILD)/eco1/src/patched
+# counts from the RTL freeze on.
+ci-function:
 	signoff run signoff/rxdsp_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_CI)/rxdsp_top.function
 	signoff run signoff/rxdsp_lane.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_lane.function
-	signoff run signoff/rxdsp_top_eco1.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_top_eco1.function
 
 ci-early: place-lane place-top
 	signoff run signoff/rxdsp_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane.early
@@ -838,13 +837,11 @@ PROJECT_CHECKS := check-lane check-top outline-shapes xcheck xcheck-netlist scan
 project-checks: $(PROJECT_CHECKS)
 
 # Each step runs whatever the ones before it gave, and the verdicts are listed at
-# the end. The target fails if any step failed. The lane runs first, then the top
-# of release 1.0 and the ECO side by side, since each reads the lane's report and
-# most of their time is the single-threaded drc. The project's checks then run on
-# both tops.
-SIGNOFF_PARALLEL_STEPS := signoff-top signoff-eco1
-SIGNOFF_STEPS = $(PROJECT_CHECKS) $(ECO1_PROJECT_CHECKS)
-signoff: all eco
+# the end. The target fails if any step failed. The lane runs first, then the top,
+# which reads the lane's report. The project's checks then run on both levels.
+SIGNOFF_PARALLEL_STEPS := signoff-top
+SIGNOFF_STEPS = $(PROJECT_CHECKS)
+signoff: all
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory signoff-lane; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict signoff-lane" >> $(BUILD)/signoff/verdicts.txt
@@ -868,11 +865,7 @@ signoff-lane:
 	signoff run signoff/rxdsp_lane.toml -j 12 --out $(BUILD)/signoff/rxdsp_lane
 
 signoff-top:
-	signoff run signoff/rxdsp_top.toml -j 6 --out $(BUILD)/signoff/rxdsp_top
-
-# ECOS
-# Changes on the routed layout of release 1.0, each from its own patches and script
-include eco/eco1/eco1.mk
+	signoff run signoff/rxdsp_top.toml -j 12 --out $(BUILD)/signoff/rxdsp_top
 
 # HAND-OFF
 # The views of both levels for the port's integration, built from the final databases

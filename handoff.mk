@@ -8,21 +8,13 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_COMMIT := $(or $(shell git describe --always --dirty --abbrev=12 2>/dev/null),unknown)
 
-# RELEASES
-# Release 1.1 is ECO 1 on the top of release 1.0; the lane is the same in both.
-# make handoff RELEASE=1.0 builds the views of release 1.0.
-RELEASE ?= 1.1
-HANDOFF_TOP_DIR_1.0 := $(TOP)
-HANDOFF_TOP_RUN_1.0 := rxdsp_top
-HANDOFF_LAYOUT_1.0 := release 1.0: rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
-HANDOFF_TOP_DIR_1.1 := $(ECO1)
-HANDOFF_TOP_RUN_1.1 := rxdsp_top_eco1
-HANDOFF_LAYOUT_1.1 := release 1.1: rxdsp_top from $(ECO1) (ECO 1 on the routed top of release 1.0), rxdsp_lane from $(LANE)
-HANDOFF_TOP_DIR := $(HANDOFF_TOP_DIR_$(RELEASE))
-HANDOFF_TOP_RUN := $(HANDOFF_TOP_RUN_$(RELEASE))
-ifeq ($(HANDOFF_TOP_DIR),)
-$(error RELEASE must be 1.0 or 1.1)
-endif
+# RELEASE
+# Main builds release 2.0. Releases 1.0 and 1.1 are built from clones of their own
+# commits (README, Releases).
+RELEASE := 2.0
+HANDOFF_TOP_DIR := $(TOP)
+HANDOFF_TOP_RUN := rxdsp_top
+HANDOFF_LAYOUT := release $(RELEASE): rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
 # $(call signoff_run,LEVEL): the sign-off run of the level's layout in this release
 signoff_run = $(SIGNOFF_RUNS)/$(if $(filter rxdsp_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
 
@@ -165,7 +157,7 @@ $(HANDOFF)/lef/rxdsp_top.lef: $(HANDOFF)/lib/rxdsp_top_slow.lib ;
 
 # MANIFEST
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_VIEWS) flow/lib/manifest.py
-	HANDOFF_LAYOUT="$(HANDOFF_LAYOUT_$(RELEASE))" python3 flow/lib/manifest.py $(HANDOFF) $(HANDOFF_WORK)/records $@
+	HANDOFF_LAYOUT="$(HANDOFF_LAYOUT)" python3 flow/lib/manifest.py $(HANDOFF) $(HANDOFF_WORK)/records $@
 
 # VIEW CHECK
 # Every view must be there and hold something, and the manifest must list exactly them
