@@ -145,6 +145,7 @@ module rxdsp_top (
   top_config_receiver #(.WIDTH(38), .RESET_VALUE({4'd0, 4'd4, 16'd0, 11'h100, 3'b111})) u_config_rxclk (
     .clk    (rxclk_muxed),
     .rst_n  (rxclk_rst_n),
+    .scan_en (scan_en),
     .held   (rxclk_cfg_data),
     .toggle (rxclk_cfg_toggle),
     .value  (rxclk_config),
@@ -166,6 +167,7 @@ module rxdsp_top (
   top_config_receiver #(.WIDTH(4), .RESET_VALUE(4'hf)) u_config_txclk (
     .clk    (txclk_muxed),
     .rst_n  (txclk_rst_n),
+    .scan_en (scan_en),
     .held   (txclk_cfg_data),
     .toggle (txclk_cfg_toggle),
     .value  (pair_enable),
@@ -271,6 +273,7 @@ module rxdsp_top (
     .decision_valid (decision_valid),
     .slicer_level   (slicer_level),
     .adapt          (dfe_adapt),
+    .scan_en        (scan_en),
     .soft_value           (soft_value[14:0]),
     .decision       (decision[2:0]),
     .error          (error_a),
@@ -294,6 +297,7 @@ module rxdsp_top (
   top_error_return u_error_return_a (
     .clk            (rxclk_muxed),
     .rst_n          (rxclk_rst_n),
+    .scan_en        (scan_en),
     .error          (error_a),
     .seq            (seq_a),
     .tag            (tag_a),
@@ -352,6 +356,7 @@ module rxdsp_top (
     .decision_valid (decision_valid),
     .slicer_level   (slicer_level),
     .adapt          (dfe_adapt),
+    .scan_en        (scan_en),
     .soft_value           (soft_value[29:15]),
     .decision       (decision[5:3]),
     .error          (error_b),
@@ -375,6 +380,7 @@ module rxdsp_top (
   top_error_return u_error_return_b (
     .clk            (rxclk_muxed),
     .rst_n          (rxclk_rst_n),
+    .scan_en        (scan_en),
     .error          (error_b),
     .seq            (seq_b),
     .tag            (tag_b),
@@ -433,6 +439,7 @@ module rxdsp_top (
     .decision_valid (decision_valid),
     .slicer_level   (slicer_level),
     .adapt          (dfe_adapt),
+    .scan_en        (scan_en),
     .soft_value           (soft_value[44:30]),
     .decision       (decision[8:6]),
     .error          (error_c),
@@ -456,6 +463,7 @@ module rxdsp_top (
   top_error_return u_error_return_c (
     .clk            (rxclk_muxed),
     .rst_n          (rxclk_rst_n),
+    .scan_en        (scan_en),
     .error          (error_c),
     .seq            (seq_c),
     .tag            (tag_c),
@@ -514,6 +522,7 @@ module rxdsp_top (
     .decision_valid (decision_valid),
     .slicer_level   (slicer_level),
     .adapt          (dfe_adapt),
+    .scan_en        (scan_en),
     .soft_value           (soft_value[59:45]),
     .decision       (decision[11:9]),
     .error          (error_d),
@@ -537,6 +546,7 @@ module rxdsp_top (
   top_error_return u_error_return_d (
     .clk            (rxclk_muxed),
     .rst_n          (rxclk_rst_n),
+    .scan_en        (scan_en),
     .error          (error_d),
     .seq            (seq_d),
     .tag            (tag_d),

@@ -7,6 +7,7 @@ module top_config_receiver #(
   input                  rst_n,
   input      [WIDTH-1:0] held,
   input                  toggle,
+  input                  scan_en,
   output reg [WIDTH-1:0] value,
   output reg             ack,
   output reg             reload
@@ -16,14 +17,24 @@ module top_config_receiver #(
 
   rxdsp_sync u_sync_toggle (.clk(clk), .rst_n(rst_n), .d(toggle), .q(toggle_seen));
 
+  wire take = toggle_seen != ack;
+  wire take_clock;
+
+  rxdsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (take_clock)
+  );
+
   // The held word changes only with the toggle and then stays until the
   // acknowledge returns, so it has settled when the toggle is seen.
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge take_clock or negedge rst_n) begin
     if (!rst_n) begin
       value <= RESET_VALUE;
       ack <= 1'b0;
       reload <= 1'b1;
-    end else if (toggle_seen != ack) begin
+    end else begin
       value <= held;
       ack <= toggle_seen;
       reload <= 1'b0;

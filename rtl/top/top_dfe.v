@@ -8,6 +8,7 @@ module top_dfe (
   input             decision_valid,
   input      [10:0] slicer_level,
   input             adapt,
+  input             scan_en,
   output reg [14:0] soft_value,
   output     [2:0]  decision,
   output reg [11:0] error,
@@ -362,8 +363,23 @@ module top_dfe (
   assign first_product[3] = first_single;
   assign first_product[4] = first_double;
 
+  // The speculation registers are a function of tap 1 and the slicer level,
+  // which hold in most cycles. They load only where either differs from the
+  // copy in level_used and product_plus_2, which hold every bit of the two
+  // that the products use, so they equal that function at every edge as
+  // before while their clock stands still.
+  wire threshold_load = (slicer_level != level_used) | (first_product[4] != product_plus_2);
+  wire threshold_clock;
+
+  rxdsp_clock_gate u_clock_gate_threshold (
+    .clk         (clk),
+    .enable      (threshold_load),
+    .test_enable (scan_en),
+    .gclk        (threshold_clock)
+  );
+
   integer i;
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge threshold_clock or negedge rst_n) begin
     if (!rst_n) begin
       level_used <= 11'd0;
       product_plus_1 <= 12'd0;

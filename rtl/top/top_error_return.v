@@ -6,17 +6,28 @@ module top_error_return (
   input      [1:0]  seq,
   input             tag,
   input             decision_valid,
+  input             scan_en,
   output reg [11:0] err_value,
   output reg [1:0]  err_seq,
   output reg        err_toggle
 );
 
-  always @(posedge clk or negedge rst_n) begin
+  wire take = tag && decision_valid;
+  wire take_clock;
+
+  rxdsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (take_clock)
+  );
+
+  always @(posedge take_clock or negedge rst_n) begin
     if (!rst_n) begin
       err_value <= 12'd0;
       err_seq <= 2'd0;
       err_toggle <= 1'b0;
-    end else if (tag && decision_valid) begin
+    end else begin
       err_value <= error;
       err_seq <= seq;
       err_toggle <= ~err_toggle;
