@@ -820,10 +820,75 @@ loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.s
 	  { echo "FAILED: the loop latency failed for another reason, see $(CHECKS)/logs/loop_latency_bad_cut.log"; exit 1; }
 	@echo "the loop latency refused the lane pin net without the top's RC, as it must"
 
+# RTL EQUIVALENCE WITH RELEASE 1.1
+# Every unit that the power work of release 2.0 changed is proved equal, from reset, to
+# its RTL at RTL_BASE, which is release 1.1 with ECO 1 folded in. A clock gate stands
+# for the enable of its registers and scan_en is held low. The bad run drops the level
+# term from the DFE's threshold enable, which must be found.
+RTL_BASE := 8014451
+RTL_EQUIVALENCE := $(CHECKS)/rtl_equivalence
+RTL_UNITS := top_dfe top_config_receiver top_error_return
+RTL_FILES_top_dfe := rtl/top/top_dfe.v rtl/top/top_dfe_change.v rtl/top/top_dfe_limit.v rtl/top/top_dfe_term.v \
+  rtl/top/top_dfe_update.v rtl/common/rxdsp_clock_gate.v
+RTL_FILES_top_config_receiver := rtl/top/top_config_receiver.v rtl/common/rxdsp_sync.v rtl/common/rxdsp_clock_gate.v
+RTL_FILES_top_error_return := rtl/top/top_error_return.v rtl/common/rxdsp_clock_gate.v
+RTL_CLOCKS_top_dfe := clk
+RTL_CLOCKS_top_config_receiver := clk
+RTL_CLOCKS_top_error_return := clk
+RTL_RESETS_top_dfe := rst_n
+RTL_RESETS_top_config_receiver := rst_n
+RTL_RESETS_top_error_return := rst_n
+
+define rtl_unit_rule
+$(RTL_EQUIVALENCE)/$(1).pass: $(RTL_FILES_$(1)) $(EQUIVALENCE_RTL_FILES)
+	$$(call logged,$(CHECKS)/logs/rtl_equivalence_$(1).log,$$(call run_rtl_equivalence,$(RTL_EQUIVALENCE)/$(1),$(1),$(RTL_BASE),$(RTL_CLOCKS_$(1)),$(RTL_RESETS_$(1)),$(RTL_FILES_$(1)),$(RTL_MACRO_LIBS_$(1))))
+	@touch $$@
+endef
+$(foreach unit,$(RTL_UNITS),$(eval $(call rtl_unit_rule,$(unit))))
+
+rtl-equivalence: $(foreach unit,$(RTL_UNITS),$(RTL_EQUIVALENCE)/$(unit).pass)
+
+rtl-equivalence-bad:
+	@rm -rf $(RTL_EQUIVALENCE)/bad && mkdir -p $(RTL_EQUIVALENCE)/bad/candidate
+	sed 's/(slicer_level != level_used) | //' rtl/top/top_dfe.v > $(RTL_EQUIVALENCE)/bad/candidate/top_dfe.v
+	@! cmp -s rtl/top/top_dfe.v $(RTL_EQUIVALENCE)/bad/candidate/top_dfe.v || { echo "FAILED: the bad copy is unchanged"; exit 1; }
+	@if $(call run_rtl_equivalence_bad,$(RTL_EQUIVALENCE)/bad/top_dfe,top_dfe,$(RTL_BASE),$(RTL_CLOCKS_top_dfe),$(RTL_RESETS_top_dfe),$(RTL_FILES_top_dfe),,$(RTL_EQUIVALENCE)/bad/candidate) \
+	  > $(CHECKS)/logs/rtl_equivalence_bad.log 2>&1; then \
+	  echo "FAILED: the equivalence passed a threshold enable without its level term"; exit 1; fi
+	@grep -q "$(RTL_EQUIVALENCE_REFUSED)" $(CHECKS)/logs/rtl_equivalence_bad.log || \
+	  { echo "FAILED: the equivalence failed for another reason, see $(CHECKS)/logs/rtl_equivalence_bad.log"; exit 1; }
+	@echo "the equivalence refused the threshold enable without its level term, as it must"
+
+# POWER BREAKDOWN
+# The power of each level by group and unit, from the sign-off's own power run of it
+# (its instance powers and annotated activity) with the final layout and parasitics.
+POWER_BREAKDOWN := $(CHECKS)/power
+BREAKDOWN_CLOCKS_rxdsp_lane := smp rxclk txclk test_clk
+BREAKDOWN_CLOCKS_rxdsp_top := smp_a smp_b smp_c smp_d rxclk txclk pclk test_clk
+POWER_RUN ?= $(BUILD)/signoff
+
+define breakdown_rule
+$(POWER_BREAKDOWN)/$(1).tsv: $(POWER_RUN)/$(1)/report.json flow/lib/power_breakdown.tcl
+	@mkdir -p $$(@D) $(CHECKS)/logs
+	BREAKDOWN_LEVEL=$(1) BREAKDOWN_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $$(wildcard $(POWER_RUN)/$(1)/power/macro*.lib)" \
+	  BREAKDOWN_ODB=$(POWER_RUN)/$(1)/layout/final.odb BREAKDOWN_SPEF=$(POWER_RUN)/$(1)/parasitics/typ_1p20V_25C.spef \
+	  BREAKDOWN_ACTIVITY=$(POWER_RUN)/$(1)/activity/activity.tcl BREAKDOWN_INSTANCES=$(POWER_RUN)/$(1)/power/instances.tsv \
+	  BREAKDOWN_CLOCKS="$(BREAKDOWN_CLOCKS_$(1))" BREAKDOWN_OUT=$$@.new \
+	  openroad -exit -no_init flow/lib/power_breakdown.tcl < /dev/null > $(CHECKS)/logs/power_breakdown_$(1).log 2>&1 || \
+	  { tail -20 $(CHECKS)/logs/power_breakdown_$(1).log; exit 1; }
+	@mv $$@.new $$@
+	@python3 flow/lib/power_table.py $$@
+endef
+$(foreach level,rxdsp_lane rxdsp_top,$(eval $(call breakdown_rule,$(level))))
+
+power-breakdown: $(POWER_BREAKDOWN)/rxdsp_lane.tsv $(POWER_BREAKDOWN)/rxdsp_top.tsv
+
+.PHONY: rtl-equivalence rtl-equivalence-bad power-breakdown
+
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad flat-timing flat-timing-bad gray-table gray-table-doc gray-table-bad \
   clock-check clock-check-bad outline-shapes outline-shapes-bad slew-netlist slew-netlist-bad loop-latency \
   loop-latency-bad checks-bad
-checks-bad: xcheck-bad xcheck-netlist-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad \
+checks-bad: rtl-equivalence-bad xcheck-bad xcheck-netlist-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad \
   slew-netlist-bad loop-latency-bad
 
 # SIGN-OFF
@@ -832,7 +897,7 @@ checks-bad: xcheck-bad xcheck-netlist-bad scan-shift-bad flat-timing-bad gray-ta
 # the top's levels check reads its report.
 .PHONY: signoff project-checks
 
-PROJECT_CHECKS := check-lane check-top outline-shapes xcheck xcheck-netlist scan-shift flat-timing gray-table \
+PROJECT_CHECKS := check-lane check-top rtl-equivalence outline-shapes xcheck xcheck-netlist scan-shift flat-timing gray-table \
   clock-check slew-netlist loop-latency
 project-checks: $(PROJECT_CHECKS)
 
