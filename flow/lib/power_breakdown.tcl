@@ -62,7 +62,7 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    set inst_name [$inst getName]
+    set inst_name [string map {\\ {}} [$inst getName]]
     if {[is_register $master]} {
       if {[regexp {^(CLK|GATE_N|GATE|.*_CLK|smp|rxclk|txclk|test_clk)$} $pin]} {
         dict set registers_seen $inst_name $master
