@@ -18,6 +18,9 @@ detailed_placement
 set tree_options [list -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -buf_list $cts_buffer_list -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_gate_clones]
+if {[info exists cts_sink_buffer]} {
+  lappend tree_options -sink_clustering_buffer $cts_sink_buffer
+}
 if {[info exists cts_buffer_distance]} {
   lappend tree_options -distance_between_buffers $cts_buffer_distance
 }

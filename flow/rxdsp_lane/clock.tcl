@@ -8,10 +8,13 @@ set clock_roots {smp *u_clock_mux_smp* rxclk *u_clock_mux_rxclk* txclk *u_clock_
 set clock_entry {smp south rxclk north txclk north test_clk north}
 
 # TREE
-# The kit's Liberty fanout limit of 8 binds the tree as well.
+# The kit's Liberty fanout limit of 8 binds the tree as well. Clusters 160 um wide fill
+# to about eight clock pins; at 60 um the leaves drove four on average, which doubled
+# the leaf buffers. buf_8 drove five loads at most, so the tree takes buf_4 and buf_2.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_diameter 160
+set cts_buffer_list {sg13g2_buf_4 sg13g2_buf_2}
+set cts_sink_buffer sg13g2_buf_2
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.3
 

@@ -11,10 +11,13 @@ set rxclk_trunk {channel b-c centre_slice band}
 set clock_mux_site {rxclk band}
 
 # TREE
-# The kit's Liberty fanout limit of 8 binds the tree as well.
+# The kit's Liberty fanout limit of 8 binds the tree as well. Clusters 160 um wide fill
+# to about eight clock pins, which needs fewer leaf buffers than 80 um did. buf_8 drove
+# few loads, so the tree takes buf_4 and buf_2, and the band's trunk stays under 5.1 ns.
 set cts_cluster_size 8
-set cts_cluster_diameter 80
-set cts_buffer_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_diameter 160
+set cts_buffer_list {sg13g2_buf_4 sg13g2_buf_2}
+set cts_sink_buffer sg13g2_buf_2
 set cts_root_buffer sg13g2_buf_16
 # set cts_buffer_distance 150
 set cts_max_skew 0.4
