@@ -4,6 +4,7 @@ module lane_config (
   input         clk_smp,
   input         reset_smp_n,
   input         smp_ready,
+  input         scan_en,
   input  [27:0] cfg_data,
   input         cfg_toggle,
   output        cfg_ack,
@@ -38,13 +39,25 @@ module lane_config (
   // holds a real sample after reset nothing is taken, so a toggle left from
   // before the reset is acknowledged without being read.
   reg toggle_taken;
-  wire transfer = smp_ready & (toggle_synced != toggle_taken);
+  wire toggle_changed = (toggle_synced != toggle_taken);
+  wire transfer = smp_ready & toggle_changed;
+
+  // Transfer and status clock gate
+  wire [2:0] smp_events = {slip_event, sequence_event, late_event};
+  wire config_clock;
+
+  rxdsp_clock_gate u_clock_gate_config (
+    .clk         (clk_smp),
+    .enable      (toggle_changed | (|smp_events)),
+    .test_enable (scan_en),
+    .gclk        (config_clock)
+  );
 
   reg [4:0] enable_shadow;
   reg [7:0] window1_shadow;
   reg [7:0] window2_shadow;
 
-  always @(posedge clk_smp or negedge reset_smp_n) begin
+  always @(posedge config_clock or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
       toggle_taken <= 1'b0;
       cfg_reload <= 1'b1;
@@ -72,10 +85,9 @@ module lane_config (
   // SMP STATUS
   // An event in the cycle of its clear leaves the flag set
   reg [2:0] smp_status;
-  wire [2:0] smp_events = {slip_event, sequence_event, late_event};
   wire [2:0] smp_clear = {3{transfer}} & cfg_data[26:24];
 
-  always @(posedge clk_smp or negedge reset_smp_n) begin
+  always @(posedge config_clock or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
       smp_status <= 3'd0;
     end else begin

@@ -109,12 +109,33 @@ module lane_lms #(
   // While rxclk is in reset, and before the synchronizer holds a real
   // sample after our own reset, the toggle is followed but not taken
   wire rxclk_running = rxclk_reset_smp_n;
-  wire error_taken = smp_ready & rxclk_running & (error_toggle_synced != error_toggle_seen);
+  wire error_toggle_changed = (error_toggle_synced != error_toggle_seen);
+  wire error_taken = smp_ready & rxclk_running & error_toggle_changed;
   wire error_in_sequence = (err_seq == pending_seq) & ~error_arrived;
   wire skip = tag_frozen | sample_frozen;
   wire apply = deadline & error_arrived & ~skip;
 
   always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      late_event <= 1'b0;
+      sequence_event <= 1'b0;
+    end else begin
+      late_event <= deadline & ~error_arrived & ~skip & rxclk_running;
+      sequence_event <= error_taken & ~error_in_sequence;
+    end
+  end
+
+  // Held error clock gate
+  wire error_clock;
+
+  rxdsp_clock_gate u_clock_gate_error (
+    .clk         (clk),
+    .enable      (deadline | error_toggle_changed | tag_at_decision),
+    .test_enable (scan_en),
+    .gclk        (error_clock)
+  );
+
+  always @(posedge error_clock or negedge reset_n) begin
     if (!reset_n) begin
       error_toggle_seen <= 1'b0;
       error_arrived <= 1'b0;
@@ -122,12 +143,8 @@ module lane_lms #(
       error_negative <= 1'b0;
       pending_seq <= 2'd0;
       tag_frozen <= 1'b0;
-      late_event <= 1'b0;
-      sequence_event <= 1'b0;
     end else begin
       error_toggle_seen <= error_toggle_synced;
-      late_event <= deadline & ~error_arrived & ~skip & rxclk_running;
-      sequence_event <= error_taken & ~error_in_sequence;
 
       if (deadline) begin
         error_arrived <= 1'b0;
@@ -154,14 +171,18 @@ module lane_lms #(
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       update_banks <= 1'b0;
-      update_negative <= 1'b0;
       update_ffe_line <= 3'd0;
     end else begin
       update_banks <= apply & error_nonzero;
       update_ffe_line <= {update_ffe_line[1:0], update_banks};
-      if (deadline) begin
-        update_negative <= error_negative;
-      end
+    end
+  end
+
+  always @(posedge error_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      update_negative <= 1'b0;
+    end else if (deadline) begin
+      update_negative <= error_negative;
     end
   end
 
@@ -234,19 +255,43 @@ module lane_lms #(
     .shifted  (next_snapshot_shifted)
   );
 
-  always @(posedge clk or negedge reset_n) begin
+  // Snapshot clock gates
+  wire snapshot_clock;
+  wire ffe_snapshot_clock;
+
+  rxdsp_clock_gate u_clock_gate_snapshot (
+    .clk         (clk),
+    .enable      (tag_at_snapshot | slip),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clock)
+  );
+
+  rxdsp_clock_gate u_clock_gate_ffe_snapshot (
+    .clk         (clk),
+    .enable      (tag_at_ffe),
+    .test_enable (scan_en),
+    .gclk        (ffe_snapshot_clock)
+  );
+
+  always @(posedge snapshot_clock or negedge reset_n) begin
     if (!reset_n) begin
       direct_snapshot <= {2*TAPS{1'b0}};
       window_snapshot <= 32'd0;
       next_snapshot <= 48'd0;
-      ffe_snapshot <= 8'd0;
     end else begin
       direct_snapshot <= direct_snapshot_shifted;
       window_snapshot <= window_snapshot_shifted;
       next_snapshot <= next_snapshot_shifted;
-      if (tag_at_ffe) begin
-        ffe_snapshot <= {sample_nonzero, sample_negative};
-      end
+    end
+  end
+
+  // The tag stays in the D logic, so that the FFE signs, which change at
+  // every edge, do not reach the D pins while the clock is held
+  always @(posedge ffe_snapshot_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      ffe_snapshot <= 8'd0;
+    end else if (tag_at_ffe) begin
+      ffe_snapshot <= {sample_nonzero, sample_negative};
     end
   end
 

@@ -29,15 +29,18 @@ module lane_skew_fifo (
 
   genvar entry;
 
-  // Each word has its own clock gate, opened in the cycle it is written
+  // Each word has its own clock gate, opened in the cycle it is written.
+  // The write word reaches only the selected entry's D pins, because a scan
+  // flop whose clock is held low still draws power when its D toggles.
   generate
     for (entry = 0; entry < 32; entry = entry + 1) begin : word
       wire word_clock;
+      wire word_select = (write_pointer[4:0] == entry);
       reg [14:0] value;
 
       rxdsp_clock_gate u_clock_gate (
         .clk         (clk_smp),
-        .enable      (write_pointer[4:0] == entry),
+        .enable      (word_select),
         .test_enable (scan_en),
         .gclk        (word_clock)
       );
@@ -46,7 +49,7 @@ module lane_skew_fifo (
         if (!reset_smp_n) begin
           value <= 15'd0;
         end else begin
-          value <= write_word;
+          value <= write_word & {15{word_select}};
         end
       end
 

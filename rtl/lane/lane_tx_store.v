@@ -77,6 +77,8 @@ module lane_tx_store #(
   wire [15:0] write_word = {1'b0, previous_own, row};
 
   // LAST 16 ROWS, OTHER PAIRS
+  // Only the slot being written sees the row on its D pins, to keep the
+  // master latches of the held slots still
   wire [143:0] recent_rows;
 
   genvar slot;
@@ -84,11 +86,12 @@ module lane_tx_store #(
   generate
     for (slot = 0; slot < 16; slot = slot + 1) begin : recent
       wire slot_clock;
+      wire slot_select = write_active && write_count[3:0] == slot;
       reg [8:0] pairs;
 
       rxdsp_clock_gate u_clock_gate (
         .clk         (clk_tx),
-        .enable      (write_active && write_count[3:0] == slot),
+        .enable      (slot_select),
         .test_enable (scan_en),
         .gclk        (slot_clock)
       );
@@ -97,7 +100,7 @@ module lane_tx_store #(
         if (!reset_tx_n) begin
           pairs <= 9'd0;
         end else begin
-          pairs <= row[11:3];
+          pairs <= row[11:3] & {9{slot_select}};
         end
       end
 
@@ -190,7 +193,6 @@ module lane_tx_store #(
       read_row <= 8'd0;
       pointer_previous <= 8'd0;
       gray_previous <= 8'd0;
-      kept_distance <= 8'd3;
       frozen <= 1'b0;
       store_wrapped <= 1'b0;
     end else begin
@@ -208,13 +210,27 @@ module lane_tx_store #(
         read_row <= read_row_plus_one;
       end
 
-      if (normal_edge) begin
-        kept_distance <= distance;
-      end
-
       if (smp_ready) begin
         frozen <= txclk_in_reset | (frozen & ~pointer_moved);
       end
+    end
+  end
+
+  // Kept distance clock gate
+  wire kept_distance_clock;
+
+  rxdsp_clock_gate u_clock_gate_kept_distance (
+    .clk         (clk_smp),
+    .enable      (normal_edge & (distance != kept_distance)),
+    .test_enable (scan_en),
+    .gclk        (kept_distance_clock)
+  );
+
+  always @(posedge kept_distance_clock or negedge reset_smp_n) begin
+    if (!reset_smp_n) begin
+      kept_distance <= 8'd3;
+    end else begin
+      kept_distance <= distance;
     end
   end
 
@@ -226,10 +242,8 @@ module lane_tx_store #(
   always @(posedge clk_smp or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
       control_read <= 3'd0;
-      in_reset_read <= 1'b0;
     end else begin
       control_read <= {freeze_edge, normal_edge & slip_behind, normal_edge & slip_ahead};
-      in_reset_read <= txclk_in_reset;
     end
   end
 
@@ -248,17 +262,11 @@ module lane_tx_store #(
       window1_address <= 8'd0;
       window2_address <= 8'd0;
       pointer_a <= 8'd0;
-      wrapped_a <= 1'b0;
-      in_reset_a <= 1'b0;
-      control_a <= 3'd0;
     end else begin
       direct_address <= read_row;
       window1_address <= read_row - window1_offset;
       window2_address <= read_row - window2_offset;
       pointer_a <= pointer_previous;
-      wrapped_a <= store_wrapped;
-      in_reset_a <= in_reset_read;
-      control_a <= control_read;
     end
   end
 
@@ -314,19 +322,17 @@ module lane_tx_store #(
   wire window1_before_valid = window1_valid & (wrapped_a | (window1_address != 8'd0));
   wire window2_before_valid = window2_valid & (wrapped_a | (window2_address != 8'd0));
 
+  wire [5:0] valid_b_next = {window2_before_valid, window2_valid, window1_before_valid, window1_valid, direct_before_valid, direct_valid};
+
   reg [5:0] valid_b;
   reg [3:0] recent_slot_b;
   reg [2:0] control_b;
 
   always @(posedge clk_smp or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
-      valid_b <= 6'd0;
       recent_slot_b <= 4'd0;
-      control_b <= 3'd0;
     end else begin
-      valid_b <= {window2_before_valid, window2_valid, window1_before_valid, window1_valid, direct_before_valid, direct_valid};
       recent_slot_b <= direct_address[3:0] - 4'd1;
-      control_b <= control_a;
     end
   end
 
@@ -352,15 +358,40 @@ module lane_tx_store #(
       window1_word <= 6'd0;
       window2_word <= 6'd0;
       recent_word <= 9'd0;
-      valid_c <= 6'd0;
-      control_c <= 2'd0;
     end else begin
       direct_word <= direct_data[14:0];
       window1_word <= {window1_data[14:12], window1_data[2:0]};
       window2_word <= {window2_data[14:12], window2_data[2:0]};
       recent_word <= recent_selected;
-      valid_c <= valid_b;
-      control_c <= control_b[1:0];
+    end
+  end
+
+  // STAGE FLAGS
+  // The flags that travel with the rows seldom change, so they share one
+  // clock gate, opened only at an edge that changes one of them
+  wire [22:0] stage_flags = {in_reset_read, wrapped_a, in_reset_a, control_a, valid_b, control_b, valid_c, control_c};
+  wire [22:0] stage_flags_next = {txclk_in_reset, store_wrapped, in_reset_read, control_read, valid_b_next, control_a, valid_b, control_b[1:0]};
+  wire stage_flags_clock;
+
+  rxdsp_clock_gate u_clock_gate_stage_flags (
+    .clk         (clk_smp),
+    .enable      (stage_flags_next != stage_flags),
+    .test_enable (scan_en),
+    .gclk        (stage_flags_clock)
+  );
+
+  always @(posedge stage_flags_clock or negedge reset_smp_n) begin
+    if (!reset_smp_n) begin
+      in_reset_read <= 1'b0;
+      wrapped_a <= 1'b0;
+      in_reset_a <= 1'b0;
+      control_a <= 3'd0;
+      valid_b <= 6'd0;
+      control_b <= 3'd0;
+      valid_c <= 6'd0;
+      control_c <= 2'd0;
+    end else begin
+      {in_reset_read, wrapped_a, in_reset_a, control_a, valid_b, control_b, valid_c, control_c} <= stage_flags_next;
     end
   end
 

@@ -83,6 +83,7 @@ module rxdsp_lane #(
     .clk_smp        (clk_smp),
     .reset_smp_n    (reset_smp_n),
     .smp_ready      (smp_ready),
+    .scan_en        (scan_en),
     .cfg_data       (cfg_data),
     .cfg_toggle     (cfg_toggle),
     .cfg_ack        (cfg_ack),
