@@ -214,3 +214,20 @@ handoff-bad: handoff $(HANDOFF_BAD)/rxdsp_lane.func.slow.sdc $(HANDOFF_BAD)/repo
 
 clean-handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+
+# OUTLINE AND PINS AGAINST AN EARLIER RELEASE
+# make compare-views BASE_VIEWS=DIR compares this release's abstracts with those in
+# DIR/lef, the hand-off of the earlier release built at its own commit. The bad run
+# moves one pin of a copy and must be refused.
+.PHONY: compare-views compare-views-bad
+compare-views: $(HANDOFF)/lef/rxdsp_lane.lef $(HANDOFF)/lef/rxdsp_top.lef
+	@test -n "$(BASE_VIEWS)" || { echo "BASE_VIEWS must name the hand-off folder of the earlier release"; exit 1; }
+	python3 flow/lib/compare_views.py $(BASE_VIEWS)/lef/rxdsp_lane.lef $(HANDOFF)/lef/rxdsp_lane.lef
+	python3 flow/lib/compare_views.py $(BASE_VIEWS)/lef/rxdsp_top.lef $(HANDOFF)/lef/rxdsp_top.lef
+
+compare-views-bad: $(HANDOFF)/lef/rxdsp_lane.lef
+	@mkdir -p $(HANDOFF_WORK)/bad
+	awk '/^  PIN txclk$$/ {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.48; done = 1} {print}' $< > $(HANDOFF_WORK)/bad/rxdsp_lane.lef
+	@if python3 flow/lib/compare_views.py $< $(HANDOFF_WORK)/bad/rxdsp_lane.lef; then \
+	  echo "FAILED: the comparison passed a moved pin"; exit 1; fi
+	@echo "the comparison refused the moved pin, as it must"
