@@ -12,6 +12,9 @@ foreach {layer adjustment} $layer_adjustments {
 # Every switching port gets a buffer of its own, so that wire and load outside are
 # decoupled from the logic. Clock and constant ports are left out.
 buffer_ports
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set_dont_touch [get_cells -quiet {input* output*}]
+}
 if {[info exists strip_rows]} {
   place_strip_buffers
   detailed_placement

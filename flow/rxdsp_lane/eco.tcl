@@ -28,5 +28,7 @@ set eco_hold_margin 0.02
 # In shift the tester's inputs reach their first registers through little more than the
 # port buffer. Once the test clock was balanced at the slow corner, cfg_toggle missed
 # hold into txclk by 0.001 ns at the fast one, and phase_code into the phase output
-# register by up to 0.010 ns.
-set eco_hold_pins {u_config.u_sync_cfg_toggle*.sync_stage1*/D u_lms.u_sync_error_toggle.sync_stage1*/D u_phase_out.afe_phase*/D}
+# register by up to 0.010 ns. Behind their clock gate, the configuration shadows took
+# cfg_data by up to 0.007 ns too late for hold.
+set eco_hold_pins {u_config.u_sync_cfg_toggle*.sync_stage1*/D u_lms.u_sync_error_toggle.sync_stage1*/D u_phase_out.afe_phase*/D
+  u_config.*_shadow*/D}

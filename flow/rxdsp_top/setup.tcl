@@ -13,6 +13,9 @@ set macro_orientation R0
 set band_height 162.54
 set band_rows 43
 set strip_rows 2
+# The setup repair after placement once took rst_pclk_n's buffer out again and left the
+# port on the reset synchronizer, so the port buffers are kept.
+set keep_port_buffers 1
 set strip_height [expr {$strip_rows * 3.78}]
 set channel_width 40.0
 set lane_settings [interp create]
