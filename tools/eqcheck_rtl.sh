@@ -7,6 +7,7 @@ root=$(pwd)
 libs=("$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib" ${EQCHECK_MACRO_LIBS:-})
 lib_flags=()
 for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
+for parameter in ${EQCHECK_PARAMETERS:-}; do lib_flags+=(-G "$parameter"); done
 
 mkdir -p "$work"
 work=$(realpath "$work")

@@ -28,15 +28,16 @@ run_equivalence = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=$(EQCHECK_WALL
   tools/eqcheck.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" $(9)
 
 # EQUIVALENCE OF CHANGED RTL
-# $(call run_rtl_equivalence,WORKDIR,UNIT,BASE_COMMIT,CLOCKS,RESETS,FILES,MACRO_LIBS)
+# $(call run_rtl_equivalence,WORKDIR,UNIT,BASE_COMMIT,CLOCKS,RESETS,FILES,MACRO_LIBS,PARAMETERS)
 EQUIVALENCE_RTL_FILES = tools/eqcheck_rtl.sh
-run_rtl_equivalence = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=900 EQCHECK_MACRO_LIBS="$(7)" PLATFORM_DIR=$(PLATFORM_DIR) \
+run_rtl_equivalence = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=900 EQCHECK_MACRO_LIBS="$(7)" \
+  EQCHECK_PARAMETERS="$(8)" PLATFORM_DIR=$(PLATFORM_DIR) \
   tools/eqcheck_rtl.sh $(1) $(2) $(3) "$(4)" "$(5)" $(6)
 # The line of a run that found the designs different
 RTL_EQUIVALENCE_REFUSED = Verdict: NOT-EQUIVALENT (exit 1)
 # The same with the files in CANDIDATE_DIR in place of those of the same name
 # $(call run_rtl_equivalence_bad,WORKDIR,UNIT,BASE_COMMIT,CLOCKS,RESETS,FILES,MACRO_LIBS,CANDIDATE_DIR)
-run_rtl_equivalence_bad = EQCHECK_CANDIDATE_DIR=$(8) $(call run_rtl_equivalence,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+run_rtl_equivalence_bad = EQCHECK_CANDIDATE_DIR=$(8) $(call run_rtl_equivalence,$(1),$(2),$(3),$(4),$(5),$(6),$(7),)
 
 # SIMULATION
 SIM_VERSION = poppy --version
