@@ -823,7 +823,8 @@ loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.s
 # RTL EQUIVALENCE WITH RELEASE 1.1
 # Every unit that the power work of release 2.0 changed is proved equal, from reset, to
 # its RTL at RTL_BASE, which is release 1.1 with ECO 1 folded in. A clock gate stands
-# for the enable of its registers and scan_en is held low. The bad run drops the level
+# for the enable of its registers and scan_en is held low. Units are proved alone, with
+# the parameters that the lane gives them. The bad run drops the level
 # term from the DFE's threshold enable, which must be found.
 RTL_BASE := 8014451
 RTL_EQUIVALENCE := $(CHECKS)/rtl_equivalence
@@ -839,6 +840,9 @@ RTL_FILES_lane_tx_store := rtl/lane/lane_tx_store.v rtl/common/rxdsp_sync.v rtl/
 RTL_FILES_lane_skew_fifo := rtl/lane/lane_skew_fifo.v rtl/common/rxdsp_clock_gate.v
 RTL_FILES_lane_config := rtl/lane/lane_config.v rtl/common/rxdsp_sync.v rtl/common/rxdsp_clock_gate.v
 RTL_MACRO_LIBS_lane_tx_store := $(abspath $(SRAM_LIB_slow))
+# The lane builds both with 16 direct echo taps
+RTL_PARAMETERS_lane_lms := ECHO_DIRECT_TAPS=16
+RTL_PARAMETERS_lane_tx_store := ECHO_DIRECT_TAPS=16
 RTL_CLOCKS_top_dfe := clk
 RTL_CLOCKS_top_config_receiver := clk
 RTL_CLOCKS_top_error_return := clk
@@ -856,7 +860,7 @@ RTL_RESETS_lane_config := reset_smp_n reset_tx_n
 
 define rtl_unit_rule
 $(RTL_EQUIVALENCE)/$(1).pass: $(RTL_FILES_$(1)) $(EQUIVALENCE_RTL_FILES)
-	$$(call logged,$(CHECKS)/logs/rtl_equivalence_$(1).log,$$(call run_rtl_equivalence,$(RTL_EQUIVALENCE)/$(1),$(1),$(RTL_BASE),$(RTL_CLOCKS_$(1)),$(RTL_RESETS_$(1)),$(RTL_FILES_$(1)),$(RTL_MACRO_LIBS_$(1))))
+	$$(call logged,$(CHECKS)/logs/rtl_equivalence_$(1).log,$$(call run_rtl_equivalence,$(RTL_EQUIVALENCE)/$(1),$(1),$(RTL_BASE),$(RTL_CLOCKS_$(1)),$(RTL_RESETS_$(1)),$(RTL_FILES_$(1)),$(RTL_MACRO_LIBS_$(1)),$(RTL_PARAMETERS_$(1))))
 	@touch $$@
 endef
 $(foreach unit,$(RTL_UNITS),$(eval $(call rtl_unit_rule,$(unit))))
