@@ -231,3 +231,54 @@ that now covers it.
      - Bench checks ``status_fault_slip`` (``test=slew``) and
        ``status_fault_lanes`` (``test=apb``), in the ECO's sign-off (run
        019).
+
+Release 2.0 power change
+------------------------
+
+The plan of the power change (the document Power) was read against the
+requirements and the architecture by a reviewer who had no part in it, with
+the RTL change and the builds of the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - The lane's configuration shadows, now behind a gate and three tree
+       levels, take ``cfg_data`` in shift mode with hold missed by 0.0066 ns
+       at the fast corner (``enable_shadow[0]``, clock at 0.981 ns, data at
+       0.929 ns, hold 0.095 ns).
+     - high
+     - A delay cell on each shadow's D in the lane's routed repair.
+     - Lane sign-off, slack item ``hold/shift/fast_1p32V_m40C``.
+   * - 23
+     - The error-return gate opened on ``tag && decision_valid``, and
+       ``decision_valid`` is cleared through ``words_seen``, which the lane
+       reset's synchronizer clears asynchronously: a lane reset in the
+       gate's setup window of a tagged decision reaches the gate's latch
+       (4.66 ns path at slow, untimed).
+     - low
+     - The gate opens on ``tag`` alone and ``decision_valid`` stays in the
+       load condition, as in release 1.1.
+     - ``make rtl-equivalence`` (``top_error_return``), the top's crossings
+       check.
+   * - 24
+     - The unit proofs elaborated the LMS and the store with their default
+       24 direct taps, while the lane builds 16.
+     - low
+     - Both are proved with ``ECHO_DIRECT_TAPS=16``.
+     - ``make rtl-equivalence``.
+   * - 25
+     - The plan stated seven clock pins a leaf for the gated lane; the
+       gated lane has 552 leaves with 4.9 pins on average, and each gate's
+       net is rooted in a buf_16 that drives two or three leaves.
+     - low
+     - The document gives the built figures. The buffers behind a gate
+       switch only while it is open (lane 29.54 mW against 30.4).
+     - The lane's power run and ``make clock-check``.
+
