@@ -40,7 +40,10 @@ set eco_hold_margin 0.02
 # slow corner. The stitch now takes the nearest flop, and the routed repair of slew and
 # load stays as a guard, with 20 % in hand for sign-off's maximum RC.
 set eco_slew_margin 20
-set eco_hold_pins {}
+# The shift repair mends hold on global-route wires, before the detailed route. Bit 27
+# of each lane's configuration word, the store-wrap clear, then missed shift hold at
+# the fast corner by up to 0.020 ns on extracted wires, so it takes a delay cell.
+set eco_hold_pins {u_lane_*/cfg_data[27]}
 # The tester strobes the outputs at the mean test_clk arrival. Flat timing takes that
 # mean over the lanes' registers too, which read about 0.1 ns later there than their
 # views state, so the top's outputs keep 0.2 ns of shift hold in hand.
