@@ -78,14 +78,16 @@ set_false_path -hold -from $raw_resets
 # synchronizer in top_align. The timer can't bound the bit-to-bit spread, and
 # left to itself the repair gave single bits long chains of small buffers or
 # hold cells, up to 1.9 ns apart. Every bit is held to at most 3.4 ns from its
-# register at the slow corner and at least 0.6 ns at the fast one (about
-# 1.4 ns at the slow one), so the bits take like paths. The minimum also keeps
-# these paths clear of shift-mode hold repair. The spread itself is read from
-# flat timing at both corners.
+# register at the slow corner and at least 0.95 ns at the fast one (about
+# 2.1 ns at the slow one), so the bits take like paths. With 0.6 ns a bit of
+# lane b's pointer settled at 0.67 ns while its neighbours took 1.0 ns, and
+# the bus spread 1.11 ns at the slow corner. The minimum also keeps these
+# paths clear of shift-mode hold repair. The spread itself is read from flat
+# timing at both corners.
 set lane_pointers [get_pins {u_lane_*/fifo_wr_gray*}]
 set pointer_syncs [get_pins -hierarchical *u_align*u_sync_write_pointer_*sync_stage1*/D]
 set_max_delay 3.4 -ignore_clock_latency -through $lane_pointers -to $pointer_syncs
-set_min_delay 0.6 -ignore_clock_latency -through $lane_pointers -to $pointer_syncs
+set_min_delay 0.95 -ignore_clock_latency -through $lane_pointers -to $pointer_syncs
 
 # ERROR RETURN
 # Held error and sequence number with a toggle, rxclk to each lane's smp. The

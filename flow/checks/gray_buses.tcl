@@ -90,6 +90,7 @@ foreach bus $buses {
     lassign [arrivals [lindex $start 0] $launch] latency_early latency_late
     lassign [arrivals $pin $launch] early late
     lappend delays [expr {$late - $latency_late}]
+    puts [format "gray: %s bit %s clock %.3f to %.3f, arrival %.3f to %.3f" $corner [get_full_name $pin] $latency_early $latency_late $early $late]
     lappend earliest $early
     lappend latest $late
   }

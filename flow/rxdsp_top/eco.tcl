@@ -42,8 +42,9 @@ set eco_hold_margin 0.02
 set eco_slew_margin 20
 # The shift repair mends hold on global-route wires, before the detailed route. Bit 27
 # of each lane's configuration word, the store-wrap clear, then missed shift hold at
-# the fast corner by up to 0.020 ns on extracted wires, so it takes a delay cell.
-set eco_hold_pins {u_lane_*/cfg_data[27]}
+# the fast corner by up to 0.020 ns on extracted wires, and the scan inputs of lane d,
+# which run from the port through one buffer, by up to 0.009 ns. Each takes a delay cell.
+set eco_hold_pins {u_lane_*/cfg_data[27] u_lane_*/scan_in*}
 # The tester strobes the outputs at the mean test_clk arrival. Flat timing takes that
 # mean over the lanes' registers too, which read about 0.1 ns later there than their
 # views state, so the top's outputs keep 0.2 ns of shift hold in hand.
