@@ -30,7 +30,9 @@ set repair_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTED REPAIR
-set eco_setup_margin 0.05
+# The shift hold repair below adds some 1,600 cells after the setup repair, and their
+# routing took 0.3 ns from the DFE's update paths, so the setup repair keeps 0.35 ns.
+set eco_setup_margin 0.35
 # The few cells of a routed repair cost nothing worth counting, and at the default price
 # the repair stopped 0.1 ns short of the margin.
 set eco_area_per_period 10
