@@ -96,7 +96,7 @@ $(2)/synth/$(1).v: $(2)/synth.stamp
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(2)/logs/synth.log | tee $(2)/synth/summary.txt
 
 $(2)/floorplan.stamp: $(2)/synth/$(1).v FORCE
-	$$(call stamp,$(2)/synth/$(1).v $(4) $$(FLOW_COMMON) $(7) flow/lib/step_floorplan.tcl $$(SCRIPTS_floorplan) flow/$(1)/floorplan.tcl $(6))
+	$$(call stamp,$(2)/synth/$(1).v $(4) $$(FLOW_COMMON) $(7) flow/lib/step_floorplan.tcl $$(SCRIPTS_floorplan) flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(6))
 
 $(2)/2_floorplan.odb: $(2)/floorplan.stamp
 	$$(call logged,$(2)/logs/floorplan.log,$$(call pnr_env,$(1),$(2),$(4)) $$(call run_pnr,flow/lib/step_floorplan.tcl))

@@ -65,6 +65,31 @@ proc port_names {patterns} {
   return $names
 }
 
+# Each pin of the list where an earlier release placed it, unless the floorplan has
+# placed it already. Every port must be in the list.
+proc place_release_pins {pins} {
+  set block [ord::get_db_block]
+  set listed {}
+  foreach entry $pins {
+    lassign $entry name layer x y width height
+    lappend listed $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of the earlier release is no port"
+    }
+    if {[llength [$bterm getBPins]] > 0} continue
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {$name ni $listed && [llength [$bterm getBPins]] == 0} {
+      error "pins: port $name has no place in the earlier release"
+    }
+  }
+  puts "floorplan: [llength $listed] pins where the earlier release placed them"
+}
+
 proc pins_on_edge {patterns region} {
   set names [port_names $patterns]
   if {[llength $names] == 0} {

@@ -21,9 +21,6 @@ foreach sram [lrange [macro_insts] 0 end-1] {
 }
 
 # PINS
-set north_pins_west [expr {$column_east + 40.0}]
-pins_on_edge {smp afe_adc* afe_phase*} bottom:*
-pins_on_edge {rxclk txclk test_clk test_mode scan_* rst_* tx_sym* fifo_* err_* cfg_* lane_status* phase_code*} \
-  top:$north_pins_west-[expr {$die_width - 10.0}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 \
-  {*}[strap_exclusions {top bottom}]
+# Where release 1.1 placed them, so that the port's floorplan and the AFE connection stand
+source $flow_dir/rxdsp_lane/pins.tcl
+place_release_pins $release_pins

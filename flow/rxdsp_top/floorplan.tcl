@@ -53,10 +53,6 @@ foreach lane [macro_insts] {
 puts "floorplan: $below ports below lane pins"
 
 # OTHER PINS
-set centre [expr {$die_width / 2}]
-set channel_bc [expr {2 * $lane_width + 1.5 * $channel_width}]
-pins_on_edge {rxclk} bottom:[expr {$channel_bc - 10}]-[expr {$channel_bc + 10}]
-pins_on_edge {txclk pclk} top:[expr {$centre - 60}]-[expr {$centre + 60}]
-pins_on_edge {rx_* tx_* apb_* rst_* test_* scan_*} top:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 \
-  {*}[strap_exclusions {top bottom}]
+# Where release 1.1 placed them, so that the port's floorplan stands
+source $flow_dir/rxdsp_top/pins.tcl
+place_release_pins $release_pins
