@@ -24,8 +24,9 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
   set count 0
   foreach pin $hold_pins {
     set name [get_full_name $pin]
-    set owner [$block findInst [get_full_name [$pin instance]]]
-    set location [lmap value [$owner getLocation] { microns $value }]
+    # At the pin itself, which for a block's pin is far from the block's origin
+    set box [[$block findITerm $name] getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set_dont_touch [insert_buffer -buffer_cell $hold_buffer -load_pins [list $name] \
       -location $location -buffer_name eco_hold_$count -net_name eco_hold_$count]
     incr count

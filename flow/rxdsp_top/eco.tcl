@@ -42,11 +42,12 @@ set eco_hold_margin 0.02
 # slow corner. The stitch now takes the nearest flop, and the routed repair of slew and
 # load stays as a guard, with 20 % in hand for sign-off's maximum RC.
 set eco_slew_margin 20
-# The shift repair mends hold on global-route wires, before the detailed route. Bit 27
-# of each lane's configuration word, the store-wrap clear, then missed shift hold at
-# the fast corner by up to 0.020 ns on extracted wires, and the scan inputs of lane d,
-# which run from the port through one buffer, by up to 0.009 ns. Each takes a delay cell.
-set eco_hold_pins {u_lane_*/cfg_data[27] u_lane_*/scan_in*}
+# The shift repair mends hold on global-route wires, before the detailed route, and at
+# the slow and fast corners. On extracted wires the lanes' scan inputs, which run from
+# the port through one buffer, then missed shift hold at the fast corner by up to
+# 0.090 ns, an error return bit at the typical one by 0.007 ns, and configuration bit
+# 27 by 0.020 ns. Each of these lane pins takes a delay cell beside it.
+set eco_hold_pins {u_lane_*/scan_in* u_lane_*/cfg_data[27] u_lane_*/err_value* u_lane_*/err_seq* u_lane_*/err_toggle}
 # The tester strobes the outputs at the mean test_clk arrival. Flat timing takes that
 # mean over the lanes' registers too, which read about 0.1 ns later there than their
 # views state, so the top's outputs keep 0.2 ns of shift hold in hand.
