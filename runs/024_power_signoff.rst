@@ -106,13 +106,13 @@ Own cells                          33.10         29.54         33.21         24.
 Level total                        33.10         29.54         165.6         142.38
 =================================  ============  ============  ============  ============
 
-================================  ===========  ==========  ===========  ==========
-Clock figures                     Lane before  Lane after  Top before   Top after
-================================  ===========  ==========  ===========  ==========
-Flip-flops behind a gate          1,350 (51%)  1,535 (58%) 0 (0%)       1,382 (41%)
-Clock net capacitance             19.05 pF     17.96 pF    27.34 pF     27.09 pF
-Switched per cycle                10.28 pF     8.35 pF     23.85 pF     16.03 pF
-================================  ===========  ==========  ===========  ==========
+================================  ===========  ===========  ===========  ===========
+Clock figures                     Lane before  Lane after   Top before   Top after
+================================  ===========  ===========  ===========  ===========
+Flip-flops behind a gate          1,350 (51%)  1,535 (58%)  0 (0%)       1,382 (41%)
+Clock net capacitance             19.05 pF     17.96 pF     27.34 pF     27.09 pF
+Switched per cycle                10.28 pF     8.35 pF      23.85 pF     16.03 pF
+================================  ===========  ===========  ===========  ===========
 
 The top's logic rose by 1.06 mW: the routed setup repair with its larger
 margin and the delay cells of the Gray pointers and scan inputs. The SRAMs
@@ -137,8 +137,10 @@ power does not call for fewer of them.
 Open after this run
 -------------------
 
-- The top's drc was not part of this run. It ran alone on the same layout
-  (``--only drc``).
+- The top's drc was not part of this run; the clean clone of run 025 ran it
+  on the same layout and it passed.
+- The pin placer had placed most pins of both levels afresh, which run 025
+  found against release 1.1's abstracts, so this layout is not the release.
 - Setup margins are thin at the top: +0.053 ns at sign-off and 0.000 ns on
   one Gray pointer bit in flat timing, which meets its 3.4 ns bound exactly.
 - Mutant survivors, listed in the README.

@@ -49,4 +49,11 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 019  eco1   sign-off    +0.394    0.000   +0.093  n/a       0      491,076     SIGNOFF PASS, 34 cells added
 020  both   checks      n/a       n/a     n/a     n/a       n/a    n/a         four-state on netlists, RC classes
 021  all    sign-off    +0.394    0.000   +0.093  n/a       0      491,076     clean clone of 16aff6e, --release PASS
+022  both   power       n/a       n/a     n/a     n/a       n/a    n/a         baseline 33.10 mW lane, 165.6 block
+023  lane   route       +0.219    0.000   +0.012  n/a       0      n/a         160 um clusters, 31.63 mW
+023  top    route       +0.106    0.000   +0.018  n/a       0      n/a         top gates and tree, 155.96 mW
+024  lane   sign-off    +0.315    0.000   +0.033  n/a       0      369,573     SIGNOFF PASS, 29.54 mW
+024  top    sign-off    +0.053    0.000   +0.066  n/a       n/a    505,521     all but drc pass, 142.38 mW
+025  both   sign-off    +0.053    0.000   +0.033  n/a       0      505,521     clean clone of 9c0852c, pins moved
+026  top    sign-off    +0.062    0.000   +0.053  n/a       n/a    n/a         1.1's pins, Gray min 0.95, run 7
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
