@@ -9,86 +9,105 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
-Release 1.1 is ECO 1 on the routed and signed-off top of release 1.0 (commit
-14672bf). It adds a fault bit for each lane to STATUS and its enable to IRQ_EN
-(below). The change was made on the filled layout of release 1.0, where 34
-cells were added in free sites of the band and 76 nets were routed again. No
-cell of release 1.0 was moved or removed, and the lanes, the ports, the pins
-and the outline are those of release 1.0. The RTL, bench and model of release
-1.0 stay in the tree as they were, and release 1.1 applies its change to them
-as a patch.
+Release 2.0 is the next spin of the block, made for power. ECO 1 of release
+1.1 is folded into the RTL (commit 8014451), registers that hold in most
+cycles are behind clock gates, and the clock trees of both levels are built
+again. Both levels were placed and routed afresh, with every pin where
+release 1.1 has it. For the integrator this means:
 
-Release 1.1 is commit 16aff6e. Its figures come from run 019, on the working
-build of commit 0bb5ab1, whose sources and layout scripts are those of the
-release, and ``make signoff`` from a clean clone of the release gave the same
-(run 021). Run 019 holds the lane's sign-off (``build/signoff/rxdsp_lane``),
-the sign-off of the ECO's layout (``build/signoff/rxdsp_top_eco1``) and the
-project's checks on that layout (``build/checks_eco1``). Release 1.0's top was
-signed off and checked again in the same run (``build/signoff/rxdsp_top`` and
-``build/checks``), with the figures of run 017, and its figures are kept where
-a reader needs both releases. ``make handoff`` built the views of release 1.1
-on the same build (run 019). Budgets are the specification's and the
-constraints'. Measured figures are kept in tables of their own, and a figure
-that rests on the lane's abstract is marked as an estimate.
+* No port, pin, outline or register changes (section Pins). The STATUS and
+  IRQ_EN bits that ECO 1 added now stand in the RTL and behave as in release
+  1.1.
+* The typical power on the bench's workload falls from 33.10 to 29.85 mW for
+  the lane and from 165.6 to 142.53 mW for the block, from the baseline of
+  run 022 to run 027 (section Supplies, and the document "Power").
+* Clock insertion at the block pins changed, and with it the mean arrivals
+  from which the port budgets count (section Clocks).
+* The timing views and every other hand-off view are new, since they are
+  written from the new layout (section Views).
+
+Releases 1.1 and 1.0 can still be built from clones of their commits, 16aff6e
+and 14672bf ("Opunake-RXDSP", section Releases).
+
+The figures of release 2.0 come from run 027: the sign-off of both levels
+and the project's checks on the working build of the release commit 33371b8
+(``build/signoff/rxdsp_lane``, ``build/signoff/rxdsp_top`` and
+``build/checks``), and ``make signoff`` from a clean clone of that commit,
+which gave the same layouts and figures. Where a figure of release 1.1 is
+kept for comparison, it is from run 019. Budgets are the specification's and
+the constraints'. Measured figures are kept in tables of their own, and a
+figure that rests on the lane's abstract is marked as an estimate.
 
 Status
 ------
 
-Release 1.1 passes its whole sign-off (``SIGNOFF PASS rxdsp_top_eco1``, run
-019), and the lane and release 1.0's top pass theirs in the same run.
-``signoff/pending`` is empty. The ECO's sign-off finds 34 cells added and none
-moved, resized or removed, keeps the ports, pins, pin order, outline and
-placement of release 1.0, and counts 102 nets as rerouted (the ECO script
-itself routed 76 again). It proves the layout equal to the patched RTL to the
-same extent as release 1.0's, with the next states of 56 registers resting on
-random runs in both. Every bench run passes at both levels,
+In run 027 the lane draws 29.85 mW against its goal of 30.4 mW, and the
+block 142.53 mW against 152.0 mW. ``make signoff`` from a clean clone of
+commit 33371b8 gives ``SIGNOFF PASS rxdsp_lane: 30 passed`` and ``SIGNOFF
+PASS rxdsp_top: 31 passed``, drc at both levels and the record of figures
+included, and ``signoff run --release`` passes at both levels. The working
+build of the same commit gave the same layouts and figures.
+
+The sign-off proves the final netlists equal to the RTL as far as release 1.1
+did. The lane's 2,630 registers are all proved. At the top, the next states
+of 56 of 3,361 registers rest on 64 random runs of 20,000 cycles, as in
+release 1.1 (run 019). Every bench run passes at both levels,
 ``test=reset_txclk_traffic`` and ``test=reset_minimum`` included, and so do
-the gate-level runs on the synthesized and final netlists. The top's drc finds
-no marker, and its electrical check finds no pin over its slew, load or fanout
-limit.
+the gate-level runs on the synthesized and final netlists. The top's
+electrical check finds no pin over its slew, load or fanout limit, and no
+port without its buffer.
 
-The project's checks pass on the ECO's layout in run 019: flat timing in both
-modes at both corners (``make eco1-flat-timing``), the clock check, the scan
-shift, the Gray table, the four-state reset on RTL and netlists, the bench's
-slew test on the signed-off netlists (``make eco1-slew-netlist``) and the loop
-latency, at most 6.552 cycles against 7 (``make eco1-loop-latency``).
+The project's checks pass in run 027 (``make project-checks``): the
+floorplan targets, the four-state reset on RTL and netlists, the scan shift,
+flat timing in both modes at both corners, the Gray table, the clock check,
+the lane's shapes against its outline, the bench's slew test on the
+signed-off netlists and the loop latency, at most 6.627 cycles against 7
+(6.552 in release 1.1, run 019). The RTL equivalence of the seven units
+changed since release 1.1 passed on the same RTL before the build, so make
+did not run it again.
 
-The top's slacks of both releases at each mode and corner, from their
-sign-off runs in run 019, in ns:
+The top's slacks at each mode and corner, from the sign-off runs of both
+releases, in ns:
 
 =====  ======  ===========  ===========  ===========  ===========
-Mode   Corner  Setup 1.0    Setup 1.1    Hold 1.0     Hold 1.1
+Mode   Corner  Setup 1.1    Setup 2.0    Hold 1.1     Hold 2.0
 =====  ======  ===========  ===========  ===========  ===========
-func   slow    +0.394       +0.394       +0.277       +0.328
-func   typ     +1.611       +1.611       +0.151       +0.181
-func   fast    +2.223       +2.223       +0.076       +0.093
-shift  slow    +18.283      +18.283      +0.481       +0.482
-shift  typ     +18.760      +18.760      +0.225       +0.225
-shift  fast    +18.973      +18.973      +0.101       +0.101
+func   slow    +0.394       +0.062       +0.328       +0.175
+func   typ     +1.611       +1.332       +0.181       +0.100
+func   fast    +2.223       +2.038       +0.093       +0.053
+shift  slow    +18.283      +18.321      +0.482       +0.394
+shift  typ     +18.760      +18.802      +0.225       +0.191
+shift  fast    +18.973      +19.002      +0.101       +0.101
 =====  ======  ===========  ===========  ===========  ===========
 
-=====  ==========  =========  =======  ===========  =======
-Level  Setup (ns)  Hold (ns)  IR drop  DRC markers  Verdict
-=====  ==========  =========  =======  ===========  =======
-Lane   +0.245      +0.035     0.076 %  0            PASS
-Top    +0.394      +0.093     0.086 %  0            PASS
-=====  ==========  =========  =======  ===========  =======
+The columns of release 1.1 are from run 019 and those of release 2.0 from
+run 027. The worst func setup path of release 2.0 runs from lane c's skew
+FIFO write pointer bit 3 to its synchronizer in the top.
+
+=====  ==========  =========  =======
+Level  Setup (ns)  Hold (ns)  IR drop
+=====  ==========  =========  =======
+Lane   +0.293      +0.022     0.060 %
+Top    +0.062      +0.053     0.092 %
+=====  ==========  =========  =======
 
 The second table gives the worst of both modes and three corners, from run
-019. The top's slacks rest on the lane's abstract and are estimates.
+027. The top's slacks rest on the lane's abstract and are estimates.
 
-Registers of release 1.1
-------------------------
+Registers
+---------
 
-Release 1.1 adds two fields to registers that release 1.0 already has:
+Release 2.0 has the registers of release 1.1. ECO 1 added two fields to
+registers that release 1.0 already had, and since commit 8014451 they are
+part of the RTL:
 
 * STATUS bits 13:10, read only. Bit 10+p is one while LANE_STAT of lane p
   reads one in bit 0 (late error) or bit 1 (out-of-sequence error).
 * IRQ_EN bits 13:10, the interrupt enables of these bits.
 
 The addresses, the ports, the other fields and every reset value are those of
-release 1.0, and ID reads the same. The fields are defined in "Opunake-RXDSP
-interface", section Registers.
+release 1.0, and ID reads the same in every release. The fields are defined in
+"Opunake-RXDSP interface", section Registers.
 
 The firmware takes ``apb_irq`` and reads STATUS as before. A set bit 10+p
 points it to LANE_STAT of lane p, which tells a late error from an
@@ -103,48 +122,50 @@ edges after the lane sets it, and raises ``apb_irq`` one edge later if it is
 enabled. An IRQ_EN write that enables a bit already set raises ``apb_irq`` at
 the edge that ends the write. The cases where writes and faults meet are
 listed in "Opunake-RXDSP interface", section Outcomes where requests meet.
+The clock gates of release 2.0 change none of these timings, since each
+changed unit is proved equal to its RTL of release 1.1 from reset.
 
 In release 1.0 bits 13:10 of both registers read zero and their enables are
-not stored, so the firmware can tell the releases apart by writing ones to
-IRQ_EN bits 13:10 and reading them back.
+not stored, so the firmware can tell release 1.0 from the later ones by
+writing ones to IRQ_EN bits 13:10 and reading them back. Releases 1.1 and 2.0
+read alike and cannot be told apart by their registers.
 
 Views
 -----
 
-``make handoff`` builds the views of release 1.1 into ``build/handoff``, and
-``make handoff RELEASE=1.0`` those of release 1.0. The top's views of release
-1.1 come from the ECO's final database and GDS and from the ECO's sign-off
-run, and the lane's views are the same in both releases. The first line of
-``MANIFEST.tsv`` names the release and the layout of each level, and the rest
-list each file with its size, sha256, commit and the command that made it.
+``make handoff`` builds the views of release 2.0 into ``build/handoff``, from
+the signed-off layout of each level. Release 2.0's views are those that it
+builds at commit 33371b8 (run 027). The list of views is that of release 1.1,
+32 files in all, and each is written from the new layouts of both levels. The
+views of releases 1.1 and 1.0 are built by ``make handoff`` in clones of their
+own commits. The first line of ``MANIFEST.tsv`` names the release and the
+layout of each level, and the rest list each file with its size, sha256,
+commit and the command that made it.
 Before it writes anything, the target checks that every layout and
 constraint file that each sign-off run read is the one built now, and it
-fails on a view that is missing or empty. On the build of run 019 it wrote
-the 32 views, and the manifest's first line reads ``release 1.1: rxdsp_top
-from build/eco1 (ECO 1 on the routed top of release 1.0), rxdsp_lane from
-build/rxdsp_lane``.
+fails on a view that is missing or empty.
 
 ==============================  ========================================  ====================================
-File                            Contents                                  Release 1.1 source
+File                            Contents                                  Source
 ==============================  ========================================  ====================================
-``gds/rxdsp_top.gds``           the block with the four lanes and their   the ECO's final GDS
+``gds/rxdsp_top.gds``           the block with the four lanes and their   the top's final GDS
                                 SRAMs merged
 ``gds/rxdsp_lane.gds``          the lane                                  the lane's final GDS
-``lef/rxdsp_top.lef``           abstract of the block, written from its   the ECO's final database
+``lef/rxdsp_top.lef``           abstract of the block, written from its   the top's final database
                                 final layout
 ``lef/rxdsp_lane.lef``          the lane's abstract, as the top's         the lane's abstract
                                 sign-off used it
-``lib/rxdsp_top_CORNER.lib``    timing model of the block at slow, typ    the ECO's final database, on the
-                                and fast                                  ECO's sign-off parasitics
+``lib/rxdsp_top_CORNER.lib``    timing model of the block at slow, typ    the top's final database, on the
+                                and fast                                  top's sign-off parasitics
 ``lib/rxdsp_lane_CORNER.lib``   the lane's timing model, as the top's     the lane's abstract
                                 sign-off used it
-``netlist/LEVEL.v``             final netlist after the routed repair     the final database of the ECO or the
-                                and fill, without supplies and fill       lane
+``netlist/LEVEL.v``             final netlist after the routed repair     the final database of the level
+                                and fill, without supplies and fill
                                 cells
 ``netlist/LEVEL.pg.v``          the same with ``VDD`` and ``VSS`` and     as ``netlist/LEVEL.v``
                                 every instance
-``spef/LEVEL_CORNER.spef``      the sign-off parasitics (max RC at slow,  the sign-off run of the ECO or the
-                                min at fast)                              lane
+``spef/LEVEL_CORNER.spef``      the sign-off parasitics (max RC at slow,  the sign-off run of the level
+                                min at fast)
 ``sdc/LEVEL.MODE.CORNER.sdc``   constraints of ``func`` and ``shift`` at  resolved on the final DEF and the
                                 each corner                               SPEF of the same level
 ==============================  ========================================  ====================================
@@ -155,30 +176,40 @@ with that corner alone loaded, from the functional constraints without the
 driving cells, on the sign-off parasitics of that corner. The lane's was
 written the same way by the flow, on its own extraction.
 
+The outline and pins of both levels' abstracts are compared with those of
+release 1.1 by ``make compare-views BASE_VIEWS=DIR``, where DIR holds the
+hand-off of release 1.1 built at its commit. For release 2.0 both find no
+difference in size, pins or pin shapes (run 027), and ``make
+compare-views-bad`` refuses a copy with one lane pin moved.
+
 The constraint files stand alone. They source nothing, and every budget that
 the project's constraints count from the mean clock arrival is resolved to a
 number on the ideal clock (below). Clocks are propagated inside the block, as
 in the sign-off runs. Each file is read back in a fresh session of the open
 timer with the netlist, Liberty and SPEF of the hand-off, and every timing end
-must keep the slack of the sign-off run of its mode and corner. For release
-1.0 they kept it to 4 fs (``make handoff``, run 017), and for release 1.1 too,
-at 17,435 functional and 14,268 shift ends of the top (``make handoff``, run
-019). Reading the top's
-functional files of release 1.0 gives 24 warnings for ``cfg_data`` bits 5 to
-7 of the lanes, which have no timing check in the lane's model, and the top's
-sign-off gives the same 24 warnings at each corner (run 017). The ECO's
-sign-off gives the same 24 at each corner (run 019).
+must keep the slack of the sign-off run of its mode and corner. In release 1.1
+they kept it to 4 fs at 17,435 functional and 14,268 shift ends of the top
+(``make handoff``, run 019). In release 2.0 they keep it to 17 fs at 17,409
+functional and 14,284 shift ends of the top and 13,206 and 10,608 ends of the
+lane (``make handoff`` in the clean clone, run 027). The top's sign-off gives 24 warnings at each functional corner for
+``cfg_data`` bits 5 to 7 of the lanes, which have no timing check in the
+lane's model (run 027), as it did in release 1.1 (run 019).
 
 Pins
 ----
 
 Every signal pin is a Metal4 shape of 0.20 x 0.72 um on the north or south
-edge. The x spans below are read from the top's final layout of run 017,
-from the left edge of the first pin to the right edge of the last, or at the
-centre of a single pin. The ECO keeps the ports, the pins, their order and
-the outline of release 1.0, which the frozen check of its sign-off confirms
-(run 019), so the spans hold for both releases. The LEF of the hand-off is the
-reference.
+edge. The x spans below are read from the top's final layout of release 1.0
+(run 017), from the left edge of the first pin to the right edge of the last,
+or at the centre of a single pin. Release 1.1 kept the ports, pins, their
+order and the outline, which the frozen check of its sign-off confirmed (run
+019). Release 2.0 keeps all of them. Both levels place every signal pin
+from a list written from release 1.1's hand-off abstracts, and the floorplan
+fails on a port that the list lacks or a listed pin that is no port (run
+025). In the final layouts of run 027 each of the top's 273 signal pins and
+the lane's 130 has the shape that release 1.1's hand-off LEF gives it, and
+``make compare-views`` finds no difference between the abstracts of the two
+releases (run 027). The LEF of the hand-off is the reference.
 
 ======================================================  =====  ==================
 Interface                                               Edge   x (um)
@@ -211,8 +242,12 @@ south edge below the channel between lanes b and c and climbs that channel to
 its root in the centre slice. txclk and pclk enter at the north centre. Each
 smp_p runs straight across the strip into lane p. test_clk enters at the
 north edge and reaches every domain through the clock muxes in shift mode.
-The ECO's four flops take existing pclk leaf nets, and no clock buffer was
-added.
+
+In release 2.0 both levels build their trees from sink clusters of up to
+160 um, with buf_4 and buf_2 in the tree and buf_2 at the leaves, and the
+registers that hold sit behind clock gates, each gate's net a tree of its
+own. Insertion from the block pins grew with the new trees (below), and
+every domain stays within its budgets.
 
 Budgets, from the specification:
 
@@ -225,41 +260,44 @@ Skew in a lane, one domain         0.6 ns
 Skew across the block, one domain  0.8 ns
 =================================  ==================================
 
-Measured by the clock check on the ECO's layout (``make eco1-clock-check``,
-run 019), the late arrival of the rising edge at every flop and SRAM clock pin,
-flat with the lane netlists on the flow's extraction, whose capacitance is
-taken 12 % above nominal at slow and 12 % below at fast, as in sign-off.
-Times in ns.
+Measured by the clock check (``make clock-check``, run 027), the late arrival
+of the rising edge at every flop and SRAM clock pin, flat with the lane
+netlists on the flow's extraction, whose capacitance is taken 12 % above
+nominal at slow and 12 % below at fast, as in sign-off. Times in ns.
 
 ======  =====  ===============  =========  ===============  =========
 Clock   Sinks  Slow insertion   Slow skew  Fast insertion   Fast skew
 ======  =====  ===============  =========  ===============  =========
-rxclk   2981   2.722 to 2.898   0.175      1.111 to 1.200   0.089
-txclk   779    1.606 to 2.043   0.437      0.672 to 0.863   0.191
-pclk    453    1.467 to 1.782   0.315      0.580 to 0.726   0.146
-smp_p   2423   1.298 to 1.670   0.370      0.530 to 0.705   0.174
+rxclk   2981   3.159 to 3.604   0.445      1.267 to 1.414   0.147
+txclk   779    2.431 to 3.025   0.594      0.975 to 1.202   0.227
+pclk    453    2.273 to 2.538   0.264      0.865 to 1.031   0.166
+smp_p   2423   1.620 to 2.014   0.394      0.643 to 0.822   0.178
 ======  =====  ===============  =========  ===============  =========
 
-Only pclk differs from release 1.0, which has 449 sinks from 1.466 to 1.781
-ns at slow (``make clock-check``, run 019). The smp rows are those of each lane, which agree to 2
-ps, timed from the top's driver of the lane pin. Within a lane, txclk skews
-by 0.361 ns at slow and rxclk, which clocks only 24 registers there, by 0.009
-ns.
+In release 1.1 the same check gave rxclk 2.722 to 2.898 ns, txclk 1.606 to
+2.043 ns, pclk 1.467 to 1.782 ns and smp_p 1.298 to 1.670 ns at slow (run
+019). The smp rows are those of each lane, which agree to 1 ps, timed from
+the top's driver of the lane pin. Within a lane, txclk skews by 0.369 ns at
+slow and rxclk, which clocks only 24 registers there, by 0.012 ns.
 
 The neighbours' trees should put their interface registers at the mean
-arrival of our registers, since the port budgets count from there. Measured
-by the ECO's sign-off (run 019) at its registers, in ns. They lie within 2 ps
-of release 1.0's, and they are estimates, since the lanes' clock pins load the
-top's tree through their views.
+arrival of our registers, since the port budgets count from there. These
+arrivals moved with the new trees, and a neighbour tuned to release 1.1 must
+be tuned again. Measured by the top's sign-off at its registers, in ns.
+They are estimates, since the lanes' clock pins load the top's tree through
+their views.
 
-==========================  =====  =====  =====
-Clock                       Slow   Typ    Fast
-==========================  =====  =====  =====
-rxclk                       2.656  1.663  1.104
-txclk                       1.910  1.205  0.805
-pclk                        1.436  0.895  0.587
-test_clk (shift)            3.498  2.080  1.307
-==========================  =====  =====  =====
+==========================  =====  =====  =====  ===========
+Clock                       Slow   Typ    Fast   Slow in 1.1
+==========================  =====  =====  =====  ===========
+rxclk                       3.070  1.902  1.233  2.656
+txclk                       2.707  1.657  1.068  1.910
+pclk                        2.279  1.392  0.889  1.436
+test_clk (shift)            3.968  2.330  1.417  3.498
+==========================  =====  =====  =====  ===========
+
+The figures of release 2.0 are from run 027 and those of release 1.1 from run
+019.
 
 I/O budgets
 -----------
@@ -342,38 +380,36 @@ views time their registers from test_clk as well, with each lane's own
 insertion, so paths across the lane boundary are timed at the top and the
 lanes' inner paths at the lane level.
 
-The hand-off constraints add the arrival of the register that the sign-off
-took as nearest the mean at that corner, early for ``-min`` and late for
-``-max``, to each input delay and take it off each output delay. The reference
-registers and arrivals below are those of ``make handoff`` on release 1.0
-(run 017). Release 1.1 takes its own from the ECO's sign-off (run 019). At
-slow they are the same registers for rxclk, txclk and pclk, and at the other
-corners and for test_clk another register near the mean was taken in places.
-The hand-off files of each release carry their own. In release 1.0 ``tx_sym_a[0]`` at slow reads 1.814 ns and 5.605
-ns after the ideal txclk edge. Reference arrivals of the top of release 1.0,
-in ns:
+The hand-off constraints add the arrival of the register nearest the mean at
+that corner, early for ``-min`` and late for ``-max``, to each input delay and
+take it off each output delay. The registers that the top's sign-off took in
+run 027, with their arrival there, are below, in ns. The arrivals moved with
+the new trees, so a neighbour must not reuse the resolved files of release
+1.1. The early and late arrivals that release 2.0's hand-off files carry are
+written into them by ``make handoff`` (run 027).
 
-========  ======  =========================================================  =====  =====
-Clock     Corner  Reference register                                         Early  Late
-========  ======  =========================================================  =====  =====
-rxclk     slow    ``u_dfe_b.tap_4[8]``                                       2.523  2.789
-rxclk     typ     ``u_dfe_b.threshold[15][10]``                              1.579  1.747
-rxclk     fast    ``u_config_rxclk.value[0]``                                1.048  1.159
-txclk     slow    ``u_tx_input.symbol_d[2]``                                 1.814  2.005
-txclk     typ     ``u_tx_input.symbol_d[2]``                                 1.145  1.265
-txclk     fast    ``u_tx_input.symbol_d[2]``                                 0.765  0.846
-pclk      slow    ``u_apb.u_sender_lane_b.held[21]``                         1.367  1.512
-pclk      typ     ``u_apb.u_sender_lane_b.held[21]``                         0.850  0.940
-pclk      fast    ``u_apb.u_sender_lane_a.u_sync_handshake.sync_stage2[1]``  0.556  0.616
-test_clk  slow    ``u_dfe_b.partial[14]``                                    3.323  3.673
-test_clk  typ     ``u_dfe_d.tap_12[12]``                                     1.975  2.184
-test_clk  fast    ``u_dfe_d.level_used[9]``                                  1.241  1.373
-========  ======  =========================================================  =====  =====
+========  ======  ============================================================  =======
+Clock     Corner  Reference register                                            Arrival
+========  ======  ============================================================  =======
+rxclk     slow    ``u_dfe_a.tap_4[13]``                                         3.070
+rxclk     typ     ``u_dfe_b.product_plus_2[3]``                                 1.902
+rxclk     fast    ``u_align.u_sync_write_pointer_c.sync_stage2[3]``             1.233
+txclk     slow    ``u_tx_input.symbol_b[0]``                                    2.710
+txclk     typ     ``u_tx_input.symbol_d[0]``                                    1.656
+txclk     fast    ``u_tx_input.symbol_d[0]``                                    1.067
+pclk      slow    ``u_apb.u_sender_lane_c.held[2]``                             2.281
+pclk      typ     ``u_apb.u_sender_lane_c.u_sync_handshake.sync_stage2[0]``     1.392
+pclk      fast    ``u_apb.u_sender_lane_c.u_sync_handshake.sync_stage2[1]``     0.889
+test_clk  slow    ``u_dfe_a.tap_5[6]``                                          3.968
+test_clk  typ     ``u_dfe_a.partial[2]``                                        2.330
+test_clk  fast    ``u_dfe_c.tap_2[0]``                                          1.417
+========  ======  ============================================================  =======
 
 The reference arrivals are estimates for the same reason as the mean
 arrivals. Read with the bare budgets on the ideal clock instead, the lane's
-functional constraints at slow miss setup by 0.076 ns and hold by 0.687 ns
-(``make handoff-bad``, run 019), so the resolved files must be used.
+functional constraints of release 1.1 at slow missed setup by 0.076 ns and
+hold by 0.687 ns (``make handoff-bad``, run 019), so the resolved files must
+be used. ``make handoff-bad`` was not run on release 2.0.
 
 Resets
 ------
@@ -395,17 +431,17 @@ Port                                  Domain     Shortest assertion
 ====================================  =========  ============================
 
 The resets need no order. Each can be applied alone, with the effects listed
-in "Opunake-RXDSP interface", section Resets alone. The bench applies them alone, together and at
-their minimum lengths, during traffic too (``test=reset_smp``,
-``test=reset_domains``, ``test=reset_all``, ``test=reset_txclk_traffic``,
-``test=reset_minimum``), and every one passes at both levels in run 019.
-After its own reset a domain asks for its configuration again, and the pclk
-side resends it. The first APB access that succeeds completes at the fourth
-pclk edge after the raw reset rises. Alignment starts once every lane has
-written 24 words after the last reset ends, with ``CONTROL.align_enable`` set
-(its reset value). Through a scan test every raw reset must be held high,
-since in test mode the resets bypass their synchronizers and would clear the
-chains.
+in "Opunake-RXDSP interface", section Resets alone. The bench applies them
+alone, together and at their minimum lengths, during traffic too
+(``test=reset_smp``, ``test=reset_domains``, ``test=reset_all``,
+``test=reset_txclk_traffic``, ``test=reset_minimum``), and every one passes
+at both levels in run 027. After its own reset a domain asks for its
+configuration again, and the pclk side resends it. The first APB access that
+succeeds completes at the fourth pclk edge after the raw reset rises.
+Alignment starts once every lane has written 24 words after the last reset
+ends, with ``CONTROL.align_enable`` set (its reset value). Through a scan test
+every raw reset must be held high, since in test mode the resets bypass their
+synchronizers and would clear the chains.
 
 After a txclk reset each lane writes its first row at the second txclk edge
 out of reset, since at the first its input register takes that row from the
@@ -432,25 +468,21 @@ ports as the top does. Scan is held in functional use.
 =====================================  ===========  ===================
 Run                                    rxclk edges  Unknown store reads
 =====================================  ===========  ===================
-RTL of release 1.0 (``xcheck``)        608          236
-RTL of release 1.1 (``eco1-xcheck``)   608          236
-Top netlist of release 1.0             608          236
-Top netlist of release 1.1             608          236
+RTL (``xcheck``)                       608          236
+Top netlist, routed lanes in it        608          236
 Lane netlist, alone                    600          248
 =====================================  ===========  ===================
 
-The RTL figures are from ``make xcheck`` and ``make eco1-xcheck``, and the
-netlist figures from ``make xcheck-netlist`` and ``make eco1-xcheck-netlist``,
-all in run 019, and every run passes. The lane is the same in both releases.
-The unknown reads are smp edges that read an unknown word from the window 2
-store (of lane a in the top's runs).
+All three runs pass in run 027, and release 1.1 gave the same figures on its
+RTL and netlists (run 019). The unknown reads are smp edges that read an
+unknown word from the window 2 store (of lane a in the top's runs).
 
 The check cannot see every reset left out. A register that only follows
 other registers is filled while the clocks run in reset, so its missing reset
 does not show. With the reset of one flop tied high at a time, the check
-caught 27 of 100 lane flops and 14 of 60 top flops drawn at random (a one-off
-probe when the check was written, not a make target). The resets must
-therefore be applied with running clocks.
+caught 27 of 100 lane flops and 14 of 60 top flops drawn at random (run 020,
+a one-off probe and not a make target). The resets must therefore be applied
+with running clocks.
 
 Supplies
 --------
@@ -464,28 +496,32 @@ straps at the same pitch, fed by the top's TopMetal2, with Metal5 straps over
 its SRAMs.
 
 The static IR budget of 3 % is shared as 2 % in the lane and 1 % in the top.
-Measured by the sign-off ``ir`` check at the power of the bench workload (run
-019):
+Measured by the sign-off ``ir`` check at the power of the bench workload,
+typical corner (run 027):
 
-=====  ======  ================  ===================
+=====  ======  ================  ====================
 Level  Budget  Measured          Power
-=====  ======  ================  ===================
-Lane   2 %     0.076 %, 0.9 mV   33.1 mW
-Top    1 %     0.086 %, 1.0 mV   165.5 mW (estimate)
-=====  ======  ================  ===================
+=====  ======  ================  ====================
+Lane   2 %     0.060 %, 0.7 mV   29.85 mW
+Top    1 %     0.092 %, 1.1 mV   142.53 mW (estimate)
+=====  ======  ================  ====================
 
-The top's run counts the lanes through their views and their own runs' power
-(132.4 mW of the 165.5 mW), so its figures are estimates. Current density
-was not judged.
+Release 1.1 measured 0.076 % in the lane and 0.086 % in the top, at 33.1 and
+165.5 mW (run 019). The power baseline of run 022, release 1.1's function
+built on main, gave 33.10 and 165.6 mW, and the power change is counted from
+there. The top's run counts the lanes through their views and their own runs'
+power (119.39 mW of the 142.53 mW), so its figures are estimates. The SRAMs
+take 12.34 mW of each lane's power, as before. Current density was not
+judged.
 
 Keep-outs and channels
 ----------------------
 
-The block's abstract obstructs every layer from
-Metal1 to TopMetal2 over the whole outline, with a notch at each pin on
-Metal4, so the port routes nothing across the block. On TopMetal2 the obstruction also covers the supply straps,
-as the lane's does on TopMetal1, where the top's grid tool still connected to
-them. Inside, the lanes stand at x 0.00, 1064.70, 2129.40 and
+The block's abstract obstructs every layer from Metal1 to TopMetal2 over the
+whole outline, with a notch at each pin on Metal4, so the port routes nothing
+across the block. On TopMetal2 the obstruction also covers the supply
+straps, as the lane's does on TopMetal1, where the top's grid tool still
+connected to them. Inside, the lanes stand at x 0.00, 1064.70, 2129.40 and
 3194.10 um on a strip of two rows (7.56 um) along the south edge, leaving
 channels of 39.90 um. The strip's lower row holds the south port buffers, and
 its upper row is cut by the lanes' 2.0 um halo so that no rail of the top
@@ -501,27 +537,30 @@ p = 0) and chains 16 to 19 through the top, each ordered by clock domain with
 a lockup latch where it changes domain. Within a domain the top's chains
 take the nearest flop, which in release 1.0 needed 79 mm of scan wire after
 global placement against 176 mm in the serpentine order used up to commit
-88dc95a. The ECO stitched its four IRQ_EN flops into the pclk part of chain
-16, between ``u_apb.kp[3]`` and ``u_apb.kp[1]``, so that chain grows from 840
-flops to 844. Measured by the chain trace on the ECO's layout
-(``build/checks_eco1/scan/rxdsp_top.chains``, ``make eco1-scan-shift``, run
-019):
+88dc95a. In release 2.0 the four IRQ_EN flops of ECO 1 are stitched by the
+flow like every other flop. Measured by the chain trace
+(``build/checks/scan/rxdsp_top.chains``, ``make scan-shift``, run 027):
 
-==========  =====================  ===============
-Chains      Flops                  Lockup latches
-==========  =====================  ===============
-4p to 4p+3  658, 658, 658, 656     1, 0, 0, 1
-16 to 19    844, 840, 840, 837     2, 0, 0, 0
-==========  =====================  ===============
+==========  =====================  ===============  =====================
+Chains      Flops                  Lockup latches   Flops in 1.1
+==========  =====================  ===============  =====================
+4p to 4p+3  658, 658, 658, 656     1, 0, 0, 1       658, 658, 658, 656
+16 to 19    841, 841, 841, 838     2, 0, 0, 0       844, 840, 840, 837
+==========  =====================  ===============  =====================
+
+The flops in 1.1 are from run 019. The chains follow the new placement at
+both levels, so the order of the flops differs from release 1.1 even where
+the counts agree, and scan patterns must be generated again for release 2.0.
 
 ``test_mode`` is held high through a scan test, so every clock mux selects
 ``test_clk`` (40 ns, 25 MHz), and low in functional use. ``scan_en`` selects
-shift and is low in functional use, where ``scan_out`` is don't-care.
+shift and is low in functional use, where ``scan_out`` is don't-care. It is
+also the test enable of every clock gate, so every gated flop shifts.
 ``afe_adc_*`` and ``tx_sym_*`` are tester inputs in shift mode. The SRAMs'
 BIST inputs are tied inactive. The scan check shifts every chain on the
-routed netlists but does not test capture. It shifts 22,000 bits through the
-top's 20 chains on the ECO's layout and 21,920 on release 1.0 (``make
-eco1-scan-shift`` and ``make scan-shift``, run 019).
+routed netlists but does not test capture. It shifts 21,940 bits through the
+top's 20 chains and 3,656 through the lane's four (``make scan-shift``, run
+027).
 
 The lane's abstract
 -------------------
@@ -533,68 +572,70 @@ lane, notched at the pins. The lane Liberty is one cell for each corner with
 setup, hold and clock-to-output arcs and the clock tree delays of smp, rxclk,
 txclk and test_clk. The test_clk arcs come from the lane's shift constraints,
 the asynchronous pins' arcs from a view with ideal clocks and the others from
-its functional constraints. Both releases use the same lane and the same
-abstract.
+its functional constraints. Release 2.0 has a new lane layout, so its
+abstract and Liberty are new. Its outline and pins are those of release 1.1
+(section Pins).
 
 Its limits:
 
-* The mean test_clk arrival at the lane's registers from its pin (2.3671 ns
-  at slow, 1.4401 ns typ, 0.9105 ns fast) is written beside the abstract in
-  ``rxdsp_lane_CORNER.test_clock.tcl``, not into it. The top's flow reads it
-  to balance the test clock at each lane's pin.
+* The mean test_clk arrival at the lane's registers from its pin is written
+  beside the abstract in ``rxdsp_lane_CORNER.test_clock.tcl``, not into it.
+  The top's flow reads it to balance the test clock at each lane's pin.
 * It leaves out path exceptions with ``-through`` or ``-to``, so arcs through
   such paths may be tighter than the lane's constraints.
 * Its obstruction hides every shape near the lane's edge. The lane's rows
   stand one site in from its sides and two tracks up from its south edge, so
   that no shape of its GDS reaches past the outline (``make outline-shapes``,
-  run 019), and the top's drc finds no marker against them.
+  run 027). The top's drc of release 1.1 found no marker against them (run
+  019). For release 2.0 the top's drc is judged by the clean clone's
+  sign-off (section Status).
 * It is written on the flow's own extraction, with the capacitance of each
   corner's RC corner, and not on the lane's sign-off parasitics.
 
 Drivers without parasitics
 --------------------------
 
-Flat timing, the Gray table and the loop latency list by class every driver
-whose net has no RC. In run 019 both releases give the same classes.
+Flat timing, the Gray table, the clock check and the loop latency list by
+class every driver whose net has no RC. In run 027 they give these classes:
 
 ==================================  ===========  ===============
 Class                               Flow's SPEF  Signed-off SPEF
 ==================================  ===========  ===============
 SRAM outputs without load           276          276
-Clock buffers without sinks         16           16
+Clock buffers without sinks         12           12
 Top input ports without load        0            10
 ==================================  ===========  ===============
 
-The counts on the flow's SPEF come from flat timing and the Gray table, and
-those on the signed-off SPEF from the loop latency, each run on both releases
-in run 019 (``make flat-timing``, ``make gray-table``, ``make loop-latency``
-and their ``eco1-`` forms). An SRAM output has no load because port A is
+The counts on the flow's SPEF come from flat timing, the Gray table and the
+clock check, and those on the signed-off SPEF from the loop latency (``make
+flat-timing``, ``make gray-table``, ``make clock-check``, ``make
+loop-latency``). Release 1.1 had 16 clock buffers without sinks and the same
+counts otherwise (run 019). An SRAM output has no load because port A is
 write-only and the store reads only part of port B, and a net with one pin is
-not routed. The clock buffers are leaf buffers whose SRAM clock pin the clock
-tree stage moved up the tree. The ten ports are ``apb_paddr[1:0]`` and
+not routed. In release 1.1 the clock buffers were leaf buffers whose SRAM
+clock pin the clock tree stage had moved up the tree. The twelve of release
+2.0 were not traced. The ten ports are ``apb_paddr[1:0]`` and
 ``apb_pwdata[31:24]``, which the block does not read. None of these drivers
-has a load, so none lies on a path that a check judges. Nothing was
-annotated, and no figure changed.
+has a load, so none lies on a path that a check judges.
 
 A net through a lane pin has one half in each level's SPEF, and the timer
-counts it as annotated when either half is there. A missing half therefore
-went unseen before, and the checks now look up each half in its own level's
-file. On release 1.0 every lane-pin net has both halves, except
-``cfg_data[7:5]``, which the lane does not use. Flat timing, the Gray table
-and the loop latency fail when a driver on a path they judge has no RC, a
-lane-pin net with one half missing included. ``make flat-timing-bad``,
-``make gray-table-bad`` and ``make loop-latency-bad`` show this on a copy of
-the top's SPEF with one lane-pin net removed (on the build of run 019).
+counts it as annotated when either half is there. The checks therefore look
+up each half in its own level's file, and fail when a driver on a path they
+judge has no RC, a lane-pin net with one half missing included. In run 027
+no judged driver lacks RC. ``make flat-timing-bad``, ``make gray-table-bad``
+and ``make loop-latency-bad`` show the failure on a copy of the top's SPEF
+with one lane-pin net removed. They ran on the build of run 019 and were not
+run again on release 2.0.
 
 Estimates
 ---------
 
 These figures rest on the lane abstract, and are estimates:
 
-* the top's sign-off slack (setup +0.394 ns and hold +0.093 ns in release
-  1.1, worst of both modes and three corners), its clock skew and latency,
-  which count the top's registers only, and the mean arrivals and reference
-  registers above;
+* the top's sign-off slack (setup +0.062 ns and hold +0.053 ns, worst of both
+  modes and three corners, run 027), its clock skew and latency, which count
+  the top's registers only, and the mean arrivals and reference registers
+  above;
 * the top's Liberty, which models the lanes by their Liberty and, like the
   lane's, leaves out exceptions with ``-through`` or ``-to``;
 * the top's IR drop and power.
@@ -608,11 +649,11 @@ Not checked
 -----------
 
 * Flat timing of the block at the sign-off parasitics. The project's flat
-  timing uses the flow's extraction at the sign-off RC corners. There, both
-  modes pass on the ECO's layout (``make eco1-flat-timing``, run 019). ``func``
-  has setup +0.239 ns at slow and hold +0.043 ns at fast, and ``shift`` has
-  hold +0.105 ns at slow and +0.010 ns at fast (+0.104 ns and +0.010 ns in
-  release 1.0).
+  timing uses the flow's extraction at the sign-off RC corners, where both
+  modes pass (``make flat-timing``, run 027). ``func`` has setup +0.017 ns
+  at slow, where lane a's write pointer bit 4 meets its 3.4 ns bound, and
+  hold +0.053 ns at fast. ``shift`` has hold +0.212 ns at slow and +0.017 ns
+  at fast (+0.105 ns and +0.010 ns in release 1.1, run 019).
 * The top's Liberty and LEF against its layout, and their use in a port-level
   run. The top's Liberty is checked only to be written and not empty.
 * Spacing and density at the block outline against the port's neighbours, and
@@ -622,5 +663,3 @@ Not checked
 * Crosstalk, current density, metal density (the sign-off drc leaves it out)
   and the clock check at the typical corner.
 * Scan capture.
-* The release form of the sign-off (``signoff run --release``) for release
-  1.1. Release 1.0 passed it in run 018.

@@ -56,4 +56,6 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 024  top    sign-off    +0.053    0.000   +0.066  n/a       n/a    505,521     all but drc pass, 142.38 mW
 025  both   sign-off    +0.053    0.000   +0.033  n/a       0      505,521     clean clone of 9c0852c, pins moved
 026  top    sign-off    +0.062    0.000   +0.053  n/a       n/a    n/a         1.1's pins, Gray min 0.95, run 7
+027  lane   sign-off    +0.293    0.000   +0.022  n/a       0      370,310     SIGNOFF PASS, 29.85 mW, --release
+027  top    sign-off    +0.062    0.000   +0.053  n/a       0      496,503     SIGNOFF PASS, 142.53 mW, --release
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
