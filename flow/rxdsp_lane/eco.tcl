@@ -10,7 +10,6 @@ set spare_pitch 100.0
 
 # REPAIR
 set setup_margin 0.0
-set max_repair_buffers 0.1
 
 # ANTENNAS
 set antenna_cell sg13g2_antennanp

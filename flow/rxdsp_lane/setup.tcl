@@ -26,8 +26,6 @@ set core_inset_y 0.84
 # ROUTING
 set min_route_layer Metal2
 set max_route_layer Metal5
-set pin_layer_vertical Metal4
-set pin_layer_horizontal Metal3
 set route_iterations 64
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

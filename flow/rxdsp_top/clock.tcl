@@ -3,7 +3,6 @@
 # then along the band to each lane's rxclk pin. txclk and pclk enter at the north centre.
 set clock_roots {rxclk *u_clock_mux_rxclk* txclk *u_clock_mux_txclk* pclk *u_clock_mux_pclk*}
 set clock_entry {rxclk south txclk north pclk north test_clk north}
-set rxclk_trunk {channel b-c centre_slice band}
 
 # The rxclk mux is the root of the band's tree, so it stands in the centre slice at the
 # top of the b-c channel. Rooted at the south pin, the tree spread along the port strip

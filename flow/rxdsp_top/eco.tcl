@@ -18,7 +18,6 @@ set spare_pitch 200.0
 # wire length the repair strung 45 small buffers about 90 um apart along it, and the
 # recovery check at the far DFE registers missed by 0.7 ns on placement estimates.
 set setup_margin 0.0
-set max_repair_buffers 0.1
 set max_wire_length 600
 
 # Repeaters of the smallest buffer and inverter left long nets with slews near 1 ns, which sign-off's
