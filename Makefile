@@ -53,10 +53,10 @@ SCRIPTS_pdn := flow/lib/floorplan.tcl flow/lib/pdn.tcl
 SCRIPTS_global_place :=
 SCRIPTS_scan_stitch := flow/lib/floorplan.tcl flow/lib/scan.tcl
 SCRIPTS_place := flow/lib/floorplan.tcl flow/lib/report.tcl
-SCRIPTS_clock := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/report.tcl
+SCRIPTS_clock := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/shift_hold.tcl
 SCRIPTS_global_route := flow/lib/floorplan.tcl flow/lib/antenna.tcl flow/lib/report.tcl
 SCRIPTS_route := flow/lib/report.tcl
-SCRIPTS_eco := flow/lib/floorplan.tcl flow/lib/report.tcl
+SCRIPTS_eco := flow/lib/floorplan.tcl flow/lib/report.tcl flow/lib/clock.tcl flow/lib/shift_hold.tcl
 SCRIPTS_fill :=
 
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns

@@ -3,6 +3,7 @@ source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/clock.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/shift_hold.tcl
 
 load_stage 7_place $repair_corners placement
 set_routing_layers -signal $min_route_layer-$max_route_layer
@@ -72,12 +73,15 @@ if {[info exists shift_hold_margin]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   puts "clock: shift hold before repair [format %.3f [worst_slack -min]] ns"
+  report_shift_hold clock_before fast $shift_hold_margin
+  report_shift_hold clock_before fast 0.0
   repair_timing -hold -hold_margin $shift_hold_margin
   detailed_placement
   global_connect
   check_placement
   estimate_parasitics -placement
   puts "clock: shift hold after repair [format %.3f [worst_slack -min]] ns"
+  report_hold_cells clock
   write_verilog $results/8_clock.v
   save_stage 8_clock
 }

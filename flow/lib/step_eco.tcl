@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/shift_hold.tcl
 
 set clock_tree_built 1
 load_stage 10_route $repair_corners extracted
@@ -67,8 +68,18 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
       balance_test_clock_routed slow
     }
     puts "eco: shift hold before repair [format %.3f [worst_slack -min]] ns"
+    report_shift_hold eco_before fast 0.2
+    report_shift_hold eco_before fast 0.0
+    report_shift_hold eco_before slow 0.0
+    if {[info exists eco_output_hold_margins]} {
+      set reference [at_mean_arrival $test_clock_port]
+      foreach {ports margin} $eco_output_hold_margins {
+        set_output_delay {*}$reference -min [expr {-$margin}] [get_ports $ports]
+      }
+    }
     repair_timing -hold -hold_margin $eco_shift_hold_margin -hold_missed_only
     puts "eco: shift hold after repair [format %.3f [worst_slack -min]] ns"
+    report_shift_hold eco_after fast 0.0
   }
   detailed_placement
   global_route -end_incremental
@@ -77,10 +88,16 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
   check_antennas -report_file $results/11_eco.antenna.rpt
   puts "eco: [expr {[llength [$block getInsts]] - [llength $before]}] cells added"
   read_extracted $repair_corners
+  if {$shift_repair} {
+    read_sdc $shift_sdc
+    report_shift_hold eco_extracted fast 0.05
+    report_shift_hold eco_extracted slow 0.05
+  }
 } else {
   puts "eco: nothing to mend"
 }
 
+report_hold_cells eco
 report_stage 11_eco keep
 report_summary 11_eco
 save_stage 11_eco

@@ -36,4 +36,9 @@ set test_clock_port test_clk
 set test_mode_port test_mode
 set test_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set test_clock_tolerance 0.1
+# Shift hold is first mended on placement wires, over the functional data pins that
+# shift times as well (crossings between domains, all on test_clk). Every end met by
+# 0.072 ns or more after this repair, yet u_config_rxclk.value[6] missed by 0.012 ns
+# on the routed wires, so this repair keeps 0.05 ns in hand and the routed repair
+# mends the few ends that still miss.
 set shift_hold_margin 0.05

@@ -29,9 +29,12 @@ set repair_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTED REPAIR
-# The shift hold repair below adds some 1,600 cells after the setup repair, and their
-# routing took 0.3 ns from the DFE's update paths, so the setup repair keeps 0.35 ns.
-set eco_setup_margin 0.35
+# The top's setup slack is set by the Gray write pointer window (at most 3.4 ns at the
+# slow corner, at least 0.95 ns at the fast one), whose delay cells this repair can't
+# speed up. Sign-off read the DFE's update paths 0.13 ns better than the flow does on
+# extracted wires, and a margin of 0.35 ns gave the same sign-off slack as 0.1 ns, with
+# 52 ends to repair instead of 15.
+set eco_setup_margin 0.1
 # The few cells of a routed repair cost nothing worth counting, and at the default price
 # the repair stopped 0.1 ns short of the margin.
 set eco_area_per_period 10
@@ -47,7 +50,17 @@ set eco_slew_margin 20
 # 0.090 ns, an error return bit at the typical one by 0.007 ns, and configuration bit
 # 27 by 0.020 ns. Each of these lane pins takes a delay cell beside it.
 set eco_hold_pins {u_lane_*/scan_in* u_lane_*/cfg_data[27] u_lane_*/err_value* u_lane_*/err_seq* u_lane_*/err_toggle}
+# Before this repair, on global-route wires at the fast corner, the top's 1,586 scan data
+# pins that lay within 0.2 ns of a miss all met hold by 0.037 ns or more, so register
+# to register hops take no margin beyond the constraints' uncertainty. Only the ends
+# that miss are mended.
+set eco_shift_hold_margin 0.0
 # The tester strobes the outputs at the mean test_clk arrival. Flat timing takes that
-# mean over the lanes' registers too, which read about 0.1 ns later there than their
-# views state, so the top's outputs keep 0.2 ns of shift hold in hand.
-set eco_shift_hold_margin 0.2
+# mean over the lanes' registers too, which arrive later than the top's own, and its
+# reference pin then shares no clock path with the launching register: an output that
+# met shift hold by 0.161 ns here met by 0.030 ns there. With 0.2 ns in hand on the
+# repair's wires, rx_dec_d[1] missed flat hold by 0.002 ns, so the outputs keep 0.3 ns.
+# The scan outputs are bounded at 4.0 ns in func as well, and at 0.3 ns their hold cells
+# broke that bound by 0.004 ns, while at 0.2 ns they met flat hold with more than
+# 0.03 ns, so they keep 0.2 ns. Later entries win.
+set eco_output_hold_margins {* 0.3 scan_out* 0.2}
