@@ -58,4 +58,6 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 026  top    sign-off    +0.062    0.000   +0.053  n/a       n/a    n/a         1.1's pins, Gray min 0.95, run 7
 027  lane   sign-off    +0.293    0.000   +0.022  n/a       0      370,310     SIGNOFF PASS, 29.85 mW, --release
 027  top    sign-off    +0.062    0.000   +0.053  n/a       0      496,503     SIGNOFF PASS, 142.53 mW, --release
+028  top    sign-off    +0.062    0.000   +0.053  n/a       n/a    496,503     shift hold by class, 2.0 measured
+028  top    sign-off    +0.067    0.000   +0.034  n/a       n/a    482,373     run 4 kept: 262 routed repair cells
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
