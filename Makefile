@@ -51,7 +51,7 @@ SCRIPTS_floorplan := flow/lib/floorplan.tcl
 SCRIPTS_scan_swap := flow/lib/floorplan.tcl flow/lib/scan.tcl
 SCRIPTS_pdn := flow/lib/floorplan.tcl flow/lib/pdn.tcl
 SCRIPTS_global_place :=
-SCRIPTS_scan_stitch := flow/lib/floorplan.tcl flow/lib/scan.tcl
+SCRIPTS_scan_stitch := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 SCRIPTS_place := flow/lib/floorplan.tcl flow/lib/report.tcl
 SCRIPTS_clock := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/shift_hold.tcl
 SCRIPTS_global_route := flow/lib/floorplan.tcl flow/lib/antenna.tcl flow/lib/report.tcl
@@ -159,6 +159,24 @@ check-floorplan-bad: $(LANE)/7_place.odb
 	  grep "^check: FAIL" $(LANE)/logs/check_floorplan_bad.log; echo "floorplan check refused the wrong setting, as it must"; \
 	fi
 
+# The spare targets must see a hole: a copy of the placed lane without the spare groups
+# of its south-east corner
+SPARES_CUT_BOX := 640 0 1024.8 340
+
+check-spares-bad: $(LANE)/7_place.odb flow/checks/spares_cut.tcl
+	@mkdir -p $(LANE)/logs
+	@$(call pnr_env,rxdsp_lane,$(LANE),$(LANE_SDC)) SPARES_CUT_BOX="$(SPARES_CUT_BOX)" $(call run_pnr,flow/checks/spares_cut.tcl) \
+	  > $(LANE)/logs/spares_cut.log 2>&1 || { tail -20 $(LANE)/logs/spares_cut.log; echo "FAILED: see $(LANE)/logs/spares_cut.log"; exit 1; }
+	@grep "^spares:" $(LANE)/logs/spares_cut.log
+	@if CHECK_STAGE=7_place.spares_cut $(call pnr_env,rxdsp_lane,$(LANE),$(LANE_SDC)) \
+	    $(call run_pnr,flow/check_floorplan.tcl) > $(LANE)/logs/check_spares_bad.log 2>&1; then \
+	  echo "FAILED: the floorplan check passed a lane without the spares of a corner"; exit 1; \
+	fi
+	@grep "^check: spares:" $(LANE)/logs/check_spares_bad.log
+	@grep "^check: FAIL every point of the rows within" $(LANE)/logs/check_spares_bad.log || \
+	  { echo "FAILED: the floorplan check failed for another reason, see $(LANE)/logs/check_spares_bad.log"; exit 1; }
+	@echo "floorplan check refused the lane without the spares of a corner, as it must"
+
 # EQUIVALENCE
 LANE_CLOCKS := smp rxclk txclk test_clk
 TOP_CLOCKS := smp_a smp_b smp_c smp_d rxclk txclk pclk test_clk
@@ -249,7 +267,7 @@ picture-closeups: $(TOP)/final.gds flow/lib/closeup.py
 .PHONY: all check lane top synth-lane floorplan-lane scan-swap-lane pdn-lane global-place-lane \
   scan-stitch-lane place-lane check-lane equivalence-lane abstract-lane \
   clock-lane global-route-lane route-lane eco-lane fill-lane gds-lane \
-  synth-top floorplan-top place-top check-top equivalence-top ci-flow check-floorplan-bad \
+  synth-top floorplan-top place-top check-top equivalence-top ci-flow check-floorplan-bad check-spares-bad \
   clock-top global-route-top route-top eco-top fill-top gds-top \
   outline-lane picture-lane picture-top picture-closeups clean-lane clean-top versions
 
@@ -290,8 +308,8 @@ top: place-top equivalence-top gds-top
 $(TOP)/synth.stamp: $(LANE_VIEWS)
 
 # CI: the lane from synthesis to placement, its equivalence, the floorplan check and
-# its failure on a wrong setting, then the constraint checks
-ci-flow: place-lane equivalence-lane $(LANE)/floorplan_check.pass check-floorplan-bad $(LANE)/check.pass
+# its failure on a wrong setting and on missing spares, then the constraint checks
+ci-flow: place-lane equivalence-lane $(LANE)/floorplan_check.pass check-floorplan-bad check-spares-bad $(LANE)/check.pass
 	@cat $(LANE)/logs/*.time
 
 clean-lane:
@@ -908,7 +926,7 @@ power-breakdown: $(POWER_BREAKDOWN)/rxdsp_lane.tsv $(POWER_BREAKDOWN)/rxdsp_top.
   clock-check clock-check-bad outline-shapes outline-shapes-bad slew-netlist slew-netlist-bad loop-latency \
   loop-latency-bad checks-bad
 checks-bad: rtl-equivalence-bad xcheck-bad xcheck-netlist-bad scan-shift-bad flat-timing-bad gray-table-bad clock-check-bad outline-shapes-bad \
-  slew-netlist-bad loop-latency-bad
+  slew-netlist-bad loop-latency-bad check-spares-bad
 
 # SIGN-OFF
 # Every level from the sources to GDS, the whole sign-off of the lane and

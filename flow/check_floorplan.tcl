@@ -19,6 +19,9 @@ set targets(rxdsp_lane) {
   supply_pin_layer TopMetal1
   south {smp afe_adc* afe_phase*}
   north {rxclk txclk test_clk test_mode scan_* rst_* tx_sym* fifo_* err_* cfg_* lane_status* phase_code*}
+  spare_cells {sg13g2_nand2_1 80 sg13g2_nor2_1 80 sg13g2_inv_2 80 sg13g2_buf_2 80 sg13g2_mux2_1 80 sg13g2_xor2_1 80
+    sg13g2_a21oi_1 80 sg13g2_o21ai_1 80 sg13g2_sdfrbp_1 24 sg13g2_tielo 160}
+  spare_coverage 110.0
 }
 set targets(rxdsp_top) {
   utilization_max 0.60
@@ -33,6 +36,9 @@ set targets(rxdsp_top) {
   supply_pin_layer TopMetal2
   south {smp_* afe_adc_* afe_phase_* rxclk}
   north {txclk pclk rx_* tx_* apb_* rst_* test_* scan_*}
+  spare_cells {sg13g2_nand2_1 100 sg13g2_nor2_1 100 sg13g2_inv_2 100 sg13g2_buf_2 50 sg13g2_mux2_1 50
+    sg13g2_xor2_1 50 sg13g2_a21oi_1 50 sg13g2_o21ai_1 50 sg13g2_sdfrbp_1 90 sg13g2_tielo 200}
+  spare_coverage 200.0
 }
 array set target $targets($design)
 
@@ -320,9 +326,106 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 }
-set flops [llength [lsearch -all -inline [lmap inst [$block getInsts] { is_scan_flop $inst }] 1]]
-expect {$chained == $flops} "every scan flop on a chain ($chained of $flops)"
+# Spare flops are scan flops kept off the chains on purpose
+set flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr flops
+  }
+}
+expect {$chained == $flops} "every scan flop on a chain ($chained of $flops, $spare_flops spare flops left out)"
 expect {$ends_ok} "no chain ends on a synchronizer's first stage"
+
+# SPARES
+# Each group stands at the centre of its cells. The rows are sampled every 5 um, one
+# line a row, outside the soft keep-outs, which hold only tree and repair buffers.
+expect {$spare_coverage == $target(spare_coverage)} "spares planned within $target(spare_coverage) um ($spare_coverage)"
+set spare_counts [dict create]
+set spare_groups [dict create]
+set unparsed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_([gu][0-9]+)_} $name -> group]} {
+    lappend unparsed $name
+    continue
+  }
+  dict incr spare_counts [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  dict lappend spare_groups $group [list [$box xCenter] [$box yCenter]]
+}
+expect {[llength $unparsed] == 0} "every spare name gives its group [lrange $unparsed 0 5]"
+set grid_groups [llength [lsearch -all [dict keys $spare_groups] g*]]
+expect {[dict size $spare_groups] > 0} \
+  "spare groups found ([dict size $spare_groups], $grid_groups on the grid, [expr {[dict size $spare_groups] - $grid_groups}] by unit)"
+foreach {master minimum} $target(spare_cells) {
+  set count [expr {[dict exists $spare_counts $master] ? [dict get $spare_counts $master] : 0}]
+  expect {$count >= $minimum} "$count spare $master, at least $minimum"
+}
+set others [lmap master [dict keys $spare_counts] { expr {[dict exists $target(spare_cells) $master] ? "" : $master} }]
+expect {[string trim [join $others]] eq ""} "no spare of another master [string trim [join $others]]"
+
+set centres {}
+dict for {group points} $spare_groups {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  lappend centres [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc nearest_group {centres x y} {
+  set best inf
+  foreach {cx cy} $centres {
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc sample_coverage {centres step} {
+  set block [ord::get_db_block]
+  set keepouts [lmap blockage [$block getBlockages] { $blockage getBBox }]
+  set samples 0
+  set worst -1
+  set where {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+      set kept 1
+      foreach keepout $keepouts {
+        if {$x >= [$keepout xMin] && $x <= [$keepout xMax] && $y >= [$keepout yMin] && $y <= [$keepout yMax]} {
+          set kept 0
+          break
+        }
+      }
+      if {!$kept} continue
+      incr samples
+      set distance [nearest_group $centres $x $y]
+      if {$distance > $worst} {
+        set worst $distance
+        set where [list $x $y]
+      }
+    }
+  }
+  list $samples $worst $where
+}
+
+if {[llength $centres]} {
+  lassign [sample_coverage $centres [dbu 5.0]] samples worst where
+} else {
+  lassign {0 -1 {0 0}} samples worst where
+}
+puts [format "check: spares: %d groups, %d samples, worst distance %.1f um at %.1f %.1f" \
+  [dict size $spare_groups] $samples [microns $worst] [microns [lindex $where 0]] [microns [lindex $where 1]]]
+expect {$samples > 0 && $worst >= 0 && $worst <= [dbu $target(spare_coverage)]} \
+  [format "every point of the rows within %.1f um of a spare group (worst %.1f um at %.1f %.1f)" \
+    $target(spare_coverage) [microns $worst] [microns [lindex $where 0]] [microns [lindex $where 1]]]
 
 puts "check: $failures failures"
 if {$failures} {

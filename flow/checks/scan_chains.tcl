@@ -131,13 +131,18 @@ for {set chain 0} {$chain < $::env(PORTS)} {incr chain} {
 close $channel
 
 # FLOPS OFF THE CHAINS
+# Spare flops are scan flops kept off the chains on purpose, so they are counted apart
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[regexp {(^|/)spare_[^/]*$} [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
-puts "scan: $scan_flops scan flops in the design, $chained on the chains"
+puts "scan: $scan_flops scan flops in the design, $chained on the chains, $spare_flops spare flops left out"
 if {$failures == 0 && $chained != $scan_flops} {
   puts "scan: FAIL [expr {$scan_flops - $chained}] scan flops are on no chain"
   incr failures

@@ -51,3 +51,20 @@ set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
 # PLACEMENT
 set place_density 0.60
 set place_routability_driven 0
+
+# Spare cells for metal-only fixes go in after the scan stitch. Every group holds the
+# gates below. Flops go only into the groups at the registers of the units that fixes
+# touch most, one group for each 300 of a unit's registers, since a flop in every
+# group would take the placed utilization past 0.60.
+set spare_gates {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1}
+set spare_grid_flops 0
+set spare_unit_flops 4
+set spare_units {u_lms u_canceller u_config}
+set spare_unit_registers 300
+# One group per tile of at most 100 um a side (11 x 9 tiles of 93.1 x 98.3 um) leaves
+# every point of the rows within 96 um of a group's centre, Manhattan, which bounds the
+# new wire of a metal fix. The floorplan check allows 110 um, since the legalizer
+# spreads a group's cells up to 22 um from its centre.
+set spare_pitch 100.0
+set spare_coverage 110.0

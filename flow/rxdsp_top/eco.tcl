@@ -9,10 +9,6 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set protect_block_pins 1
 
-# SPARES
-set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_1}
-set spare_pitch 200.0
-
 # REPAIR
 # The rxclk reset reaches from the centre slice to the band's ends. With the default
 # wire length the repair strung 45 small buffers about 90 um apart along it, and the

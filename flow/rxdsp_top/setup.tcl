@@ -63,6 +63,22 @@ set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
 # PLACEMENT
 set place_density 0.60
 
+# Spare cells for metal-only fixes go in after the scan stitch. Every group holds the
+# gates below and a flop, and the groups at the registers of the units that fixes touch
+# most hold four, one group for each 300 of a unit's registers.
+set spare_gates {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_mux2_1 1
+  sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1}
+set spare_grid_flops 1
+set spare_unit_flops 4
+set spare_units {u_apb u_error_return_? u_dfe_?}
+set spare_unit_registers 300
+# The tiles of at most 200 um a side come out at 191.8 x 175.8 um. The band (162.54 um)
+# then takes one line of groups near its middle and the port strip one line in its
+# lower row, while the channels are keep-outs and take none. A corner of the band lies
+# 185 um from a group's centre, Manhattan, which bounds the new wire of a metal fix.
+set spare_pitch 200.0
+set spare_coverage 200.0
+
 # Each lane's skew FIFO write pointer enters its synchronizer right above the lane's
 # pins, so that the six Gray bits take like wires of a few microns. Placed in the
 # centre slice with the rest of the alignment, single bits of the far lanes came out
