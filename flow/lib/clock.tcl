@@ -30,6 +30,21 @@ proc place_clock_muxes {} {
   }
 }
 
+# The tree builder sized the top's rxclk and txclk muxes down to mux2_1. The rxclk
+# mux's wire to the tree's root then read 0.7 ns later on extracted wires than on the
+# estimates that the test clock was balanced on, and shift hold into u_config_rxclk
+# missed by 0.215 ns at slow. The muxes are held but for the balancing steps, which put
+# delay cells at their pins.
+proc hold_clock_muxes {held} {
+  foreach {clock pattern} $::clock_roots {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch $held
+      }
+    }
+  }
+}
+
 # Buffers between a port and the pins that it feeds are taken out again
 proc unbuffer_port {port} {
   set root [port_net $port]

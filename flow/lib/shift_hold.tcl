@@ -18,10 +18,15 @@ proc shift_end_class {name} {
   return data
 }
 
-# The launching register's early clock arrival, or the arrival at an input port
+# The launching register's early clock arrival, or the arrival at an input port or at
+# a block's output pin, whose clock lies inside the block
 proc launch_arrival {end scene} {
   set first [get_property [lindex [get_property $end points] 0] pin]
-  set clocks [get_pins -quiet -of_objects [get_cells -quiet -of_objects $first] -filter "is_register_clock"]
+  set cell [get_cells -quiet -of_objects $first]
+  set clocks {}
+  if {[llength $cell] && [get_property $cell ref_name] ni $::macro_masters} {
+    set clocks [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+  }
   if {![llength $clocks]} {
     return [get_property [lindex [get_property $end points] 0] arrival]
   }
@@ -113,5 +118,21 @@ proc report_hold_cells {tag} {
   }
   foreach class [concat $::shift_end_classes mixed] {
     puts [format "%s: hold cells %-13s %5d  %9.1f um2" $tag $class $cells($class) $area($class)]
+  }
+}
+
+# The output ports' hold margins of the routed repair (eco_output_hold_margins), as
+# minimum output delays at the mean test clock arrival, which the shift SDC read last
+# does not carry
+proc output_hold_margins {} {
+  if {![info exists ::eco_output_hold_margins]} {
+    return
+  }
+  set reference [at_mean_arrival $::test_clock_port]
+  foreach {pattern margin} $::eco_output_hold_margins {
+    set ports [lsearch -all -inline -exact -not [lmap port [get_ports $pattern] {
+      expr {[get_property $port direction] eq "output" ? $port : ""}
+    }] ""]
+    set_output_delay {*}$reference -min [expr {-$margin}] $ports
   }
 }

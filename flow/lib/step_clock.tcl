@@ -13,6 +13,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # ENTRY
 place_clock_muxes
+hold_clock_muxes 1
 detailed_placement
 
 # TREE
@@ -36,7 +37,9 @@ estimate_parasitics -placement
 if {[info exists sram_clock_advance]} {
   advance_macro_clocks slow
 }
+hold_clock_muxes 0
 balance_test_clock slow
+hold_clock_muxes 1
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.

@@ -65,18 +65,15 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
     if {[info exists test_clock_port] && [llength [macro_insts]]} {
+      hold_clock_muxes 0
       balance_test_clock_routed slow
+      hold_clock_muxes 1
     }
     puts "eco: shift hold before repair [format %.3f [worst_slack -min]] ns"
     report_shift_hold eco_before fast 0.2
     report_shift_hold eco_before fast 0.0
     report_shift_hold eco_before slow 0.0
-    if {[info exists eco_output_hold_margins]} {
-      set reference [at_mean_arrival $test_clock_port]
-      foreach {ports margin} $eco_output_hold_margins {
-        set_output_delay {*}$reference -min [expr {-$margin}] [get_ports $ports]
-      }
-    }
+    output_hold_margins
     repair_timing -hold -hold_margin $eco_shift_hold_margin -hold_missed_only
     puts "eco: shift hold after repair [format %.3f [worst_slack -min]] ns"
     report_shift_hold eco_after fast 0.0
@@ -92,6 +89,30 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
     read_sdc $shift_sdc
     report_shift_hold eco_extracted fast 0.05
     report_shift_hold eco_extracted slow 0.05
+
+    # SHIFT HOLD ON EXTRACTED WIRES
+    # The repair above judged hold on global-route wires. On extracted ones the
+    # functional data pins that shift times, fed by the APB inputs and the lanes'
+    # status pins, read up to 0.03 ns earlier and missed. The ends that miss now are
+    # mended once more on these wires, with the same margins, and routed again.
+    output_hold_margins
+    if {[worst_slack -min] < $eco_shift_hold_margin} {
+      set added [llength [$block getInsts]]
+      global_route -start_incremental
+      repair_timing -hold -hold_margin $eco_shift_hold_margin -hold_missed_only
+      detailed_placement
+      global_route -end_incremental
+      detailed_route -output_drc $results/11_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+      repair_antennas $antenna_cell -ratio_margin $antenna_margin
+      check_antennas -report_file $results/11_eco.antenna.rpt
+      puts "eco: [expr {[llength [$block getInsts]] - $added}] cells added on extracted wires"
+      read_extracted $repair_corners
+      read_sdc $shift_sdc
+      report_shift_hold eco_rerouted fast 0.05
+      report_shift_hold eco_rerouted slow 0.05
+    } else {
+      puts "eco: no shift hold end misses on extracted wires"
+    }
   }
 } else {
   puts "eco: nothing to mend"
