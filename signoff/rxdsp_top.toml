@@ -47,7 +47,7 @@ reason = "the scan chains are stitched after global placement, and scan_en is lo
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain to the next"
+reason = "lockup latches where a scan chain passes from one clock domain, or one clock gate's branch, to the next"
 
 [[allow]]
 what = "constant_output"

@@ -104,6 +104,29 @@ proc clock_source {net} {
   return ""
 }
 
+# The clock gate behind a flop's clock pin, or "" for a free branch
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 proc is_scan_flop {inst} {
   expr {[[$inst getMaster] getName] in [array get ::scan_twin]}
 }
@@ -259,6 +282,7 @@ proc scan_stitch {} {
 
   # Domains in the configured order, each in serpentine or nearest-neighbour order
   set method [expr {[info exists ::scan_order] ? $::scan_order : "serpentine"}]
+  set gated [expr {[info exists ::scan_gate_lockups] && $::scan_gate_lockups}]
   set ordered {}
   set from ""
   foreach domain $::scan_domain_order {
@@ -269,18 +293,47 @@ proc scan_stitch {} {
       }
     }
     puts "scan: domain $domain has [llength $members] flops"
-    if {$method eq "nearest"} {
-      set members [nearest_order $members $band $from]
-    } elseif {$method eq "serpentine"} {
-      set members [serpentine $members $band]
-    } else {
-      error "scan: unknown order $method"
-    }
+
+    # Flops behind one clock gate follow each other, and the gates come in the order of
+    # their nearest flops, so that a lockup latch stands at each change of gate.
+    set branches [dict create]
     foreach inst $members {
-      lappend ordered [list $domain $inst]
+      set gate [expr {$gated ? [clock_gate_of [[$inst findITerm CLK] getNet]] : ""}]
+      dict lappend branches $gate $inst
     }
-    if {[llength $members]} {
-      set from [[lindex $members end] getLocation]
+    if {$gated} {
+      puts "scan: domain $domain has [dict size $branches] clock branches"
+    }
+    while {[dict size $branches]} {
+      if {$from eq ""} {
+        set gate [lindex [dict keys $branches] 0]
+      } else {
+        lassign $from fx fy
+        set best_distance inf
+        dict for {key insts} $branches {
+          foreach inst $insts {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set gate $key
+            }
+          }
+        }
+      }
+      set branch [dict get $branches $gate]
+      dict unset branches $gate
+      if {$method eq "nearest"} {
+        set branch [nearest_order $branch $band $from]
+      } elseif {$method eq "serpentine"} {
+        set branch [serpentine $branch $band]
+      } else {
+        error "scan: unknown order $method"
+      }
+      foreach inst $branch {
+        lappend ordered [list "$domain $gate" $inst]
+      }
+      set from [[lindex $branch end] getLocation]
     }
   }
   set length 0
@@ -299,7 +352,7 @@ proc scan_stitch {} {
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
-    # The last flop of the chain drives the port, and the last flop of a domain drives a
+    # The last flop of the chain drives the port, and the last flop of a branch drives a
     # lockup latch, so neither may be a synchronizer's first stage
     for {set last 0} {$last < [llength $members]} {incr last} {
       set domain [lindex $members $last 0]

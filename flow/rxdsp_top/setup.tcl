@@ -58,6 +58,15 @@ set scan_band 20.0
 # band, with hops of up to 4.1 mm from flop to flop and 176 mm in all after global
 # placement; the nearest-neighbour order takes about half of that.
 set scan_order nearest
+# With 1 the stitch keeps each clock gate's flops together and puts a lockup latch at
+# each change of gate. With spare flops in the band, a hop from u_timing_recovery_c's
+# free leaves into the configuration receiver's gated branch met the test clock 0.30 ns
+# later and missed shift hold by 0.009 ns, and 16 hold cells went onto such hops. The
+# cause was the rxclk mux, which the tree builder had sized down (hold_clock_muxes).
+# With the mux held, no scan data pin of the top comes within 0.05 ns of a shift hold
+# miss on extracted wires and none takes a hold cell, so the gate order, which took 12
+# lockup latches, is left off.
+set scan_gate_lockups 0
 set sync_first_stages {*u_sync_*sync_stage1* *u_rst_sync_*sync_stage1*}
 
 # PLACEMENT
