@@ -95,10 +95,12 @@ set_false_path -hold -from $fifo_entries -to [get_clocks rxclk]
 # With scan_en held low the scan data pins carry nothing, so paths into them,
 # across clocks too, are only bounded here with hold cut, and shift mode times
 # them. The bench asserts that scan_en stays low in every functional run. The
-# last flop of each chain drives scan_out, which is bounded like any
-# asynchronous pin.
+# last flop of each chain drives scan_out. The top bounds its own scan_out
+# ports at 4.0 ns from the lane's clock pin, which takes in the lane's clock
+# insertion (2.05 ns at the slow corner) and the top's output buffer (0.2 ns),
+# so the lane's share from its last flop is bounded at 1.5 ns.
 set scan_data [get_pins -hierarchical */SCD]
 set_max_delay 4.0 -ignore_clock_latency -to $scan_data
 set_false_path -hold -to $scan_data
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 4.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay 1.5 -ignore_clock_latency -to [get_ports scan_out*]
