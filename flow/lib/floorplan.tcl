@@ -182,3 +182,43 @@ proc place_beside_pins {pairs} {
   }
   return $placed
 }
+
+# buffer_ports leaves out an input whose net already drives a buffer, as the repair in
+# timing-driven global placement can leave it, and the setup repair after placement
+# may then take such a buffer out and join its loads to the port. Where the net of a
+# switching input (no clock, no constant) drives logic, the port gets a buffer of its
+# own at its pin, in front of every load. Returns the new buffers.
+proc buffer_rebuffered_inputs {cell} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inserted {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]] ne "X"} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        incr logic
+      }
+    }
+    if {!$logic} continue
+    set box [$bterm getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set label [regsub -all {[^A-Za-z0-9_]} $name _]
+    lappend inserted [insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+      -buffer_name input_$label -net_name input_$label]
+    puts "place: port buffer for $name, whose net drove $logic pins of logic"
+  }
+  puts "place: [llength $inserted] inputs buffered again"
+  return $inserted
+}

@@ -33,6 +33,10 @@ repair_design {*}[repair_design_options]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+set again [buffer_rebuffered_inputs sg13g2_buf_2]
+if {[info exists keep_port_buffers] && $keep_port_buffers && [llength $again]} {
+  set_dont_touch $again
+}
 detailed_placement
 optimize_mirroring
 global_connect

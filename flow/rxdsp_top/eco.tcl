@@ -13,7 +13,10 @@ set protect_block_pins 1
 # The rxclk reset reaches from the centre slice to the band's ends. With the default
 # wire length the repair strung 45 small buffers about 90 um apart along it, and the
 # recovery check at the far DFE registers missed by 0.7 ns on placement estimates.
-set setup_margin 0.0
+# With the spare groups at the DFE registers, the DFE's update paths took long repeater
+# chains and met by -0.17 ns after routing with no margin here, which the routed
+# repair can't mend, so placement and global route repair keep 0.2 ns in hand.
+set setup_margin 0.2
 set max_wire_length 600
 
 # Repeaters of the smallest buffer and inverter left long nets with slews near 1 ns, which sign-off's
@@ -56,7 +59,10 @@ set eco_shift_hold_margin 0.0
 # reference pin then shares no clock path with the launching register: an output that
 # met shift hold by 0.161 ns here met by 0.030 ns there. With 0.2 ns in hand on the
 # repair's wires, rx_dec_d[1] missed flat hold by 0.002 ns, so the outputs keep 0.3 ns.
-# The scan outputs are bounded at 4.0 ns in func as well, and at 0.3 ns their hold cells
-# broke that bound by 0.004 ns, while at 0.2 ns they met flat hold with more than
-# 0.03 ns, so they keep 0.2 ns. Later entries win.
-set eco_output_hold_margins {* 0.3 scan_out* 0.2}
+# The scan outputs of the lanes' chains (scan_out[0] to [15]) are bounded at 4.0 ns in
+# func as well, through the lane's view, and at 0.3 ns their hold cells broke that
+# bound by 0.004 ns, while at 0.2 ns they met flat hold with more than 0.03 ns, so
+# they keep 0.2 ns. The top's own chains end at scan_out[16] to [19], from registers
+# whose test clock arrives with the top's, and at 0.2 ns scan_out[19] missed flat hold
+# by 0.018 ns, so they keep 0.3 ns like the other outputs. Later entries win.
+set eco_output_hold_margins {* 0.3 scan_out* 0.2 {scan_out[16] scan_out[17] scan_out[18] scan_out[19]} 0.3}
