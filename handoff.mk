@@ -9,9 +9,9 @@ HANDOFF_MODES := func shift
 HANDOFF_COMMIT := $(or $(shell git describe --always --dirty --abbrev=12 2>/dev/null),unknown)
 
 # RELEASE
-# Main builds release 2.0. Releases 1.0 and 1.1 are built from clones of their own
+# Main builds release 2.1. Releases 1.0, 1.1 and 2.0 are built from clones of their own
 # commits (README, Releases).
-RELEASE := 2.0
+RELEASE := 2.1
 HANDOFF_TOP_DIR := $(TOP)
 HANDOFF_TOP_RUN := rxdsp_top
 HANDOFF_LAYOUT := release $(RELEASE): rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
