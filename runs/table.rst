@@ -60,4 +60,10 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 027  top    sign-off    +0.062    0.000   +0.053  n/a       0      496,503     SIGNOFF PASS, 142.53 mW, --release
 028  top    sign-off    +0.062    0.000   +0.053  n/a       n/a    496,503     shift hold by class, 2.0 measured
 028  top    sign-off    +0.067    0.000   +0.034  n/a       n/a    482,373     run 4 kept: 262 routed repair cells
+029  lane   placement   n/a       n/a     n/a     n/a       n/a    372,865     run 3: util 0.602, check-lane fails
+029  top    routed      n/a       n/a     -0.025  n/a       n/a    n/a         run 3: shift hold fast, extracted
+029  both   sign-off    +0.131    0.000   -0.001  n/a       n/a    n/a         run 4: lane hold, top port buffer
+029  top    sign-off    +0.048    0.000   +0.027  n/a       n/a    n/a         run 5: flat shift hold -0.018
+029  top    sign-off    +0.048    0.000   +0.027  n/a       n/a    499,360     run 6 kept: 586 hold cells at top
+029  lane   sign-off    +0.288    0.000   +0.001  n/a       n/a    378,450     run 6 kept: 971 spare cells
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
