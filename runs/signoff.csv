@@ -18,19 +18,19 @@ rxdsp_lane,bench_slew_forward_slips_d,56
 rxdsp_lane,bench_slew_latency_end_cycles,38
 rxdsp_lane,bench_slew_latency_start_cycles,38
 rxdsp_lane,bench_throughput_mbps,1000
-rxdsp_lane,cell_area_um2,370310
+rxdsp_lane,cell_area_um2,378446
 rxdsp_lane,core_area_um2,901737
 rxdsp_lane,die_area_um2,906456
 rxdsp_lane,excepted_endpoints,5446
 rxdsp_lane,exceptions,19
-rxdsp_lane,hold_slack_ns,0.022496
-rxdsp_lane,max_delays_ns,7
+rxdsp_lane,hold_slack_ns,0.001443
+rxdsp_lane,max_delays_ns,8.5
 rxdsp_lane,period_ns,8
-rxdsp_lane,power_mw,29.8475
-rxdsp_lane,setup_slack_ns,0.293005
+rxdsp_lane,power_mw,29.7655
+rxdsp_lane,setup_slack_ns,0.288443
 rxdsp_lane,synth_cells,20839
 rxdsp_lane,timed_endpoints,13245
-rxdsp_lane,wire_length_um,956204
+rxdsp_lane,wire_length_um,958859
 rxdsp_top,bench_slew_backward_slips_a,6
 rxdsp_top,bench_slew_backward_slips_b,3
 rxdsp_top,bench_slew_backward_slips_c,1
@@ -50,19 +50,19 @@ rxdsp_top,bench_slew_forward_slips_d,56
 rxdsp_top,bench_slew_latency_end_cycles,38
 rxdsp_top,bench_slew_latency_start_cycles,38
 rxdsp_top,bench_throughput_mbps,1000
-rxdsp_top,cell_area_um2,496503
+rxdsp_top,cell_area_um2,499361
 rxdsp_top,core_area_um2,4.44965e+06
 rxdsp_top,die_area_um2,4.44965e+06
 rxdsp_top,excepted_endpoints,7466
 rxdsp_top,exceptions,25
-rxdsp_top,hold_slack_ns,0.053377
+rxdsp_top,hold_slack_ns,0.026763
 rxdsp_top,max_delays_ns,7.4
 rxdsp_top,period_ns,8
-rxdsp_top,power_mw,142.529
-rxdsp_top,setup_slack_ns,0.061807
-rxdsp_top,synth_cells,25646
+rxdsp_top,power_mw,142.894
+rxdsp_top,setup_slack_ns,0.048147
+rxdsp_top,synth_cells,25576
 rxdsp_top,timed_endpoints,17711
-rxdsp_top,wire_length_um,1.79172e+06
+rxdsp_top,wire_length_um,1.8269e+06
 rxdsp_top_eco1,bench_slew_backward_slips_a,6
 rxdsp_top_eco1,bench_slew_backward_slips_b,3
 rxdsp_top_eco1,bench_slew_backward_slips_c,1
