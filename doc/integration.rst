@@ -9,6 +9,52 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
+Release 2.1 is release 2.0's RTL (frozen at a77db2b), function, registers,
+outline and pins, laid out again so that later fixes can be made in metal
+alone. For the integrator this means:
+
+* New base layers at both levels: every mask changes, since both levels were
+  placed and routed again, with spare cells added (runs 029 and 030).
+* The same pins and outline: ``make compare-views`` against release 2.0's
+  hand-off, built from a clone of 33371b8, finds 0 differences at both
+  levels (run 030).
+* New timing views, netlists, SPEF and stand-alone SDC, written from the new
+  layouts. The lane's functional constraints bound its scan outputs at 1.5 ns
+  from the last flop of each chain (4.0 ns before), the lane's share of the
+  top's 4.0 ns bound on ``scan_out``.
+* Spare cells, for a metal-only change (section Spare cells below).
+* The top's shift hold repair now takes per class of end what its cause
+  needs: 586 hold cells at the top in place of 2,042 (run 029).
+* Sign-off of release 2.1 (run 030, ``make signoff`` in a clean clone of
+  d083327): power 29.77 mW a lane and 142.89 mW for the block at the typical
+  corner; slack lane +0.288 / +0.001 ns, top +0.048 / +0.027 ns (setup /
+  hold, worst of both modes and three corners); IR drop 0.072 % and 0.091 %;
+  clock insertion at slow rxclk 3.763 ns, txclk 2.932 ns, smp 2.194 ns. The
+  sections below keep release 2.0's figures (run 027) where they were not
+  measured again; the top's figures rest on the lane's abstract and are
+  estimates.
+
+Spare cells
+-----------
+
+Spare groups are placed after the scan stitch and named
+``spare_<group>_<kind>_<n>`` (such as ``spare_g0000_a21oi_0``), so that a script finds them by name. Each
+group holds nand2, nor2, inv_2, buf_2, mux2, xor2, a21oi and o21ai (at the
+top two each of nand2, nor2 and inv_2), with every input on a tie-low cell
+and every output on a net of its own. Grid groups stand at each tile of 100
+um in the lane (85 groups, every point of the rows within 95.7 um of one) and
+of 200 um at the top (58 groups, within 184.8 um). Groups with four spare
+scan flops (``sg13g2_sdfrbp_1``) stand at the registers of the units that
+fixes touch most: in the lane u_lms, u_canceller and u_config (24 flops), at
+the top u_apb, the error returns and the DFEs (100 flops, with one more in
+each grid group). A spare flop is off the scan chains, its CLK is on the root
+net of its domain's clock tree (so the tree balances it), and its D, SCE, SCD
+and RESET_B are tied low: a metal fix joins D and, where needed, RESET_B to
+its new logic and the domain's reset. Gates and ties are dont_touch; the
+sign-off's structure and equivalence checks pass with the spares in and
+list no exception for them (run 030).
+Figures by master and the mix's limits are in run 029.
+
 Release 2.0 is the next spin of the block, made for power. ECO 1 of release
 1.1 is folded into the RTL (commit 8014451), registers that hold in most
 cycles are behind clock gates, and the clock trees of both levels are built

@@ -66,4 +66,6 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 029  top    sign-off    +0.048    0.000   +0.027  n/a       n/a    n/a         run 5: flat shift hold -0.018
 029  top    sign-off    +0.048    0.000   +0.027  n/a       n/a    499,360     run 6 kept: 586 hold cells at top
 029  lane   sign-off    +0.288    0.000   +0.001  n/a       n/a    378,450     run 6 kept: 971 spare cells
+030  lane   sign-off    +0.288    0.000   +0.001  n/a       0      378,450     SIGNOFF PASS, 29.77 mW, --release
+030  top    sign-off    +0.048    0.000   +0.027  n/a       0      499,360     SIGNOFF PASS, 142.89 mW, --release
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
