@@ -1,5 +1,5 @@
 Spare cells and the shift hold repair at both levels: decision runs
-==================================================================
+===================================================================
 
 Release 2.0's RTL (frozen at a77db2b), outline and pins, laid out again with
 spare cells at both levels (commit cb42cf3) and the shift hold repair by
@@ -17,29 +17,29 @@ Spare cells
 -----------
 
 Placed after the scan stitch by ``flow/lib/spares.tcl``, named
-``spare_<group>_<master>_<n>``, gates and ties dont_touch, inputs on tie-low
+``spare_<group>_<kind>_<n>`` (such as ``spare_g0000_a21oi_0``), gates and ties dont_touch, inputs on tie-low
 cells, outputs on nets of their own; spare flops (``sg13g2_sdfrbp_1``) are
 off the chains, with SCE, SCD, D and RESET_B tied low and CLK on the root
 net of their domain's tree, so that the tree builder balances them like any
 sink. Working build of 36b9b72 (the layout of release 2.1):
 
-==============================  ===================  ======================
-Master                          Lane (each)          Top
-==============================  ===================  ======================
-sg13g2_nand2_1                  85                   116
-sg13g2_nor2_1                   85                   116
-sg13g2_inv_2                    85                   116
-sg13g2_buf_2                    85                   58
-sg13g2_mux2_1                   85                   58
-sg13g2_xor2_1                   85                   58
-sg13g2_a21oi_1                  85                   58
-sg13g2_o21ai_1                  85                   58
-sg13g2_sdfrbp_1                 24                   100
-sg13g2_tielo                    267                  246
-Groups                          85 (79 grid, 6 unit) 58 (44 grid, 14 unit)
-Cells, area                     971, 10,533 um2      984, 14,678 um2
-Worst distance to a group       95.7 um (of 110)     184.8 um (of 200)
-==============================  ===================  ======================
+==============================  ======================  ======================
+Master                          Lane (each)             Top
+==============================  ======================  ======================
+sg13g2_nand2_1                  85                      116
+sg13g2_nor2_1                   85                      116
+sg13g2_inv_2                    85                      116
+sg13g2_buf_2                    85                      58
+sg13g2_mux2_1                   85                      58
+sg13g2_xor2_1                   85                      58
+sg13g2_a21oi_1                  85                      58
+sg13g2_o21ai_1                  85                      58
+sg13g2_sdfrbp_1                 24                      100
+sg13g2_tielo                    267                     246
+Groups                          85 (79 grid, 6 unit)    58 (44 grid, 14 unit)
+Cells, area                     971, 10,533 um2         984, 14,678 um2
+Worst distance to a group       95.7 um (of 110)        184.8 um (of 200)
+==============================  ======================  ======================
 
 Grid: lane 11 x 9 tiles of 93.1 x 98.3 um (tiles under the SRAM column
 dropped), top 22 x 6 tiles of 191.8 x 175.8 um over the band and channels.
@@ -80,9 +80,9 @@ Decision runs
                                             0.602 against 0.60: check-lane fails
 4    lane scan outputs bounded at 1.5 ns    lane utilization 0.597, lane scan_out slack     7ca1828,
      in place of the smallest-buffer ban;   +0.31 ns of 1.5; top scan_out[6] +0.17 ns;      c6fcb0d
-     a second routed shift repair on        second pass resized 6 output drivers; sign-off:
+     a second routed shift repair on        second pass resized 6 output drivers.
      extracted wires                        top +0.131 / +0.018 ns but electrical fails
-                                            (rst_rxclk_n meets logic
+                                            electrical fails (rst_rxclk_n meets logic
                                             without a port buffer), lane hold -0.001 ns
                                             (tx_sym[1] to u_tx_store.row_input[1], shift,
                                             fast)
