@@ -47,6 +47,23 @@ to 19 through the top. ``test_mode`` is held high through a scan test and
 low in functional use. In functional use ``scan_en`` is low and ``scan_out``
 is don't-care.
 
+The south pins carry the coding of the AFE revision that the release is made
+for (*Opunake-RXDSP specification*, section Releases and AFE revisions):
+
+===============  ========================  ==================================
+Port             Release 2.1 (revision A)  Release 2.2 (revision B)
+===============  ========================  ==================================
+``afe_adc_p``    two's complement          offset binary, the two's complement
+                                           word with bit 9 inverted (0x000
+                                           most negative, 0x200 zero)
+``afe_phase_p``  two's complement, 0 in    offset binary, the phase code with
+                 reset                     bit 6 inverted, 0x40 in reset
+===============  ========================  ==================================
+
+``afe_phase_p`` holds its reset value while the lane's rxclk domain is in
+reset and until timing recovery first moves the code. In both releases this
+value is the AFE's centre code.
+
 Ports of rxdsp_lane
 -------------------
 
@@ -87,7 +104,8 @@ Port                Dir  Width  Clock     Function
 it (for lane b: b, c, d, a). ``cfg_data`` bits 23:0 have the layout of
 ``LANE_CFG_p``, and bits 27:24 carry a status clear mask (below).
 ``lane_status`` bit 0 is a late error, bit 1 an out-of-sequence error, bit 2
-a slip seen (all smp), bit 3 the store wrapped (txclk).
+a slip seen (all smp), bit 3 the store wrapped (txclk). ``afe_adc`` and
+``afe_phase`` have the coding of the top's south pins in each release.
 
 Registers
 ---------
@@ -174,6 +192,11 @@ sets it, by where the lane's edge falls in the pclk cycle.
 
 Reads of write-only bits and of unused addresses return zero. Writes to
 unused addresses are ignored. Neither sets ``apb_pslverr``.
+
+From release 2.2 a write to ID completes with ``apb_pslverr`` high and
+changes nothing. Release 2.1 ignores it without an error. A read of ID is the
+same in both releases. Apart from the write to ID, only an access to a domain
+in reset sets ``apb_pslverr`` (below).
 
 Configuration transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,9 +286,11 @@ accesses to a domain in reset err.
 
 ``rst_rxclk_n``
     Alignment, DFE, timing recovery (phase code 0), error return, output
-    and every lane's FIFO read register and phase output reset. STATUS bit 8 is
-    set and alignment restarts when the reset ends. The lanes ignore the
-    error return while rxclk is in reset and keep their coefficients.
+    and every lane's FIFO read register and phase output reset, so
+    ``afe_phase_p`` reads its reset value (section Ports of rxdsp_top).
+    STATUS bit 8 is set and alignment restarts when the reset ends. The lanes
+    ignore the error return while rxclk is in reset and keep their
+    coefficients.
 
 ``rst_txclk_n``
     The transmit input registers and every lane's write pointer clear. Rows

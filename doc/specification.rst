@@ -34,6 +34,18 @@ lane RTL to 16, the accepted value that comes nearest the planned lane size
 pair: the top rotates the transmit symbol bus so that the lane's own pair is
 always in bits 2:0.
 
+Releases and AFE revisions
+--------------------------
+
+Each release is made for one revision of the port's AFE. Release 2.1 pairs
+with AFE revision A and release 2.2 with AFE revision B. The two releases
+differ only at the south pins, where the ADC words and phase codes follow the
+AFE's coding, and in the response to a write of ID. The codings and the
+register rule are given in *Opunake-RXDSP interface*, sections Ports of
+rxdsp_top and Registers. A release must be used with its own AFE revision,
+because with the other one every ADC word and phase code would cross the
+pins with its sign bit inverted.
+
 Clocks and modes
 ----------------
 
@@ -76,7 +88,9 @@ interface document.
 Data flow in a lane
 -------------------
 
-A lane handles one pair. All arithmetic is two's complement.
+A lane handles one pair. All arithmetic is two's complement. In release 2.2
+the lane converts the offset binary words of its south pins to and from two's
+complement at the pins (below).
 
 ==================  ======  ==================================================
 Unit                Clock   Function
@@ -183,16 +197,19 @@ place.
 Sample timing
 ~~~~~~~~~~~~~
 
-Let ``a(k)`` be the ADC word captured at smp edge ``k``. It is delayed in
-the lane so that it meets the direct row ``R = r_(k+5)`` as its tap 0. A
-symbol reaches row ``R`` about 5 sample periods before the edge at which
-``r`` selects it (top and lane input registers, the write, two synchronizer
-flops and the read gap of 3), so tap 0 carries the row that crossed the top's
-``tx_sym`` port within about one symbol of the capture of ``a(k)``. The direct
-taps so cover an echo that reaches ``afe_adc`` 0 to ``ECHO_DIRECT_TAPS - 1``
-symbols after its symbol crossed ``tx_sym``, plus or minus one symbol of slip
-band, and window ``q`` covers ``D_q`` to ``D_q + 7`` symbols. The strong
-hybrid echo, which returns within a symbol, falls on tap 0 or 1.
+Let ``a(k)`` be the ADC word captured at smp edge ``k``, as a two's complement
+value. The capture register converts the word of release 2.2, so ``a(k)`` and
+all that follows from it are the same in both releases, and the register
+resets to 0 in both. ``a(k)`` is delayed in the lane so that it meets the
+direct row ``R = r_(k+5)`` as its tap 0. A symbol reaches row ``R`` about 5
+sample periods before the edge at which ``r`` selects it (top and lane input
+registers, the write, two synchronizer flops and the read gap of 3), so tap 0
+carries the row that crossed the top's ``tx_sym`` port within about one symbol
+of the capture of ``a(k)``. The direct taps so cover an echo that reaches
+``afe_adc`` 0 to ``ECHO_DIRECT_TAPS - 1`` symbols after its symbol crossed
+``tx_sym``, plus or minus one symbol of slip band, and window ``q`` covers
+``D_q`` to ``D_q + 7`` symbols. The strong hybrid echo, which returns within a
+symbol, falls on tap 0 or 1.
 
 The first delay chosen met ``r_(k+8)``. The testbench showed that an echo
 returning within one symbol then converged on tap 3, so three taps modelled
@@ -380,7 +397,9 @@ updates two 16-bit registers, wrapping:
    phase    += (ted << kp) + (integral >>> 6)
 
 ``kp`` and ``ki`` are the fields of ``TIMING_LOOP``; ``integral`` is the old
-value. The phase code to the AFE is ``phase[15:9]``.
+value. The phase code to the AFE is ``phase[15:9]``. Release 2.2 converts it
+to offset binary between the ``lane_phase_out`` register and the pins, which
+adds no register to the loop.
 
 The path from the read pointer to the phase code at the pin takes these
 rxclk edges:
@@ -398,7 +417,8 @@ Edge  Register
 ====  ===============================================
 
 The code is at the pin 6 cycles plus 8 - 3.2 = 4.8 ns after edge 0, so 6.6
-cycles against the limit of 7. No register may be added on this path.
+cycles against the limit of 7, in both releases. No register may be added on
+this path.
 
 Error return
 ~~~~~~~~~~~~
