@@ -973,3 +973,7 @@ signoff-top:
 # The views of both levels for the port's integration, built from the final databases
 # and the sign-off runs of this layout, into build/handoff with a manifest
 include handoff.mk
+
+# ECO 2
+# Release 2.2: AFE revision B and the ID write error, in metal on release 2.1's layouts
+include eco/eco2/eco2.mk
