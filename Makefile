@@ -718,10 +718,12 @@ clock-check-bad: $(LANE)/7_place.v $(TOP)/7_place.v $(CHECKS)/parasitics/rxdsp_l
 # The top sees the lane only through its abstract, so no shape of the lane's GDS may
 # reach past the outline that the abstract gives.
 outline_shapes = OUTLINE_LEF=$(1) OUTLINE_GDS=$(2) OUTLINE_CELL=rxdsp_lane klayout -b -zz -r flow/checks/outline_shapes.py
+OUTLINE_LANE_GDS ?= $(LANE)/final.gds
+OUTLINE_LANE_LEF ?= $(LANE)/abstract/rxdsp_lane.lef
 
-$(CHECKS)/outline_shapes.pass: $(LANE)/final.gds $(LANE)/abstract/rxdsp_lane.lef flow/checks/outline_shapes.py
+$(CHECKS)/outline_shapes.pass: $(OUTLINE_LANE_GDS) $(OUTLINE_LANE_LEF) flow/checks/outline_shapes.py
 	@mkdir -p $(CHECKS)/logs
-	$(call outline_shapes,$(LANE)/abstract/rxdsp_lane.lef,$(LANE)/final.gds) | tee $(CHECKS)/logs/outline_shapes.log
+	$(call outline_shapes,$(OUTLINE_LANE_LEF),$(OUTLINE_LANE_GDS)) | tee $(CHECKS)/logs/outline_shapes.log
 	@touch $@
 
 outline-shapes: $(CHECKS)/outline_shapes.pass
@@ -939,11 +941,12 @@ PROJECT_CHECKS := check-lane check-top rtl-equivalence outline-shapes xcheck xch
 project-checks: $(PROJECT_CHECKS)
 
 # Each step runs whatever the ones before it gave, and the verdicts are listed at
-# the end. The target fails if any step failed. The lane runs first, then the top,
-# which reads the lane's report. The project's checks then run on both levels.
-SIGNOFF_PARALLEL_STEPS := signoff-top
-SIGNOFF_STEPS = $(PROJECT_CHECKS)
-signoff: all
+# the end. The target fails if any step failed. The lane runs first, then the top and
+# the ECO lane side by side, then the ECO top, which reads the ECO lane's report. The
+# project's checks then run on release 2.1's levels and on the ECO layouts.
+SIGNOFF_PARALLEL_STEPS := signoff-top signoff-lane-eco2
+SIGNOFF_STEPS = signoff-top-eco2 $(PROJECT_CHECKS) $(ECO2_PROJECT_CHECKS)
+signoff: all eco2
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory signoff-lane; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict signoff-lane" >> $(BUILD)/signoff/verdicts.txt
@@ -969,11 +972,18 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/rxdsp_top.toml -j 12 --out $(BUILD)/signoff/rxdsp_top
 
-# HAND-OFF
-# The views of both levels for the port's integration, built from the final databases
-# and the sign-off runs of this layout, into build/handoff with a manifest
-include handoff.mk
+.PHONY: signoff-lane-eco2 signoff-top-eco2
+signoff-lane-eco2:
+	signoff run signoff/rxdsp_lane_eco2.toml -j 12 --out $(BUILD)/signoff/rxdsp_lane_eco2
+
+signoff-top-eco2:
+	signoff run signoff/rxdsp_top_eco2.toml -j 12 --out $(BUILD)/signoff/rxdsp_top_eco2
 
 # ECO 2
 # Release 2.2: AFE revision B and the ID write error, in metal on release 2.1's layouts
 include eco/eco2/eco2.mk
+
+# HAND-OFF
+# The views of both levels for the port's integration, built from the final databases
+# and the sign-off runs of this layout, into build/handoff with a manifest
+include handoff.mk

@@ -93,25 +93,38 @@ set placed_utilization [expr {($cell_area + $macro_area) / $die_area}]
 puts [format "check: die %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.3f" \
   $die_w $die_h $cell_area $macro_area $placed_utilization]
 
+# Utilization is a target of the placed stage. A later stage, such as the final layout
+# of a metal fix, also holds the tree and repair cells, so there it is printed and not
+# judged, and the outline's own figures come from the release's floorplan.
+set placed_stage [expr {$::env(CHECK_STAGE) eq "7_place"}]
+set base_results [expr {[info exists ::env(CHECK_BASE_RESULTS)] ? $::env(CHECK_BASE_RESULTS) : $results}]
+if {!$placed_stage} {
+  puts "check: note: utilization not judged at stage $::env(CHECK_STAGE), only at 7_place"
+}
+
 if {$design eq "rxdsp_lane"} {
   expect {$target_utilization == $target(utilization)} "outline set for $target(utilization) ($target_utilization)"
 
   # The outline is frozen from the synthesized netlist, before scan and repair
-  source $results/2_floorplan.area.tcl
+  source $base_results/2_floorplan.area.tcl
   set frozen [expr {($floorplan_cell_area + $macro_area) / $die_area}]
   expect {[near $frozen $target(utilization) $target(utilization_tolerance)]} \
     [format "utilization at the outline freeze %.3f is %.2f +- %.3f" $frozen $target(utilization) $target(utilization_tolerance)]
-  expect {$placed_utilization <= $target(placed_utilization_max)} \
-    [format "placed utilization %.3f at most %.2f" $placed_utilization $target(placed_utilization_max)]
+  if {$placed_stage} {
+    expect {$placed_utilization <= $target(placed_utilization_max)} \
+      [format "placed utilization %.3f at most %.2f" $placed_utilization $target(placed_utilization_max)]
+  }
   set rule_width [expr {$die_h + $target(band_height) + $target(strip_height) - 30.0}]
   expect {[near $die_w $rule_width 4.0]} \
     [format "width %.2f = height + band + strip - 30 um (%.2f)" $die_w $rule_width]
 } else {
   set own_area [expr {$die_area - $macro_area}]
   set own_utilization [expr {$cell_area / $own_area}]
-  expect {$own_utilization <= $target(utilization_max)} \
-    [format "top utilization %.3f over the band and channels (%.0f um2) at most %.2f" \
-      $own_utilization $own_area $target(utilization_max)]
+  if {$placed_stage} {
+    expect {$own_utilization <= $target(utilization_max)} \
+      [format "top utilization %.3f over the band and channels (%.0f um2) at most %.2f" \
+        $own_utilization $own_area $target(utilization_max)]
+  }
 }
 
 # MACROS
@@ -368,6 +381,22 @@ foreach {master minimum} $target(spare_cells) {
 }
 set others [lmap master [dict keys $spare_counts] { expr {[dict exists $target(spare_cells) $master] ? "" : $master} }]
 expect {[string trim [join $others]] eq ""} "no spare of another master [string trim [join $others]]"
+
+# A spare in use drives a load or a port, after a metal fix
+set used {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match *tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal] || [llength [[$iterm getNet] getBTerms]]} {
+        lappend used "[$inst getName] ([[$inst getMaster] getName])"
+        break
+      }
+    }
+  }
+}
+puts "check: spares in use: [llength $used][expr {[llength $used] ? ", [join [lsort -unique $used] {, }]" : ""}]"
 
 set centres {}
 dict for {group points} $spare_groups {

@@ -120,3 +120,48 @@ $(ECO2_LANE)/abstract/rxdsp_lane.lef: $(ECO2_LANE)/abstract/rxdsp_lane_slow.func
 eco2-lane: $(ECO2_LANE)/synth/rxdsp_lane.v $(ECO2_LANE)/final.gds $(ECO2_LANE_VIEWS)
 eco2-top: $(ECO2_TOP)/synth/rxdsp_top.v $(ECO2_TOP)/final.gds
 eco2: eco2-lane eco2-top
+
+# PROJECT CHECKS ON THE ECO LAYOUTS
+# The project's checks of release 2.1 run again on both ECO layouts, with their
+# netlists, parasitics, sign-off runs and patched sources, into build/eco2/checks. The
+# floorplan check reads the final databases, since an ECO has no placement stage, and
+# the outline's own figures from release 2.1's floorplan.
+ECO2_CHECKS := $(ECO2)/checks
+ECO2_SIGNED := $(BUILD)/signoff
+ECO2_CHECK_VARS = CHECKS=$(ECO2_CHECKS) LANE_CHECK_STAGE=final TOP_CHECK_STAGE=final \
+  CHECK_LANE_NETLIST=$(ECO2_LANE)/final.v CHECK_TOP_NETLIST=$(ECO2_TOP)/final.v \
+  CHECK_LANE_SPEF_slow=$(ECO2_LANE)/final_slow.spef CHECK_LANE_SPEF_fast=$(ECO2_LANE)/final_fast.spef \
+  CHECK_TOP_SPEF_slow=$(ECO2_TOP)/final_slow.spef CHECK_TOP_SPEF_fast=$(ECO2_TOP)/final_fast.spef \
+  XCHECK_LANE_NETLIST=$(ECO2_LANE)/final.v XCHECK_TOP_NETLIST=$(ECO2_TOP)/final.v \
+  XCHECK_TOP_BENCH=$(ECO2_SRC)/tb/rxdsp_xcheck_tb.sv XCHECK_LANE_BENCH=$(ECO2_SRC)/tb/rxdsp_lane_xcheck_tb.sv \
+  XCHECK_FILES="$(abspath $(addprefix $(ECO2_SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/top/*.v)) tb/rxdsp_xcheck_tb.sv))" \
+  SIGNED_OFF_LANE_NETLIST=$(ECO2_SIGNED)/rxdsp_lane_eco2/layout/final.v \
+  SIGNED_OFF_TOP_NETLIST=$(ECO2_SIGNED)/rxdsp_top_eco2/layout/final.v \
+  SIGNED_OFF_LANE_SPEF=$(ECO2_SIGNED)/rxdsp_lane_eco2/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER)) \
+  SIGNED_OFF_TOP_SPEF=$(ECO2_SIGNED)/rxdsp_top_eco2/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER)) \
+  NETLIST_BENCH_FILES="$(addprefix $(ECO2_SRC)/,$(sort $(wildcard model/*.sv)) tb/rxdsp_tb.sv) tb/rxdsp_netlist_watch.sv" \
+  OUTLINE_LANE_GDS=$(ECO2_LANE)/final.gds OUTLINE_LANE_LEF=$(ECO2_LANE)/abstract/rxdsp_lane.lef
+ECO2_SIM_CHECKS := xcheck xcheck-netlist scan-shift flat-timing gray-table clock-check outline-shapes slew-netlist loop-latency
+ECO2_PROJECT_CHECKS := eco2-check-lane eco2-check-top $(addprefix eco2-,$(ECO2_SIM_CHECKS))
+
+.PHONY: eco2-project-checks $(ECO2_PROJECT_CHECKS)
+
+# $(call eco2_check,BLOCK,DIR,SDC,ABSTRACT_DIR)
+define eco2_check
+$(call logged,$(2)/logs/check.log,CHECK_STAGE=final CHECK_BASE_RESULTS=$(abspath $(BUILD)/$(1)) \
+  $(call eco2_env,$(1),$(2),$(3),$(4)) $(call run_pnr,flow/lib/step_check.tcl))
+$(call logged,$(2)/logs/check_floorplan.log,CHECK_STAGE=final CHECK_BASE_RESULTS=$(abspath $(BUILD)/$(1)) \
+  $(call eco2_env,$(1),$(2),$(3),$(4)) $(call run_pnr,flow/check_floorplan.tcl))
+@grep "^check: spares" $(2)/logs/check_floorplan.log
+endef
+
+eco2-check-lane: $(ECO2_LANE)/final.def
+	$(call eco2_check,rxdsp_lane,$(ECO2_LANE),$(LANE_SDC),$(LANE)/abstract)
+
+eco2-check-top: $(ECO2_TOP)/final.def
+	$(call eco2_check,rxdsp_top,$(ECO2_TOP),$(TOP_SDC),$(ECO2_LANE)/abstract)
+
+$(addprefix eco2-,$(ECO2_SIM_CHECKS)): eco2-%: $(ECO2_LANE)/final.def $(ECO2_TOP)/final.def $(ECO2_LANE_VIEWS) $(ECO2_SRC)/patched
+	@$(MAKE) --no-print-directory $* $(ECO2_CHECK_VARS)
+
+eco2-project-checks: $(ECO2_PROJECT_CHECKS)
