@@ -9,14 +9,28 @@ HANDOFF_MODES := func shift
 HANDOFF_COMMIT := $(or $(shell git describe --always --dirty --abbrev=12 2>/dev/null),unknown)
 
 # RELEASE
-# Main builds release 2.1. Releases 1.0, 1.1 and 2.0 are built from clones of their own
-# commits (README, Releases).
-RELEASE := 2.1
-HANDOFF_TOP_DIR := $(TOP)
-HANDOFF_TOP_RUN := rxdsp_top
-HANDOFF_LAYOUT := release $(RELEASE): rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
+# Main builds release 2.2, ECO 2 on the layouts of release 2.1, and make handoff
+# RELEASE=2.1 the views of release 2.1. Releases 1.0, 1.1 and 2.0 are built from clones
+# of their own commits (README, Releases).
+RELEASE ?= 2.2
+HANDOFF_LANE_DIR_2.1 := $(LANE)
+HANDOFF_TOP_DIR_2.1 := $(TOP)
+HANDOFF_RUN_SUFFIX_2.1 :=
+HANDOFF_LAYOUT_2.1 := release 2.1: rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
+HANDOFF_LANE_DIR_2.2 := $(ECO2_LANE)
+HANDOFF_TOP_DIR_2.2 := $(ECO2_TOP)
+HANDOFF_RUN_SUFFIX_2.2 := _eco2
+HANDOFF_LAYOUT_2.2 := release 2.2: rxdsp_top from $(ECO2_TOP) and rxdsp_lane from $(ECO2_LANE) (ECO 2 on the routed levels of release 2.1)
+HANDOFF_LANE_DIR := $(HANDOFF_LANE_DIR_$(RELEASE))
+HANDOFF_TOP_DIR := $(HANDOFF_TOP_DIR_$(RELEASE))
+HANDOFF_LAYOUT := $(HANDOFF_LAYOUT_$(RELEASE))
+ifeq ($(HANDOFF_TOP_DIR),)
+$(error RELEASE must be 2.1 or 2.2)
+endif
+HANDOFF_LANE_VIEWS := $(foreach corner,slow fast typ,$(HANDOFF_LANE_DIR)/abstract/rxdsp_lane_$(corner).lib) \
+  $(HANDOFF_LANE_DIR)/abstract/rxdsp_lane.lef
 # $(call signoff_run,LEVEL): the sign-off run of the level's layout in this release
-signoff_run = $(SIGNOFF_RUNS)/$(if $(filter rxdsp_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
+signoff_run = $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX_$(RELEASE))
 
 # CORNERS
 # The sign-off runs name each corner by its cell library. The SRAM's fast view is
@@ -61,10 +75,10 @@ endef
 # SIGN-OFF OF THIS LAYOUT
 # Every layout and constraint file that the level's sign-off run read must be the one
 # built now, or the parasitics and budgets would belong to another layout.
-$(HANDOFF_WORK)/rxdsp_lane.signed: $(SIGNOFF_RUNS)/rxdsp_lane/report.json $(LANE)/final.def $(LANE)/final.gds \
-  constraints/rxdsp_lane.func.sdc constraints/rxdsp_lane.shift.sdc flow/checks/signed_inputs.py
+$(HANDOFF_WORK)/rxdsp_lane.signed: $(call signoff_run,rxdsp_lane)/report.json $(HANDOFF_LANE_DIR)/final.def \
+  $(HANDOFF_LANE_DIR)/final.gds constraints/rxdsp_lane.func.sdc constraints/rxdsp_lane.shift.sdc flow/checks/signed_inputs.py
 $(HANDOFF_WORK)/rxdsp_top.signed: $(call signoff_run,rxdsp_top)/report.json $(HANDOFF_TOP_DIR)/final.def \
-  $(HANDOFF_TOP_DIR)/final.gds $(LANE_VIEWS) \
+  $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_LANE_VIEWS) \
   constraints/rxdsp_top.func.sdc constraints/rxdsp_top.shift.sdc flow/checks/signed_inputs.py
 
 $(HANDOFF_WORK)/%.signed:
@@ -104,7 +118,8 @@ $(HANDOFF)/sdc/$(1).$(mode).$(corner).sdc: constraints/$(1).$(mode).sdc $(2)/fin
 endef
 
 # $(call handoff_pnr,LEVEL,DIR,SDC,SCRIPT)
-handoff_pnr = $(call pnr_env,$(1),$(2),$(3)) HANDOFF_DIR=$(abspath $(HANDOFF)) $(call run_pnr,flow/lib/$(4).tcl)
+handoff_pnr = $(call pnr_env,$(1),$(2),$(3)) ABSTRACT_DIR=$(abspath $(HANDOFF_LANE_DIR)/abstract) \
+  HANDOFF_DIR=$(abspath $(HANDOFF)) $(call run_pnr,flow/lib/$(4).tcl)
 
 # Budgets resolved on the final layout with the sign-off parasitics of the corner
 # $(call handoff_sdc,LEVEL,DIR,MODE,CORNER)
@@ -122,15 +137,15 @@ handoff_sdc_check = BLOCK=$(1) LIBS="$(call cell_lib,$(3)) $(call macro_libs,$(1
   SIGNOFF_LOG=$(call signoff_run,$(1))/timing/$(2)/$(signoff_corner_$(3))/sta.log \
   $(call run_open_timer,flow/checks/handoff_sdc.tcl)
 
-$(eval $(call handoff_level_rules,rxdsp_lane,$(LANE),$(LANE_SDC)))
+$(eval $(call handoff_level_rules,rxdsp_lane,$(HANDOFF_LANE_DIR),$(LANE_SDC)))
 $(eval $(call handoff_level_rules,rxdsp_top,$(HANDOFF_TOP_DIR),$(TOP_SDC)))
 
 # LANE VIEWS
 # The lane's abstract as the top's sign-off used it
-$(HANDOFF)/lef/rxdsp_lane.lef: $(LANE)/abstract/rxdsp_lane.lef $(HANDOFF_WORK)/rxdsp_lane.signed
+$(HANDOFF)/lef/rxdsp_lane.lef: $(HANDOFF_LANE_DIR)/abstract/rxdsp_lane.lef $(HANDOFF_WORK)/rxdsp_lane.signed
 	$(call handoff_copy,$<)
 
-$(HANDOFF)/lib/rxdsp_lane_%.lib: $(LANE)/abstract/rxdsp_lane_%.lib $(HANDOFF_WORK)/rxdsp_lane.signed
+$(HANDOFF)/lib/rxdsp_lane_%.lib: $(HANDOFF_LANE_DIR)/abstract/rxdsp_lane_%.lib $(HANDOFF_WORK)/rxdsp_lane.signed
 	$(call handoff_copy,$<)
 
 # TOP VIEWS
@@ -145,7 +160,7 @@ handoff_views = CORNER=$(1) SPEF_FILE=$(abspath $(HANDOFF)/spef/rxdsp_top_$(1).s
 
 define top_views_rule
 $(HANDOFF)/lib/rxdsp_top_$(1).lib: $(HANDOFF_WORK)/rxdsp_top.views.sdc $(HANDOFF_TOP_DIR)/12_fill.odb \
-    $(HANDOFF)/spef/rxdsp_top_$(1).spef $(LANE_VIEWS) flow/lib/step_views.tcl flow/lib/abstract.tcl \
+    $(HANDOFF)/spef/rxdsp_top_$(1).spef $(HANDOFF_LANE_VIEWS) flow/lib/step_views.tcl flow/lib/abstract.tcl \
     $(FLOW_COMMON) $(HANDOFF_WORK)/rxdsp_top.signed
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef
 	$$(call logged,$(HANDOFF_WORK)/logs/views_top_$(1).log,$$(call handoff_views,$(1)))
@@ -190,9 +205,9 @@ $(HANDOFF_BAD)/rxdsp_lane.func.slow.sdc: $(HANDOFF)/sdc/rxdsp_lane.func.slow.sdc
 	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_WORK)/sdc/rxdsp_lane.func.slow.raw.sdc > $@
 
 # The lane's sign-off report with another final DEF recorded
-$(HANDOFF_BAD)/report.json: $(SIGNOFF_RUNS)/rxdsp_lane/report.json
+$(HANDOFF_BAD)/report.json: $(call signoff_run,rxdsp_lane)/report.json
 	@mkdir -p $(@D)
-	sed -E 's|("build/rxdsp_lane/final.def": *")[0-9a-f]+|\1other|' $< > $@
+	sed -E 's|("$(HANDOFF_LANE_DIR)/final.def": *")[0-9a-f]+|\1other|' $< > $@
 
 # $(call refused_sdc,SDC,LOG[,SPEF])
 refused_sdc = if $(call handoff_sdc_check,rxdsp_lane,func,slow,$(1),$(3)) > $(2) 2>&1; then \
