@@ -165,3 +165,25 @@ $(addprefix eco2-,$(ECO2_SIM_CHECKS)): eco2-%: $(ECO2_LANE)/final.def $(ECO2_TOP
 	@$(MAKE) --no-print-directory $* $(ECO2_CHECK_VARS)
 
 eco2-project-checks: $(ECO2_PROJECT_CHECKS)
+
+# LANE VIEWS AGAINST RELEASE 2.1
+# The pins whose arcs or capacitance moved, at each corner
+.PHONY: eco2-liberty-changes
+eco2-liberty-changes: $(ECO2_LANE_VIEWS) $(LANE_VIEWS)
+	@$(foreach corner,slow typ fast,echo "corner $(corner)"; \
+	  python3 eco/eco2/liberty_changes.py $(LANE)/abstract/rxdsp_lane_$(corner).lib $(ECO2_LANE)/abstract/rxdsp_lane_$(corner).lib;)
+
+# PICTURES OF THE CHANGE
+# The wires that the fix added (red) and took away (blue) over the new layout's first
+# three metals: the lane's two spare inverters between the ADC capture register and
+# the phase port, and the top's four spares beside the NAND and NOR of pslverr, in um
+ECO2_WINDOW_lane := 665 0 815 55
+ECO2_WINDOW_top := 1990 950 2100 1060
+eco2_difference = DIFFERENCE_OLD=$(BUILD)/$(1)/final.gds DIFFERENCE_NEW=$(ECO2)/$(1)/final.gds \
+  DIFFERENCE_BOX="$(ECO2_WINDOW_$(subst rxdsp_,,$(1)))" DIFFERENCE_PNG=$(2).full.png klayout -b -zz -r eco/eco2/difference.py && \
+  pngquant --force --quality 60-90 --output $(2) $(2).full.png && rm -f $(2).full.png
+
+.PHONY: eco2-pictures
+eco2-pictures: $(LANE)/final.gds $(TOP)/final.gds $(ECO2_LANE)/final.gds $(ECO2_TOP)/final.gds eco/eco2/difference.py
+	$(call eco2_difference,rxdsp_lane,doc/rxdsp_lane_eco2.png)
+	$(call eco2_difference,rxdsp_top,doc/rxdsp_top_eco2.png)
