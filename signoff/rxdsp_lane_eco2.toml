@@ -144,3 +144,17 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_smp_n", "rst_rxclk_n", "rst_txclk_n"]
 reason = "raw resets, asserted asynchronously and released through two-flop reset synchronizers in each domain that uses them"
+
+# FAULTS
+# Each half of ECO 2 must be seen by the bench on the layout: release 2.1's bench fails
+# on the ECO netlist, and the patched bench on release 2.1's netlist.
+[[fault]]
+name = "eco2_lane_bench_patch_left_out"
+build = "cp tb/rxdsp_tb.sv build/eco2/src/tb/rxdsp_tb.sv"
+fails = "gatesim"
+
+[[fault]]
+name = "eco2_lane_layout_left_out"
+build = "cp build/rxdsp_lane/final.def build/eco2/rxdsp_lane/final.def"
+needs = ["build/rxdsp_lane/final.def"]
+fails = "gatesim"
