@@ -333,10 +333,11 @@ SIGNOFF_CI := $(BUILD)/signoff/ci
 ci: ci-function ci-flow place-top check-top ci-early
 
 # Mutants are drawn at the top, over the RTL of both levels, and coverage
-# counts from the RTL freeze on.
-ci-function:
+# counts from the RTL freeze on. ECO 2's patched sources run the patched bench.
+ci-function: $(BUILD)/eco2/src/patched
 	signoff run signoff/rxdsp_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_CI)/rxdsp_top.function
 	signoff run signoff/rxdsp_lane.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_lane.function
+	signoff run signoff/rxdsp_top_eco2.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_top_eco2.function
 
 ci-early: place-lane place-top
 	signoff run signoff/rxdsp_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane.early
