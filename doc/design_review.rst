@@ -282,3 +282,55 @@ the RTL change and the builds of the time.
        switch only while it is open (lane 29.54 mW against 30.4).
      - The lane's power run and ``make clock-check``.
 
+
+Release 2.2, ECO 2
+------------------
+
+The change for AFE revision B and the ID write error (specification, section
+Releases and AFE revisions) was read against the requirements, the
+documents and the RTL patch by a reviewer who had no part in it. The
+reviewer worked the cases on the patched RTL in short simulations of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 26
+     - Release 2.1's bench on the patched design: it checks ``afe_phase_p``
+       for 0 in the rxclk reset (the pins read 0x40), compares the pins'
+       phase code and drives the ADC words in two's complement, and expects
+       no error from a write to ID.
+     - high
+     - The bench patch of ECO 2 converts at the pins and checks 0x40 in the
+       reset and in the first cycle after it, and the ID write's error.
+     - Bench on the patched RTL and gate-level runs in both ECO sign-offs;
+       faults ``eco2_*_bench_patch_left_out`` and ``eco2_*_layout_left_out``
+       (run 032).
+   * - 27
+     - A write to ID in the first pclk cycle after the pclk reset ends errs,
+       while the interface said that such an access succeeds. During the
+       pclk reset ``apb_pslverr`` is held low, while the interface said that
+       an access to a domain in reset errs.
+     - low
+     - The interface names the ID write as the exception after the pclk
+       reset and states that ``apb_pslverr`` stays low while the pclk reset
+       is asserted, in both releases.
+     - Bench check ``apb_id_after_pclk_reset`` (``test=reset_domains``).
+   * - 28
+     - "Phase code 0" under ``rst_rxclk_n`` read as the pins' value, which
+       is 0x40 in release 2.2.
+     - low
+     - The interface says ``phase[15:9]`` = 0 for the loop and gives the
+       pins' value in section Ports of rxdsp_top.
+     - Bench checks ``phase_in_reset`` and ``phase_after_reset``.
+   * - 29
+     - Byte addresses 0x001 to 0x003 were not defined: ``apb_paddr[1:0]``
+       is not decoded, so they reach ID, and a write there errs.
+     - low
+     - The interface states that ``apb_paddr[1:0]`` is not decoded.
+     - Bench check ``apb_id_byte_address`` (``test=apb``).

@@ -111,7 +111,9 @@ Registers
 ---------
 
 APB3 with 32-bit data and a 12-bit address. Every access completes in one
-cycle (``apb_pready`` is always high). Addresses are word offsets.
+cycle (``apb_pready`` is always high). Addresses are word offsets:
+``apb_paddr[1:0]`` is not decoded, so byte addresses 0x000 to 0x003 all reach
+ID.
 
 =============  =========  =========  ======  ==================================
 Address        Name       Domain     Access  Reset
@@ -195,8 +197,11 @@ unused addresses are ignored. Neither sets ``apb_pslverr``.
 
 From release 2.2 a write to ID completes with ``apb_pslverr`` high and
 changes nothing. Release 2.1 ignores it without an error. A read of ID is the
-same in both releases. Apart from the write to ID, only an access to a domain
-in reset sets ``apb_pslverr`` (below).
+same in both releases. The error is registered at the end of the setup phase,
+like every other response, and holds in the first cycle after the pclk reset
+ends too. Apart from the write to ID, only an access to a domain in reset
+sets ``apb_pslverr`` (below). While the pclk domain itself is in reset,
+``apb_pslverr`` is held low, in both releases.
 
 Configuration transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +244,9 @@ APB access to a domain in reset                 ``apb_pslverr``, no change
 Access in the first pclk cycle after a reset    pclk reset: an access whose
 ends                                            setup phase follows the
                                                 release edge succeeds, and
-                                                reads reset values. Other
+                                                reads reset values (from
+                                                release 2.2 a write to ID
+                                                errs here too). Other
                                                 domains: it errs until the
                                                 pclk flag releases, as above
 Both windows on one SRAM row                    allowed; each window reads its
@@ -285,7 +292,7 @@ accesses to a domain in reset err.
     lane's status clears.
 
 ``rst_rxclk_n``
-    Alignment, DFE, timing recovery (phase code 0), error return, output
+    Alignment, DFE, timing recovery (``phase[15:9]`` = 0), error return, output
     and every lane's FIFO read register and phase output reset, so
     ``afe_phase_p`` reads its reset value (section Ports of rxdsp_top).
     STATUS bit 8 is set and alignment restarts when the reset ends. The lanes
@@ -307,7 +314,9 @@ accesses to a domain in reset err.
     flight. When the reset ends, the pclk side sends its whole held state
     (the reset values) to every domain that is out of reset, so the other
     domains follow within a few cycles. An access whose setup phase is in
-    the first cycle after the release edge succeeds.
+    the first cycle after the release edge succeeds, except a write to ID
+    from release 2.2. While the pclk reset is asserted ``apb_pslverr`` stays
+    low, so accesses to other domains give no error then.
 
 Together, the resets leave every domain at its reset state, and alignment
 starts once every lane has written 24 words after the last reset ends.
