@@ -148,7 +148,32 @@
      check(error == expected_error, name, $sformatf("write 0x%03h pslverr %0d expected %0d (domain %0d low %0d edges %0d)",
            address, error, expected_error, domain, reset_low[domain > 0 ? domain - 1 : 0], released_edges[domain > 0 ? domain - 1 : 0]));
      if (!error)
-@@ -2768,8 +2794,6 @@
+@@ -2031,6 +2057,24 @@
+     apb_write(ADDR_LANE_CFG, 32'h0000_001f);
+     end_check("pclk_reset_values");
+     wait_rx(100);
++
++    // ID write in the first cycle after the pclk reset
++    begin_check();
++    wait_tag_phase(0, 10);
++    assert_before_pclk(RESET_PCLK, 4 * pclk_ps + pclk_ps / 3);
++    reset_held();
++    apply_held(1);
++    config_deadline = 1 << 30;
++    release_at_mark(RESET_PCLK);
++    config_deadline = rx_edges + 48;
++    repeat (2) @(posedge pclk);
++    #(pclk_ps / 20);
++    apb_transfer(1, ADDR_ID, 32'h0, 1, data, apb_last_error);
++    check(apb_last_error, "apb_id_after_pclk_reset", "write to ID in the first cycle after the release edge: pslverr 0");
++    apb_expect(ADDR_ID, 32'h5258_4453, 32'hffffffff, "apb_id_after_pclk_reset");
++    wait_rx(200);
++    check(unexpected_drops == 0, "apb_id_after_pclk_reset", "valid dropped after the pclk reset");
++    end_check("apb_id_after_pclk_reset");
+   endtask
+ 
+   // ALL RESETS TOGETHER AND RESETS IN A TRANSFER
+@@ -2768,8 +2812,6 @@
        apb_write(unused[i], 32'hffff_ffff, "apb_unused");
        apb_expect(unused[i], 0, 32'hffffffff, "apb_unused");
      end
@@ -157,7 +182,7 @@
      end_check("apb_unused");
  
      begin_check();
-@@ -2785,6 +2809,17 @@
+@@ -2785,6 +2827,28 @@
      end
      end_check("apb_read_write");
  
@@ -172,10 +197,21 @@
 +      apb_expect(held_address, held[held_address], 32'hffffffff, "apb_id_write");
 +    end_check("apb_id_write");
 +
++    // ID at byte addresses
++    begin_check();
++    for (int offset = 1; offset < 4; offset++) begin
++      apb_transfer(1, ADDR_ID + offset, 32'hffff_ffff, 0, data, error);
++      check(error, "apb_id_byte_address", $sformatf("write 0x%03h pslverr %0d", ADDR_ID + offset, error));
++    end
++    apb_expect(ADDR_ID + 2, 32'h5258_4453, 32'hffffffff, "apb_id_byte_address");
++    foreach (held[held_address])
++      apb_expect(held_address, held[held_address], 32'hffffffff, "apb_id_byte_address");
++    end_check("apb_id_byte_address");
++
      // STATUS RW1C and interrupt
      begin_check();
      apb_write(ADDR_STATUS, 32'h3ff);
-@@ -2797,6 +2832,8 @@
+@@ -2797,6 +2861,8 @@
      check(apb_irq, "apb_status_irq", "irq low with STATUS bit 8 enabled");
      apb_write(ADDR_STATUS, 32'h0ff);
      apb_expect(ADDR_STATUS, 32'h100, 32'h3ff, "apb_status_irq");
@@ -184,7 +220,7 @@
      apb_write(ADDR_IRQ_EN, 32'h200);
      repeat (2) @(posedge pclk);
      check(!apb_irq, "apb_status_irq", "irq high with bit 8 masked");
-@@ -2870,7 +2907,7 @@
+@@ -2870,7 +2936,7 @@
      for (int p = 0; p < 4; p++)
        apb_write(ADDR_LANE_CFG + 32 * p, 32'h1f);
      apb_write(ADDR_STATUS, 32'h3ff);
@@ -193,7 +229,7 @@
      traffic_on = 1;
      wait_rx(40);
      apb_write(ADDR_CONTROL, 32'h7);
-@@ -2887,8 +2924,9 @@
+@@ -2887,8 +2953,9 @@
      status_fault_pclk_reset("status_fault_pclk_reset");
    endtask
  
@@ -205,7 +241,7 @@
    task automatic apb_reset_access(int index, int address, int value);
      int data;
      int previous;
-@@ -2900,6 +2938,8 @@
+@@ -2900,6 +2967,8 @@
      check(error, "apb_pslverr_in_reset", $sformatf("write 0x%03h in reset: pslverr %0d", address, error));
      apb_transfer(0, address, 0, 0, data, error);
      check(error, "apb_pslverr_in_reset", $sformatf("read 0x%03h in reset: pslverr %0d", address, error));
@@ -214,7 +250,7 @@
      @(posedge pclk);
      #(period_ps / 9);
      set_reset(index_to_reset(index), 1);
-@@ -4038,7 +4078,7 @@
+@@ -4038,7 +4107,7 @@
        phase_change_edge[p] = 0;
        phase_model_last[p] = 0;
        phase_pin_last[p] = 0;
