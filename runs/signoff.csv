@@ -31,6 +31,38 @@ rxdsp_lane,setup_slack_ns,0.288443
 rxdsp_lane,synth_cells,20839
 rxdsp_lane,timed_endpoints,13245
 rxdsp_lane,wire_length_um,958859
+rxdsp_lane_eco2,bench_slew_backward_slips_a,6
+rxdsp_lane_eco2,bench_slew_backward_slips_b,3
+rxdsp_lane_eco2,bench_slew_backward_slips_c,1
+rxdsp_lane_eco2,bench_slew_backward_slips_d,3
+rxdsp_lane_eco2,bench_slew_fill_max_a,21
+rxdsp_lane_eco2,bench_slew_fill_max_b,21
+rxdsp_lane_eco2,bench_slew_fill_max_c,19
+rxdsp_lane_eco2,bench_slew_fill_max_d,21
+rxdsp_lane_eco2,bench_slew_fill_min_a,12
+rxdsp_lane_eco2,bench_slew_fill_min_b,16
+rxdsp_lane_eco2,bench_slew_fill_min_c,13
+rxdsp_lane_eco2,bench_slew_fill_min_d,13
+rxdsp_lane_eco2,bench_slew_forward_slips_a,52
+rxdsp_lane_eco2,bench_slew_forward_slips_b,49
+rxdsp_lane_eco2,bench_slew_forward_slips_c,54
+rxdsp_lane_eco2,bench_slew_forward_slips_d,56
+rxdsp_lane_eco2,bench_slew_latency_end_cycles,38
+rxdsp_lane_eco2,bench_slew_latency_start_cycles,38
+rxdsp_lane_eco2,bench_throughput_mbps,1000
+rxdsp_lane_eco2,cell_area_um2,378446
+rxdsp_lane_eco2,core_area_um2,901737
+rxdsp_lane_eco2,die_area_um2,906456
+rxdsp_lane_eco2,excepted_endpoints,5446
+rxdsp_lane_eco2,exceptions,19
+rxdsp_lane_eco2,hold_slack_ns,0.00149
+rxdsp_lane_eco2,max_delays_ns,8.5
+rxdsp_lane_eco2,period_ns,8
+rxdsp_lane_eco2,power_mw,29.7665
+rxdsp_lane_eco2,setup_slack_ns,0.288443
+rxdsp_lane_eco2,synth_cells,20830
+rxdsp_lane_eco2,timed_endpoints,13245
+rxdsp_lane_eco2,wire_length_um,959054
 rxdsp_top,bench_slew_backward_slips_a,6
 rxdsp_top,bench_slew_backward_slips_b,3
 rxdsp_top,bench_slew_backward_slips_c,1
@@ -95,3 +127,35 @@ rxdsp_top_eco1,setup_slack_ns,0.394214
 rxdsp_top_eco1,synth_cells,25549
 rxdsp_top_eco1,timed_endpoints,17695
 rxdsp_top_eco1,wire_length_um,1.77501e+06
+rxdsp_top_eco2,bench_slew_backward_slips_a,6
+rxdsp_top_eco2,bench_slew_backward_slips_b,3
+rxdsp_top_eco2,bench_slew_backward_slips_c,1
+rxdsp_top_eco2,bench_slew_backward_slips_d,3
+rxdsp_top_eco2,bench_slew_fill_max_a,21
+rxdsp_top_eco2,bench_slew_fill_max_b,21
+rxdsp_top_eco2,bench_slew_fill_max_c,19
+rxdsp_top_eco2,bench_slew_fill_max_d,21
+rxdsp_top_eco2,bench_slew_fill_min_a,12
+rxdsp_top_eco2,bench_slew_fill_min_b,16
+rxdsp_top_eco2,bench_slew_fill_min_c,13
+rxdsp_top_eco2,bench_slew_fill_min_d,13
+rxdsp_top_eco2,bench_slew_forward_slips_a,52
+rxdsp_top_eco2,bench_slew_forward_slips_b,49
+rxdsp_top_eco2,bench_slew_forward_slips_c,54
+rxdsp_top_eco2,bench_slew_forward_slips_d,56
+rxdsp_top_eco2,bench_slew_latency_end_cycles,38
+rxdsp_top_eco2,bench_slew_latency_start_cycles,38
+rxdsp_top_eco2,bench_throughput_mbps,1000
+rxdsp_top_eco2,cell_area_um2,499361
+rxdsp_top_eco2,core_area_um2,4.44965e+06
+rxdsp_top_eco2,die_area_um2,4.44965e+06
+rxdsp_top_eco2,excepted_endpoints,7466
+rxdsp_top_eco2,exceptions,25
+rxdsp_top_eco2,hold_slack_ns,0.026756
+rxdsp_top_eco2,max_delays_ns,7.4
+rxdsp_top_eco2,period_ns,8
+rxdsp_top_eco2,power_mw,142.898
+rxdsp_top_eco2,setup_slack_ns,0.048147
+rxdsp_top_eco2,synth_cells,25477
+rxdsp_top_eco2,timed_endpoints,17712
+rxdsp_top_eco2,wire_length_um,1.82816e+06
