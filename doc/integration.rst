@@ -9,6 +9,40 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
+Release 2.2 is ECO 2 on the routed lane and top of release 2.1, made in metal
+alone. It pairs with AFE revision B, and release 2.1 with revision A: a
+release must be used with its own AFE revision, since with the other one
+every ADC word and phase code crosses the pins with its sign bit inverted
+(specification, section Releases and AFE revisions). For the integrator:
+
+* The south pins carry offset binary. ``afe_adc_p`` is taken with bit 9
+  inverted, and ``afe_phase_p`` is driven with bit 6 inverted, so it reads
+  0x40 while rxclk is in reset and until the first new code. A write to ID
+  errs (interface, sections Ports of rxdsp_top and Registers).
+* The same pins and outline: ``make compare-views`` against release 2.1's
+  hand-off finds 0 differences at both levels (run 032).
+* The same base layers and the same layers from Metal4 up, at both levels.
+  The masks that change are those of Via1, Metal2, Via2 and Metal3, and
+  Metal1 only where the new Via1 cuts land on cell pins. The list comes from
+  the sign-off's frozen check, which holds the base layers and Metal4 to
+  TopMetal2 with their vias, and from the layers of the 6 (lane) and 11
+  (top) nets that the change routed again. In the lane the port net of
+  ``afe_phase[6]`` keeps its old Via3 onto the Metal4 pin.
+* New timing views. In the lane's Liberty ``afe_adc[9]`` moves by up to
+  +131 ps setup and -131 ps hold at the slow corner, and ``afe_phase[6]`` is
+  now driven by a spare inverter at the port (pin capacitance 1.1 to
+  11.2 fF), while ``afe_adc[5]`` moves by 4 ps and ``afe_phase[5]`` by
+  0.1 fF through coupling to the new wires. No other pin moves by more than
+  1 ps (``make eco2-liberty-changes``, run 031). The netlists, SPEF and
+  stand-alone SDC are written again from the ECO layouts.
+* Spares left: the lane used two inv_2 (groups g0007 and g0008) and the top
+  the mux2_1, one inv_2, the a21oi_1 and the buf_2 of group g0032. Every
+  other spare stands as in release 2.1: in each lane 969 of 971 cells, at
+  the top 980 of 984. The floorplan check reports the spares in use.
+* Sign-off of release 2.2 (run 032): ``SIGNOFF PASS`` for the ECO lane and
+  top with the same slack and power as release 2.1 (lane +0.288 / +0.001 ns,
+  29.77 mW; top +0.048 / +0.027 ns, 142.90 mW).
+
 Release 2.1 is release 2.0's RTL (frozen at a77db2b), function, registers,
 outline and pins, laid out again so that later fixes can be made in metal
 alone. For the integrator this means:

@@ -68,4 +68,12 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 029  lane   sign-off    +0.288    0.000   +0.001  n/a       n/a    378,450     run 6 kept: 971 spare cells
 030  lane   sign-off    +0.288    0.000   +0.001  n/a       0      378,450     SIGNOFF PASS, 29.77 mW, --release
 030  top    sign-off    +0.048    0.000   +0.027  n/a       0      499,360     SIGNOFF PASS, 142.89 mW, --release
+031  lane   eco2 route  n/a       n/a     n/a     n/a       0      n/a         run 1: 71 um of Metal4 on a port net
+031  lane   eco2 route  n/a       n/a     n/a     n/a       592    n/a         run 2: held patches grown, off grid
+031  lane   sign-off    +0.288    0.000   +0.001  n/a       0      378,446     run 3: 6 nets rerouted, frozen 0
+031  top    sign-off    +0.048    0.000   -0.002  n/a       n/a    499,360     run 4: shift hold, penable to pslverr
+031  top    sign-off    +0.048    0.000   +0.027  n/a       n/a    499,361     run 5: spare buffer, 11 nets rerouted
+031  both   sign-off    +0.048    0.000   +0.027  n/a       0      499,361     working build, both ECO PASS, faults
+032  lane   sign-off    +0.288    0.000   +0.001  n/a       0      378,446     ECO 2, SIGNOFF PASS, 29.77 mW
+032  top    sign-off    +0.048    0.000   +0.027  n/a       0      499,361     ECO 2, SIGNOFF PASS, 142.90 mW
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
