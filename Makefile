@@ -23,8 +23,23 @@ LANE_SDC ?= constraints/rxdsp_lane.func.sdc
 TOP_SDC ?= constraints/rxdsp_top.func.sdc
 SDC_DIR := /opt/signoff
 
-LANE := $(BUILD)/rxdsp_lane
-TOP := $(BUILD)/rxdsp_top
+# OUTLINE
+# The 4:1 block by default. OUTLINE=narrow builds the derivative for the AFE's 760 um
+# pair pitch, from the same RTL and constraints, with the settings in flow/*_narrow and
+# its own build folders, sign-off runs, checks and hand-off.
+OUTLINE ?=
+ifeq ($(OUTLINE),)
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),narrow)
+OUTLINE_SUFFIX := _narrow
+else
+$(error OUTLINE must be empty or narrow)
+endif
+# $(call settings,BLOCK): the folder of the block's flow settings under flow/
+settings = $(1)$(OUTLINE_SUFFIX)
+
+LANE := $(BUILD)/rxdsp_lane$(OUTLINE_SUFFIX)
+TOP := $(BUILD)/rxdsp_top$(OUTLINE_SUFFIX)
 FLOW_COMMON := flow/lib/setup.tcl
 STAGE_floorplan := 2_floorplan
 STAGE_scan_swap := 3_scan_swap
@@ -78,7 +93,7 @@ define logged
 endef
 
 # $(call pnr_env,BLOCK,DIR,SDC)
-pnr_env = BLOCK=$(1) RESULTS=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+pnr_env = BLOCK=$(call settings,$(1)) RESULTS=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   NETLIST=$(abspath $(2)/synth/$(1).v) SDC_FILE=$(abspath $(3)) ABSTRACT_DIR=$(abspath $(LANE)/abstract)
 
 # BLOCK RULES
@@ -96,7 +111,7 @@ $(2)/synth/$(1).v: $(2)/synth.stamp
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(2)/logs/synth.log | tee $(2)/synth/summary.txt
 
 $(2)/floorplan.stamp: $(2)/synth/$(1).v FORCE
-	$$(call stamp,$(2)/synth/$(1).v $(4) $$(FLOW_COMMON) $(7) flow/lib/step_floorplan.tcl $$(SCRIPTS_floorplan) flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(6))
+	$$(call stamp,$(2)/synth/$(1).v $(4) $$(FLOW_COMMON) $(7) flow/lib/step_floorplan.tcl $$(SCRIPTS_floorplan) flow/$(call settings,$(1))/floorplan.tcl flow/$(call settings,$(1))/pins.tcl $(6))
 
 $(2)/2_floorplan.odb: $(2)/floorplan.stamp
 	$$(call logged,$(2)/logs/floorplan.log,$$(call pnr_env,$(1),$(2),$(4)) $$(call run_pnr,flow/lib/step_floorplan.tcl))
@@ -121,6 +136,10 @@ endef
 LANE_SETUP := flow/rxdsp_lane/setup.tcl flow/rxdsp_lane/clock.tcl flow/rxdsp_lane/eco.tcl
 TOP_SETUP := flow/rxdsp_top/setup.tcl flow/rxdsp_top/clock.tcl flow/rxdsp_top/eco.tcl flow/rxdsp_lane/setup.tcl \
   constraints/rxdsp_top.shift.sdc
+ifneq ($(OUTLINE_SUFFIX),)
+LANE_SETUP += $(foreach file,setup clock eco,flow/rxdsp_lane$(OUTLINE_SUFFIX)/$(file).tcl) flow/lib/pin_rows.tcl
+TOP_SETUP += $(foreach file,setup clock eco,flow/rxdsp_top$(OUTLINE_SUFFIX)/$(file).tcl) flow/lib/pin_rows.tcl
+endif
 LANE_LIBS := $(SRAM_LIB_slow)
 LANE_LEFS := $(SRAM_DIR)/lef/$(SRAM).lef
 TOP_LIBS := $(LANE)/abstract/rxdsp_lane_slow.lib
@@ -349,7 +368,7 @@ ci-early: place-lane place-top
 # *-bad target feeds its check a faulty input and passes only if the check refuses it.
 include tools/checks.mk
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(OUTLINE_SUFFIX)
 CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
 CHECK_SDC_func ?= constraints/rxdsp_top.func.sdc
@@ -382,7 +401,7 @@ CHECK_NETLISTS = the lane's $(call check_stage_name,$(LANE_CHECK_STAGE)) and the
 CHECK_CLOCK_TREE ?= $(if $(filter-out $(CHECK_TREE_STAGES),$(LANE_CHECK_STAGE) $(TOP_CHECK_STAGE)),0,1)
 
 # $(call parasitics_env,BLOCK,DIR,STAGE,SPEF)
-parasitics_env = BLOCK=$(1) RESULTS=$(abspath $(2)) STAGE=$(3) SPEF_FILE=$(abspath $(4)) \
+parasitics_env = BLOCK=$(call settings,$(1)) RESULTS=$(abspath $(2)) STAGE=$(3) SPEF_FILE=$(abspath $(4)) \
   KIND=$(if $(filter $(CHECK_ROUTED_STAGES),$(3)),extracted,estimated) \
   PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ABSTRACT_DIR=$(abspath $(LANE)/abstract)
 
@@ -395,7 +414,7 @@ $(CHECKS)/parasitics/rxdsp_top.%.spef: $(TOP)/%.v flow/checks/parasitics.tcl
 	@$(call run_check_script,$(call parasitics_env,rxdsp_top,$(TOP),$*,$@),flow/checks/parasitics.tcl,$(CHECKS)/logs/parasitics_top_$*.log)
 
 # $(call flat_env,MODE,CORNER,OUT,LANE_NETLIST,TOP_NETLIST,LANE_SPEF,TOP_SPEF)
-flat_env = MODE=$(1) CORNER=$(2) OUT=$(abspath $(3)) BLOCK=rxdsp_top RESULTS=$(abspath $(TOP)) \
+flat_env = MODE=$(1) CORNER=$(2) OUT=$(abspath $(3)) BLOCK=$(call settings,rxdsp_top) RESULTS=$(abspath $(TOP)) \
   PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ABSTRACT_DIR=$(abspath $(LANE)/abstract) \
   SDC_FILE=$(abspath $(CHECK_SDC_$(1))) LANE_NETLIST=$(abspath $(4)) TOP_NETLIST=$(abspath $(5)) \
   LANE_SPEF=$(abspath $(6)) TOP_SPEF=$(abspath $(7)) PARASITICS="$(call check_parasitics,$(2))" CLOCK_TREE=$(CHECK_CLOCK_TREE)
@@ -695,7 +714,8 @@ gray-table-bad: $(foreach corner,$(CHECK_CORNERS),$(call flat_inputs,$(corner)) 
 # CLOCK TREE
 # $(call clock_check,CORNER,OUT,LANE_NETLIST,TOP_NETLIST,LANE_SPEF,TOP_SPEF,LOG)
 clock_check = $(call run_check_script,$(call flat_env,func,$(1),$(2),$(3),$(4),$(5),$(6)),flow/checks/clock_tree.tcl,$(7))
-CHECK_CLOCK_INPUTS := flow/checks/clock_tree.tcl flow/rxdsp_lane/clock.tcl flow/rxdsp_top/clock.tcl $(CHECK_SDC_func)
+CHECK_CLOCK_INPUTS := flow/checks/clock_tree.tcl flow/rxdsp_lane/clock.tcl flow/rxdsp_top/clock.tcl $(CHECK_SDC_func) \
+  $(if $(OUTLINE_SUFFIX),flow/rxdsp_lane$(OUTLINE_SUFFIX)/clock.tcl flow/rxdsp_top$(OUTLINE_SUFFIX)/clock.tcl)
 
 clock-check: $(foreach corner,$(CHECK_CORNERS),$(call flat_inputs,$(corner))) $(CHECK_CLOCK_INPUTS)
 	@mkdir -p $(CHECKS)/clock $(CHECKS)/logs
@@ -743,8 +763,8 @@ outline-shapes-bad: $(LANE)/final.gds $(LANE)/abstract/rxdsp_lane.lef flow/check
 # lane's in each lane takes the place of the RTL unchanged. A watch bound into the
 # bench fails any unknown output, which the bench itself would read as 0.
 SIGNED_OFF ?= $(BUILD)/signoff
-SIGNED_OFF_LANE_NETLIST ?= $(SIGNED_OFF)/rxdsp_lane/layout/final.v
-SIGNED_OFF_TOP_NETLIST ?= $(SIGNED_OFF)/rxdsp_top/layout/final.v
+SIGNED_OFF_LANE_NETLIST ?= $(SIGNED_OFF)/rxdsp_lane$(OUTLINE_SUFFIX)/layout/final.v
+SIGNED_OFF_TOP_NETLIST ?= $(SIGNED_OFF)/rxdsp_top$(OUTLINE_SUFFIX)/layout/final.v
 NETLIST_BENCH_FILES := $(sort $(wildcard model/*.sv)) tb/rxdsp_tb.sv tb/rxdsp_netlist_watch.sv
 NETLIST_TEST ?= slew
 
@@ -785,13 +805,13 @@ slew-netlist-bad: $(CHECKS)/bad/netlist/rxdsp_lane.phase_unknown.v $(SIGNED_OFF_
 LOOP_CORNER := slow
 LOOP_LIMIT_CYCLES := 7
 SIGNED_OFF_SPEF_slow := slow_1p08V_125C.spef
-SIGNED_OFF_LANE_SPEF ?= $(SIGNED_OFF)/rxdsp_lane/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER))
-SIGNED_OFF_TOP_SPEF ?= $(SIGNED_OFF)/rxdsp_top/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER))
+SIGNED_OFF_LANE_SPEF ?= $(SIGNED_OFF)/rxdsp_lane$(OUTLINE_SUFFIX)/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER))
+SIGNED_OFF_TOP_SPEF ?= $(SIGNED_OFF)/rxdsp_top$(OUTLINE_SUFFIX)/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER))
 LOOP_INPUTS := $(SIGNED_OFF_LANE_NETLIST) $(SIGNED_OFF_LANE_SPEF) flow/checks/loop_latency.tcl flow/checks/flat_design.tcl \
   $(CHECK_SDC_func) $(FLOW_COMMON) $(TOP_SETUP)
 
 # $(call loop_env,OUT,TOP_NETLIST,TOP_SPEF)
-loop_env = MODE=func CORNER=$(LOOP_CORNER) OUT=$(abspath $(1)) BLOCK=rxdsp_top RESULTS=$(abspath $(TOP)) \
+loop_env = MODE=func CORNER=$(LOOP_CORNER) OUT=$(abspath $(1)) BLOCK=$(call settings,rxdsp_top) RESULTS=$(abspath $(TOP)) \
   PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ABSTRACT_DIR=$(abspath $(LANE)/abstract) \
   SDC_FILE=$(abspath $(CHECK_SDC_func)) LANE_NETLIST=$(abspath $(SIGNED_OFF_LANE_NETLIST)) TOP_NETLIST=$(abspath $(2)) \
   LANE_SPEF=$(abspath $(SIGNED_OFF_LANE_SPEF)) TOP_SPEF=$(abspath $(3)) PARASITICS="signed-off SPEF" CLOCK_TREE=1 \
@@ -968,10 +988,10 @@ signoff: all eco2
 
 .PHONY: signoff-lane signoff-top
 signoff-lane:
-	signoff run signoff/rxdsp_lane.toml -j 12 --out $(BUILD)/signoff/rxdsp_lane
+	signoff run signoff/rxdsp_lane$(OUTLINE_SUFFIX).toml -j 12 --out $(BUILD)/signoff/rxdsp_lane$(OUTLINE_SUFFIX)
 
 signoff-top:
-	signoff run signoff/rxdsp_top.toml -j 12 --out $(BUILD)/signoff/rxdsp_top
+	signoff run signoff/rxdsp_top$(OUTLINE_SUFFIX).toml -j 12 --out $(BUILD)/signoff/rxdsp_top$(OUTLINE_SUFFIX)
 
 .PHONY: signoff-lane-eco2 signoff-top-eco2
 signoff-lane-eco2:
@@ -988,3 +1008,4 @@ include eco/eco2/eco2.mk
 # The views of both levels for the port's integration, built from the final databases
 # and the sign-off runs of this layout, into build/handoff with a manifest
 include handoff.mk
+include compare.mk

@@ -40,7 +40,21 @@ set targets(rxdsp_top) {
     sg13g2_xor2_1 50 sg13g2_a21oi_1 50 sg13g2_o21ai_1 50 sg13g2_sdfrbp_1 90 sg13g2_tielo 200}
   spare_coverage 200.0
 }
-array set target $targets($design)
+# The derivative for the AFE's 760 um pair pitch: the same rules, its own outline, and
+# each channel between lanes at most 40 um with a strap of each supply
+set targets(rxdsp_lane_narrow) [dict merge $targets(rxdsp_lane) {
+  band_height 215.46
+  die_width_max 720.0
+}]
+set targets(rxdsp_top_narrow) [dict merge $targets(rxdsp_top) {
+  band_height 215.46
+  channel_width 39.78
+  channel_width_max 40.0
+  channel_supplies {VDD VSS}
+  channel_strap_layer TopMetal1
+  die_width_max 3000.0
+}]
+array set target $targets($::env(BLOCK))
 
 # A deliberately wrong setting, for the test that the check can fail
 if {[info exists ::env(CHECK_OVERRIDE)]} {
@@ -114,9 +128,13 @@ if {$design eq "rxdsp_lane"} {
     expect {$placed_utilization <= $target(placed_utilization_max)} \
       [format "placed utilization %.3f at most %.2f" $placed_utilization $target(placed_utilization_max)]
   }
-  set rule_width [expr {$die_h + $target(band_height) + $target(strip_height) - 30.0}]
-  expect {[near $die_w $rule_width 4.0]} \
-    [format "width %.2f = height + band + strip - 30 um (%.2f)" $die_w $rule_width]
+  if {[info exists target(die_width_max)]} {
+    expect {$die_w <= $target(die_width_max)} [format "width %.2f um at most %.2f" $die_w $target(die_width_max)]
+  } else {
+    set rule_width [expr {$die_h + $target(band_height) + $target(strip_height) - 30.0}]
+    expect {[near $die_w $rule_width 4.0]} \
+      [format "width %.2f = height + band + strip - 30 um (%.2f)" $die_w $rule_width]
+  }
 } else {
   set own_area [expr {$die_area - $macro_area}]
   set own_utilization [expr {$cell_area / $own_area}]
@@ -127,18 +145,41 @@ if {$design eq "rxdsp_lane"} {
   }
 }
 
+# CHANNEL SUPPLIES
+# Straps of the channel layer that lie inside a channel and run along the lanes beside it
+proc channel_supplies {west east bottom top} {
+  global target
+  set block [ord::get_db_block]
+  foreach name $target(channel_supplies) {
+    set straps 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $target(channel_strap_layer)} continue
+        if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] <= $bottom && [$box yMax] >= $top} {
+          incr straps
+        }
+      }
+    }
+    expect {$straps >= 1} [format "%d %s strap on %s in the channel from %.2f to %.2f um" \
+      $straps $name $target(channel_strap_layer) [microns $west] [microns $east]]
+  }
+}
+
 # MACROS
 set macros [macro_insts]
 expect {[llength $macros] == $target(macro_count)} "$target(macro_count) macros ([llength $macros])"
 foreach macro $macros {
   expect {[$macro getOrient] eq $macro_orientation} "[$macro getName] in $macro_orientation ([$macro getOrient])"
 }
+if {[info exists target(die_width_max)] && $design eq "rxdsp_top"} {
+  expect {$die_w <= $target(die_width_max)} [format "width %.2f um at most %.2f" $die_w $target(die_width_max)]
+}
 if {$design eq "rxdsp_lane"} {
-  set top_edge [$die yMax]
+  set top_edge [expr {[$die yMax] - [dbu [expr {[info exists column_drop] ? $column_drop : 0.0}]]}]
   foreach macro $macros {
     set box [$macro getBBox]
     expect {[$box xMin] == [$die xMin] && [$box yMax] == $top_edge} \
-      "[$macro getName] flush in the column from the north-west corner"
+      "[$macro getName] flush in the column on the west edge, [format %.2f [microns [expr {[$die yMax] - $top_edge}]]] um below the north edge"
     set top_edge [expr {[$box yMin] - [dbu $channel_width]}]
     set pins_south 1
     foreach mterm [[$macro getMaster] getMTerms] {
@@ -157,8 +198,15 @@ if {$design eq "rxdsp_lane"} {
     expect {[$box yMin] == [$die yMin] + [dbu $target(strip_height)]} "[$macro getName] on the port strip"
     if {$previous ne ""} {
       expect {[string compare [$previous getName] [$macro getName]] < 0} "[$macro getName] east of [$previous getName]"
-      expect {[near [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]] $channel_width 0.5]} \
-        "channel of $channel_width um west of [$macro getName]"
+      set measured [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+      if {[info exists target(channel_width_max)]} {
+        expect {$measured <= $target(channel_width_max) && [near $measured $target(channel_width) 0.005]} \
+          [format "channel west of %s %.2f um, %.2f at most %.1f" [$macro getName] $measured $target(channel_width) \
+            $target(channel_width_max)]
+        channel_supplies [[$previous getBBox] xMax] [$box xMin] [$box yMin] [$box yMax]
+      } else {
+        expect {[near $measured $channel_width 0.5]} "channel of $channel_width um west of [$macro getName]"
+      }
     }
     set previous $macro
   }

@@ -22,6 +22,7 @@ proc place_clock_muxes {} {
     if {[info exists ::clock_mux_site] && [dict exists $::clock_mux_site $clock]} {
       switch [dict get $::clock_mux_site $clock] {
         band { set y [expr {[$die yMax] - [dbu $::band_height] + $row}] }
+        centre { set y [expr {([$die yMin] + [$die yMax]) / 2}] }
       }
     }
     $mux setLocation $x $y

@@ -17,6 +17,29 @@ foreach pair $core_connects {
   add_pdn_connect -grid core -layers $pair
 }
 
+# CHANNEL STRAPS
+# One strap of each supply in every channel between two blocks, spaced evenly from the
+# channel's edges, where the regular pattern can leave a channel with one supply only
+if {[info exists channel_straps]} {
+  lassign $channel_straps layer width nets
+  set blocks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [macro_insts]]
+  set core_west [[[ord::get_db_block] getCoreArea] xMin]
+  foreach west [lrange $blocks 0 end-1] east [lrange $blocks 1 end] {
+    set from [microns [[$west getBBox] xMax]]
+    set to [microns [[$east getBBox] xMin]]
+    set step [expr {($to - $from) / ([llength $nets] + 1)}]
+    set index 1
+    foreach net $nets {
+      set centre [expr {$from + $index * $step}]
+      set offset [format %.2f [expr {$centre - $width / 2 - [microns $core_west]}]]
+      add_pdn_stripe -grid core -layer $layer -width $width -offset $offset -pitch $step -number_of_straps 1 \
+        -nets $net -extend_to_boundary
+      puts "pdn: $net strap on $layer at [format %.2f $centre] um in the channel from [format %.2f $from] to [format %.2f $to]"
+      incr index
+    }
+  }
+}
+
 # MACRO GRIDS
 # No halo above a macro, so that the straps above it reach their lowest rail
 foreach master $macro_masters {

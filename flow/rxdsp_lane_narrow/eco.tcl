@@ -1,0 +1,1 @@
+source [file join [file dirname [file normalize [info script]]] .. rxdsp_lane eco.tcl]

@@ -1,0 +1,119 @@
+include = "signoff/rxdsp_lane.limits.toml"
+design = "designs/rxdsp_lane_narrow.json"
+
+[files]
+synth = "build/rxdsp_lane_narrow/synth/rxdsp_lane.v"
+def = "build/rxdsp_lane_narrow/final.def"
+gds = "build/rxdsp_lane_narrow/final.gds"
+
+# NARROW OUTLINE
+# The lane of the derivative for the AFE's 760 um pair pitch
+[[goal]]
+figure = "die_width_um"
+max = 720
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxdsp_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxdsp_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# PORT BUDGETS
+# The lane's share of each path to or from the top, split as the functional
+# SDC explains. Every input is driven by a mid-size buffer and every output
+# sees the top's first wire and buffer.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "afe_adc*"
+modes = ["func"]
+input_ns = [0.8, 2.8]
+against = "pin"
+
+[[timing.port]]
+name = "tx_sym*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "fifo_rd_addr*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "phase_code*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "fifo_rd_data*"
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "afe_phase*"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_en is low in functional use"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[5]", "cfg_data[6]", "cfg_data[7]"]
+reason = "cfg_data follows the layout of LANE_CFG, whose bits 7:5 are unused"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_store.write_gray*", "u_tx_store.write_wrapped*"]
+reason = "store write pointer, txclk to smp: 8-bit Gray count and wrapped flag through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_store.recent*pairs*"]
+reason = "last 16 rows, txclk to smp: each row is written at least four rows before it is read, at a slot that follows from the synchronized store pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_skew_fifo.word*value*"]
+reason = "skew FIFO words, smp to rxclk: the top reads only entries behind the Gray write pointer that it has synchronized, so the selected word is stable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_toggle", "err_toggle"]
+reason = "configuration and error return toggles from the top, pclk and rxclk to smp and txclk, through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_data", "err_value", "err_seq"]
+reason = "held configuration and held error return, taken only after their toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_smp_n", "rst_rxclk_n", "rst_txclk_n"]
+reason = "raw resets, asserted asynchronously and released through two-flop reset synchronizers in each domain that uses them"
