@@ -196,6 +196,29 @@ check-spares-bad: $(LANE)/7_place.odb flow/checks/spares_cut.tcl
 	  { echo "FAILED: the floorplan check failed for another reason, see $(LANE)/logs/check_spares_bad.log"; exit 1; }
 	@echo "floorplan check refused the lane without the spares of a corner, as it must"
 
+# The derivative's channel check must see each fault: a copy of the placed top with the
+# c-d channel at 40.02 um, and one without the b-c channel's VSS strap
+# $(call channel_bad,FAULT,EXPECTED)
+define channel_bad
+@$(call pnr_env,rxdsp_top,$(TOP),$(TOP_SDC)) CHANNEL_CUT=$(1) $(call run_pnr,flow/checks/channel_cut.tcl) \
+  > $(TOP)/logs/channel_$(1).log 2>&1 || { tail -20 $(TOP)/logs/channel_$(1).log; exit 1; }
+@grep "^channels:" $(TOP)/logs/channel_$(1).log
+@if CHECK_STAGE=7_place.channel_$(1) $(call pnr_env,rxdsp_top,$(TOP),$(TOP_SDC)) \
+    $(call run_pnr,flow/check_floorplan.tcl) > $(TOP)/logs/check_channel_$(1).log 2>&1; then \
+  echo "FAILED: the floorplan check passed the top with fault $(1)"; exit 1; fi
+@grep "^check: FAIL" $(TOP)/logs/check_channel_$(1).log
+@test "$$(grep -c '^check: FAIL' $(TOP)/logs/check_channel_$(1).log)" -eq 1 && \
+  grep -q "^check: FAIL $(2)" $(TOP)/logs/check_channel_$(1).log || \
+  { echo "FAILED: the floorplan check failed for another reason, see $(TOP)/logs/check_channel_$(1).log"; exit 1; }
+endef
+
+check-channels-bad: $(TOP)/7_place.odb flow/checks/channel_cut.tcl
+	@test -n "$(OUTLINE_SUFFIX)" || { echo "check-channels-bad is for OUTLINE=narrow"; exit 1; }
+	@mkdir -p $(TOP)/logs
+	$(call channel_bad,wide,channel west of u_lane_d 40.02 um)
+	$(call channel_bad,vss,0 VSS strap on TopMetal1 in the channel from 1480.20)
+	@echo "floorplan check refused the wide channel and the channel without VSS, as it must"
+
 # EQUIVALENCE
 LANE_CLOCKS := smp rxclk txclk test_clk
 TOP_CLOCKS := smp_a smp_b smp_c smp_d rxclk txclk pclk test_clk

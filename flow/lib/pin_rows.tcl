@@ -40,12 +40,20 @@ proc place_pin_row {edge layer groups start pitch limit {placed_names {}}} {
               set x [expr {ceil(($to + 0.2) / $tracks) * $tracks}]
             }
           }
+          # Two tracks from any pin placed before on this edge
+          foreach used [expr {[info exists ::pin_row_used($edge)] ? $::pin_row_used($edge) : {}}] {
+            if {abs($x - $used) < 2 * $tracks - 1e-6} {
+              set clear 0
+              set x [expr {$used + 2 * $tracks}]
+            }
+          }
           if {$clear} break
         }
         if {$x > $limit} {
           error "pins: no room for $name on the $edge edge before [format %.2f $limit] um"
         }
         place_pin -pin_name $name -layer $layer -location [list [format %.3f $x] $y] -pin_size {0.2 0.72}
+        lappend ::pin_row_used($edge) $x
         lappend placed_names $name
         incr placed
         set x [expr {$x + $pitch}]

@@ -23,15 +23,16 @@ set column_drop 384.0
 # PLACEMENT
 # The lane is 42 % taller than the 4:1 lane, so more nets cross it and take repeaters.
 # At the 4:1 lane's target density of 0.60 the cells spread over most of the rows and
-# the placed utilization came out at 0.601, over the 0.60 limit. At 0.66 the placer
-# keeps the logic closer and the repair needs fewer repeaters (0.599 in trial).
-set place_density 0.66
+# the placed utilization came out at 0.601, over the 0.60 limit. At 0.70 the placer
+# keeps the logic closer and the repair needs fewer repeaters: 0.599 in trial, with
+# less global-route overflow than at 0.60.
+set place_density 0.70
 
 # NORTH PINS
-# Beside the column on the north edge, at three Metal4 tracks, in the order of the
+# Beside the column on the north edge, at four Metal4 tracks, in the order of the
 # logic they serve from west to east. The transmit store's inputs come first, next to
 # the column, and the skew FIFO's read side last, above the FIFO in the north-east.
-set north_pin_pitch 1.26
+set north_pin_pitch 1.68
 set north_pin_groups {
   {tx_sym_valid tx_sym* txclk}
   {rst_txclk_n rst_smp_n cfg_toggle cfg_data* cfg_reload cfg_ack lane_status*}
@@ -41,7 +42,9 @@ set north_pin_groups {
 }
 
 # SOUTH PINS
-# Above the lane's AFE slice near the lane's centre, at four Metal4 tracks: the phase
-# code output, then smp, then the ADC word
-set south_pin_pitch 1.68
-set south_pin_start 330.0
+# Above the lane's AFE slice near the lane's centre: the phase code output, then smp,
+# then the ADC word. Each pin's port buffer in the top's strip stands right above its
+# pin, and at four tracks apart the buffers spilled along the strip's single row and
+# overflowed its few horizontal tracks, so the pins stand eight tracks apart.
+set south_pin_pitch 3.36
+set south_pin_start 300.0

@@ -28,11 +28,11 @@ set die_height [expr {$strip_height + $lane_height + $band_height}]
 set channel_straps {TopMetal1 2.2 {VDD VSS}}
 
 # NORTH PINS
-# On Metal4 tracks, two tracks apart. The lanes' scan chain ends and smp resets sit right
+# On Metal4 tracks, three tracks apart, since at two the band's top gcells overflowed. The lanes' scan chain ends and smp resets sit right
 # above the lane pins they feed, each pair's soft symbols above the centre of its lane,
 # and the transmit symbols, APB, clocks, resets and test ports in
 # the centre slice above the b-c channel.
-set north_pin_pitch 0.84
+set north_pin_pitch 1.26
 set above_lane_ports {scan_in* scan_out* rst_smp_*_n}
 set pair_pin_groups {{rx_dec_PAIR*} {rx_soft_PAIR*}}
 set centre_pin_groups {
