@@ -286,6 +286,13 @@ $(TOP)/placed.def: $(TOP)/7_place.odb
 outline-lane: $(LANE)/synth/rxdsp_lane.v
 	@tclsh flow/lib/outline.tcl $$(awk '/^area /{print $$2; exit}' $(LANE)/synth/summary.txt) 0.52 162.54 7.56
 
+# OUTLINE OF THE NARROW DERIVATIVE
+# From the 4:1 lane's freeze area, the 760 um pair pitch and release 2.1's placed top
+outline-narrow: build/rxdsp_lane/synth/rxdsp_lane.v build/rxdsp_top/7_place.odb flow/lib/outline_narrow.py
+	@python3 flow/lib/outline_narrow.py $$(awk '/^set freeze_area /{print $$3}' flow/rxdsp_lane_narrow/setup.tcl) \
+	  $$(awk '/^area /{print $$2; exit}' build/rxdsp_lane/synth/summary.txt) 760.0 40.0 0.52 2 0.60 \
+	  build/rxdsp_top/7_place.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef signoff/rxdsp_top.limits.toml
+
 # PICTURES
 picture-lane: $(LANE)/12_fill.odb
 	$(call logged,$(LANE)/logs/picture.log,$(call run_picture,$(abspath $(LANE)/final.def),$(abspath $(LANE_LEFS)),$(abspath doc/rxdsp_lane_routed.png),1.6))
@@ -311,7 +318,7 @@ picture-closeups: $(TOP)/final.gds flow/lib/closeup.py
   clock-lane global-route-lane route-lane eco-lane fill-lane gds-lane \
   synth-top floorplan-top place-top check-top equivalence-top ci-flow check-floorplan-bad check-spares-bad \
   clock-top global-route-top route-top eco-top fill-top gds-top \
-  outline-lane picture-lane picture-top picture-closeups clean-lane clean-top versions
+  outline-lane outline-narrow picture-lane picture-top picture-closeups clean-lane clean-top versions
 
 all: lane top
 check: check-lane check-top
@@ -372,7 +379,7 @@ SIGNOFF_CI := $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-flow place-top check-top ci-early
+ci: ci-function ci-flow place-top check-top ci-early narrow-ci-narrow
 
 # Mutants are drawn at the top, over the RTL of both levels, and coverage
 # counts from the RTL freeze on. ECO 2's patched sources run the patched bench.
@@ -382,8 +389,12 @@ ci-function: $(BUILD)/eco2/src/patched
 	signoff run signoff/rxdsp_top_eco2.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_top_eco2.function
 
 ci-early: place-lane place-top
-	signoff run signoff/rxdsp_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane.early
-	signoff run signoff/rxdsp_top.toml --early $(TOP)/placed.def --out $(SIGNOFF_CI)/rxdsp_top.early
+	signoff run signoff/rxdsp_lane$(OUTLINE_SUFFIX).toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane$(OUTLINE_SUFFIX).early
+	signoff run signoff/rxdsp_top$(OUTLINE_SUFFIX).toml --early $(TOP)/placed.def --out $(SIGNOFF_CI)/rxdsp_top$(OUTLINE_SUFFIX).early
+
+# The narrow outline through placement, its floorplan checks with the two faulty
+# channels, and the early sign-off of both its levels
+ci-narrow: place-lane place-top check-lane check-top check-channels-bad ci-early
 
 # CHECKS BY SIMULATION AND FLAT TIMING
 # Four-state reset, scan shift, flat timing of both levels, the Gray bus table, the
@@ -708,7 +719,7 @@ gray-table: $(CHECK_CORNERS:%=$(CHECKS)/gray/%.rows) flow/checks/gray_table.tcl
 	  exit $$status
 
 gray-table-doc: gray-table
-	cp $(GRAY_TABLE) doc/gray_buses.rst
+	cp $(GRAY_TABLE) doc/gray_buses$(OUTLINE_SUFFIX).rst
 
 # Two faulty inputs, each of which must fail the table: one bit of lane b's skew FIFO
 # pointer reaching its synchronizer 1.5 ns late, and the top's SPEF without the net of
@@ -984,24 +995,48 @@ PROJECT_CHECKS := check-lane check-top rtl-equivalence outline-shapes xcheck xch
   clock-check slew-netlist loop-latency
 project-checks: $(PROJECT_CHECKS)
 
+# THE NARROW OUTLINE FROM THE MAIN BUILD
+# narrow-TARGET makes TARGET for the derivative, in its own folders
+ifeq ($(OUTLINE),)
+narrow:
+	@$(MAKE) --no-print-directory OUTLINE=narrow all
+
+narrow-%:
+	@$(MAKE) --no-print-directory OUTLINE=narrow $*
+endif
+
+# The derivative's project checks. The RTL-only checks (rtl-equivalence, xcheck) are
+# the 4:1 block's, since both outlines build the same RTL.
+NARROW_PROJECT_CHECKS := $(addprefix narrow-,check-lane check-top outline-shapes xcheck-netlist scan-shift flat-timing \
+  gray-table clock-check slew-netlist loop-latency)
+
 # Each step runs whatever the ones before it gave, and the verdicts are listed at
-# the end. The target fails if any step failed. The lane runs first, then the top and
-# the ECO lane side by side, then the ECO top, which reads the ECO lane's report. The
-# project's checks then run on release 2.1's levels and on the ECO layouts.
-SIGNOFF_PARALLEL_STEPS := signoff-top signoff-lane-eco2
-SIGNOFF_STEPS = signoff-top-eco2 $(PROJECT_CHECKS) $(ECO2_PROJECT_CHECKS)
-signoff: all eco2
+# the end. The target fails if any step failed. The 4:1 lane runs first, then the 4:1
+# top, the ECO lane and the narrow lane side by side, then the ECO top and the narrow
+# top, which read their lanes' reports. The project's checks then run on release
+# 2.1's levels, on the ECO layouts and on the narrow outline.
+SIGNOFF_PARALLEL_STEPS := signoff-top signoff-lane-eco2 narrow-signoff-lane
+SIGNOFF_PARALLEL_TOPS := signoff-top-eco2 narrow-signoff-top
+SIGNOFF_STEPS = $(PROJECT_CHECKS) $(ECO2_PROJECT_CHECKS) $(NARROW_PROJECT_CHECKS)
+
+# $(call signoff_side_by_side,STEPS)
+define signoff_side_by_side
+@for step in $(1); do \
+  ( if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+    echo "$$verdict $$step" > $(BUILD)/signoff/$$step.verdict ) & \
+done; wait; \
+for step in $(1); do \
+  cat $(BUILD)/signoff/$$step.log; \
+  cat $(BUILD)/signoff/$$step.verdict 2>/dev/null >> $(BUILD)/signoff/verdicts.txt || echo "FAIL $$step" >> $(BUILD)/signoff/verdicts.txt; \
+done
+endef
+
+signoff: all eco2 narrow
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory signoff-lane; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict signoff-lane" >> $(BUILD)/signoff/verdicts.txt
-	@for step in $(SIGNOFF_PARALLEL_STEPS); do \
-	  ( if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	    echo "$$verdict $$step" > $(BUILD)/signoff/$$step.verdict ) & \
-	done; wait; \
-	for step in $(SIGNOFF_PARALLEL_STEPS); do \
-	  cat $(BUILD)/signoff/$$step.log; \
-	  cat $(BUILD)/signoff/$$step.verdict 2>/dev/null >> $(BUILD)/signoff/verdicts.txt || echo "FAIL $$step" >> $(BUILD)/signoff/verdicts.txt; \
-	done
+	$(call signoff_side_by_side,$(SIGNOFF_PARALLEL_STEPS))
+	$(call signoff_side_by_side,$(SIGNOFF_PARALLEL_TOPS))
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $$step" >> $(BUILD)/signoff/verdicts.txt; \

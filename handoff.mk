@@ -1,7 +1,7 @@
 include tools/handoff.mk
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF := $(BUILD)/handoff$(OUTLINE_SUFFIX)
+HANDOFF_WORK := $(BUILD)/handoff_work$(OUTLINE_SUFFIX)
 SIGNOFF_RUNS := $(BUILD)/signoff
 HANDOFF_LEVELS := rxdsp_lane rxdsp_top
 HANDOFF_CORNERS := slow typ fast
@@ -10,9 +10,10 @@ HANDOFF_COMMIT := $(or $(shell git describe --always --dirty --abbrev=12 2>/dev/
 
 # RELEASE
 # Main builds release 2.2, ECO 2 on the layouts of release 2.1, and make handoff
-# RELEASE=2.1 the views of release 2.1. Releases 1.0, 1.1 and 2.0 are built from clones
-# of their own commits (README, Releases).
-RELEASE ?= 2.2
+# RELEASE=2.1 the views of release 2.1. The narrow outline is release 3.0, into its own
+# folder. Releases 1.0, 1.1 and 2.0 are built from clones of their own commits (Releases
+# in the documents).
+RELEASE ?= $(if $(OUTLINE_SUFFIX),3.0,2.2)
 HANDOFF_LANE_DIR_2.1 := $(LANE)
 HANDOFF_TOP_DIR_2.1 := $(TOP)
 HANDOFF_RUN_SUFFIX_2.1 :=
@@ -21,11 +22,18 @@ HANDOFF_LANE_DIR_2.2 := $(ECO2_LANE)
 HANDOFF_TOP_DIR_2.2 := $(ECO2_TOP)
 HANDOFF_RUN_SUFFIX_2.2 := _eco2
 HANDOFF_LAYOUT_2.2 := release 2.2: rxdsp_top from $(ECO2_TOP) and rxdsp_lane from $(ECO2_LANE) (ECO 2 on the routed levels of release 2.1)
+HANDOFF_LANE_DIR_3.0 := $(LANE)
+HANDOFF_TOP_DIR_3.0 := $(TOP)
+HANDOFF_RUN_SUFFIX_3.0 := _narrow
+HANDOFF_LAYOUT_3.0 := release 3.0, the narrow outline: rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
+ifneq ($(if $(filter 3.0,$(RELEASE)),narrow),$(OUTLINE))
+$(error RELEASE 3.0 is the narrow outline, OUTLINE=narrow, and 2.1 and 2.2 the 4:1 block)
+endif
 HANDOFF_LANE_DIR := $(HANDOFF_LANE_DIR_$(RELEASE))
 HANDOFF_TOP_DIR := $(HANDOFF_TOP_DIR_$(RELEASE))
 HANDOFF_LAYOUT := $(HANDOFF_LAYOUT_$(RELEASE))
 ifeq ($(HANDOFF_TOP_DIR),)
-$(error RELEASE must be 2.1 or 2.2)
+$(error RELEASE must be 2.1, 2.2 or 3.0)
 endif
 HANDOFF_LANE_VIEWS := $(foreach corner,slow fast typ,$(HANDOFF_LANE_DIR)/abstract/rxdsp_lane_$(corner).lib) \
   $(HANDOFF_LANE_DIR)/abstract/rxdsp_lane.lef
@@ -184,9 +192,15 @@ check_views = status=0; \
   done; \
   test $$status -eq 0
 
-.PHONY: handoff handoff-bad clean-handoff
+.PHONY: handoff handoff-views handoff-bad clean-handoff
 
-handoff: $(HANDOFF)/MANIFEST.tsv
+# Both outlines: release 2.2's views of the 4:1 block, and the narrow outline's
+handoff: handoff-views
+ifeq ($(OUTLINE),)
+handoff: narrow-handoff-views
+endif
+
+handoff-views: $(HANDOFF)/MANIFEST.tsv
 	@$(call check_views,$(HANDOFF_VIEWS) $<) || { echo "FAILED: a view is missing or empty"; exit 1; }
 	@diff <(printf '%s\n' $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) | sort) <(grep -v '^#' $< | tail -n +2 | cut -f1 | sort) || \
 	  { echo "FAILED: the manifest does not list exactly the views"; exit 1; }
@@ -214,7 +228,7 @@ refused_sdc = if $(call handoff_sdc_check,rxdsp_lane,func,slow,$(1),$(3)) > $(2)
     echo "FAILED: the constraint check passed $(1) $(3)"; exit 1; fi; \
   grep "^handoff_sdc: FAIL" $(2) || { echo "FAILED: the constraint check failed for another reason, see $(2)"; exit 1; }
 
-handoff-bad: handoff $(HANDOFF_BAD)/rxdsp_lane.func.slow.sdc $(HANDOFF_BAD)/report.json
+handoff-bad: handoff-views $(HANDOFF_BAD)/rxdsp_lane.func.slow.sdc $(HANDOFF_BAD)/report.json
 	@if python3 flow/checks/signed_inputs.py $(HANDOFF_BAD)/report.json; then \
 	  echo "FAILED: the sign-off guard passed a run of another layout"; exit 1; fi
 	@: > $(HANDOFF_BAD)/rxdsp_top_typ.lib
