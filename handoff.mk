@@ -256,7 +256,7 @@ compare-views: $(HANDOFF)/lef/rxdsp_lane.lef $(HANDOFF)/lef/rxdsp_top.lef
 
 compare-views-bad: $(HANDOFF)/lef/rxdsp_lane.lef
 	@mkdir -p $(HANDOFF_WORK)/bad
-	awk '/^  PIN txclk$$/ {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.48; done = 1} {print}' $< > $(HANDOFF_WORK)/bad/rxdsp_lane.lef
+	awk '/^  PIN txclk$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1} {print}' $< > $(HANDOFF_WORK)/bad/rxdsp_lane.lef
 	@if python3 flow/lib/compare_views.py $< $(HANDOFF_WORK)/bad/rxdsp_lane.lef; then \
 	  echo "FAILED: the comparison passed a moved pin"; exit 1; fi
 	@echo "the comparison refused the moved pin, as it must"
