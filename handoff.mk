@@ -11,8 +11,8 @@ HANDOFF_COMMIT := $(or $(shell git describe --always --dirty --abbrev=12 2>/dev/
 # RELEASE
 # Main builds release 2.2, ECO 2 on the layouts of release 2.1, and make handoff
 # RELEASE=2.1 the views of release 2.1. The narrow outline is release 3.0, into its own
-# folder. Releases 1.0, 1.1 and 2.0 are built from clones of their own commits (Releases
-# in the documents).
+# folder. Releases 1.0, 1.1 and 2.0 are built from clones of their own commits (the
+# document "Releases").
 RELEASE ?= $(if $(OUTLINE_SUFFIX),3.0,2.2)
 HANDOFF_LANE_DIR_2.1 := $(LANE)
 HANDOFF_TOP_DIR_2.1 := $(TOP)

@@ -107,7 +107,7 @@ release 1.1 has it. For the integrator this means:
   written from the new layout (section Views).
 
 Releases 1.1 and 1.0 can still be built from clones of their commits, 16aff6e
-and 14672bf ("Opunake-RXDSP", section Releases).
+and 14672bf (the document "Releases", section Rebuilding a release).
 
 The figures of release 2.0 come from run 027: the sign-off of both levels
 and the project's checks on the working build of the release commit 33371b8
@@ -608,6 +608,11 @@ its upper row is cut by the lanes' 2.0 um halo so that no rail of the top
 touches a lane's edge rail. The channels carry a soft blockage, so only clock
 tree and repair buffers stand in them. In each lane the SRAM column has a
 5.0 um halo and 40 um channels between the SRAMs.
+
+.. image:: rxdsp_lane_routed.png
+   :width: 420
+
+The routed lane, with its SRAM column in the north-west corner.
 
 Scan and test
 -------------

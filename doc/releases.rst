@@ -1,0 +1,331 @@
+Releases
+========
+
+A release of Opunake-RXDSP is named by its commit, and a tag may point to it
+as a convenience. Each release is signed off against the limits committed
+with it. Releases 2.1 and 2.2 are each made for one revision of the port's
+AFE (specification, section Releases and AFE revisions).
+
+Release 3.0, the narrow outline
+-------------------------------
+
+The narrow outline for the AFE's 760 um pair pitch is built beside the 4:1
+block from release 2.1's RTL; its figures are in the README.
+
+Release list
+------------
+
+=======  =======  ============  ==========  ================================================
+Release  Commit   AFE revision  Runs        Content
+=======  =======  ============  ==========  ================================================
+2.2      d7a4956  B             031, 032    ECO 2 in metal on the routed lane and top of
+                                            release 2.1
+2.1      d083327  A             028 to 030  release 2.0's RTL, outline and pins, laid out
+                                            again with spare cells at both levels and the
+                                            top's shift hold repaired by class of end
+2.0      33371b8  not named     022 to 027  ECO 1 in the RTL and the power changes,
+                                            signed off with the power goals
+1.1      16aff6e  not named     019 to 021  ECO 1 on the routed top of release 1.0
+1.0      14672bf  not named     017, 018    the outline and pins that later releases of
+                                            the 4:1 block keep
+=======  =======  ============  ==========  ================================================
+
+A release must be used with its own AFE revision. Releases 1.0, 1.1 and 2.0
+name no revision. Their south pins carry two's complement, as those of
+release 2.1 do.
+
+Rebuilding a release
+--------------------
+
+We rebuild a release from a clone of its own commit, with the tools that the
+document "Tools" lists:
+
+::
+
+   git clone REPOSITORY rxdsp && cd rxdsp && git checkout COMMIT
+   make signoff        # every level to GDS, the sign-off and the project checks
+   make handoff        # the views of that release
+
+What the two targets do depends on the release:
+
+* 2.2: ``make signoff`` builds release 2.1 at both levels from main's RTL and
+  flow, applies ECO 2 (``eco/eco2``) to both databases, and signs off
+  ``rxdsp_lane``, ``rxdsp_top``, ``rxdsp_lane_eco2`` and ``rxdsp_top_eco2``
+  with the project checks on release 2.1 and on the ECO layouts. ``make
+  handoff`` builds release 2.2's views, and ``make handoff RELEASE=2.1``
+  those of release 2.1 from the same build.
+* 2.1: ``make signoff`` and ``make handoff`` build and sign off release 2.1.
+  A clone of release 2.2 builds the same layouts and views (``make handoff
+  RELEASE=2.1``).
+* 2.0: ``make signoff`` signs off the lane and the top and runs every
+  project check on them, and ``make handoff`` builds its views.
+* 1.1: ECO 1 is a script on release 1.0's routed top, with the RTL and bench
+  changes as patches, and is signed off by its own configuration with a
+  ``[frozen]`` table. ``make signoff`` signs off the lane, release 1.0's top
+  and the ECO, and ``make handoff`` builds release 1.1's views.
+* 1.0: ``make signoff`` signs it off and ``make handoff`` builds its views.
+
+The views of every release are GDS of the block and of the lane, LEF of
+both, Liberty of both at each corner (the lane's with both modes' clocks),
+Verilog netlists with and without supply pins, SPEF of both levels at each
+corner, and stand-alone SDC of both levels for ``func`` and ``shift``.
+
+Release 2.2, ECO 2
+------------------
+
+Release 2.2 is ECO 2 on the routed lane and top of release 2.1, made in
+metal alone for AFE revision B (runs 031 and 032). It changes three things:
+
+* The lane takes ``afe_adc`` in offset binary, the two's complement word
+  with bit 9 inverted, through a spare inverter ahead of its capture
+  register. ``a(k)`` and everything after it are as in release 2.1.
+* The lane drives ``afe_phase`` in offset binary, ``phase[15:9]`` with bit 6
+  inverted, through a spare inverter at the port. The pins read 0x40 (the
+  interpolator's centre code) while rxclk is in reset and until the first
+  new code.
+* A write to ID completes with ``apb_pslverr`` high and changes nothing. The
+  spare mux2, inverter, a21oi and buffer for it stand in the top's pslverr
+  cone.
+
+The RTL and bench changes are the patches ``eco/eco2/rtl.patch`` and
+``eco/eco2/bench.patch``, which make applies to a copy of the sources. The
+change itself is the script ``eco/eco2`` on release 2.1's databases, which
+main still builds from release 2.1's RTL and flow. The sign-off's frozen
+check finds no cell added, removed, moved or resized, and no change to
+ports, pins, outline, placement, base layers, clock tree or any layer from
+Metal4 up, at both levels (runs 031 and 032).
+
+Against release 2.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 against release 2.1 (run 032):
+
+==================================  ==================  ==================
+Figure                              2.1                 2.2
+==================================  ==================  ==================
+Cells, lane and top                 24,870 and 32,056   the same cells
+Spares used, lane                   0                   2 inv_2
+Spares used, top                    0                   mux2_1, inv_2,
+                                                        a21oi_1, buf_2
+Nets rerouted, lane and top         n/a                 6 and 11
+Masks changed                       all (new layout)    Via1, Metal2, Via2,
+                                                        Metal3; Metal1 only
+                                                        under the new Via1
+Setup / hold, lane (sign-off)       +0.288 / +0.001 ns  +0.288 / +0.001 ns
+Setup / hold, top (sign-off)        +0.048 / +0.027 ns  +0.048 / +0.027 ns
+Flat func, setup slow / hold fast   +0.078 / +0.059 ns  +0.078 / +0.059 ns
+Flat shift hold, fast               +0.019 ns           +0.019 ns
+Loop latency                        6.724 cycles        6.724 cycles
+Power, lane (typical)               29.77 mW            29.77 mW
+Power, block (typical)              142.89 mW           142.90 mW
+==================================  ==================  ==================
+
+Sign-off slack by mode and corner, setup / hold in ns (2.1 from run 030, 2.2
+from run 032). Only the top's hold at typ and fast moves, by 4 ps, on the
+same path in both releases (the pclk reset synchronizer into
+``u_apb.u_sender_rxclk.held[1]``). We did not trace which new wire moved it.
+
+=====  ======  ================  ================  ================  ================
+Mode   Corner  Lane 2.1          Lane 2.2          Top 2.1           Top 2.2
+=====  ======  ================  ================  ================  ================
+func   slow    +0.288 / +0.220   +0.288 / +0.220   +0.048 / +0.232   +0.048 / +0.232
+func   typ     +0.553 / +0.131   +0.553 / +0.131   +1.448 / +0.151   +1.448 / +0.155
+func   fast    +0.716 / +0.051   +0.716 / +0.051   +2.113 / +0.081   +2.113 / +0.086
+shift  slow    +17.40 / +0.111   +17.40 / +0.111   +18.18 / +0.104   +18.18 / +0.104
+shift  typ     +18.28 / +0.064   +18.28 / +0.064   +18.75 / +0.059   +18.75 / +0.059
+shift  fast    +18.76 / +0.001   +18.76 / +0.001   +18.99 / +0.027   +18.99 / +0.027
+=====  ======  ================  ================  ================  ================
+
+Masks of ECO 2
+~~~~~~~~~~~~~~
+
+Only Metal1 to Metal3 and Via1 and Via2 carry new shapes (runs 031 and 032):
+
+============================  ======================================================
+Layers                        State in release 2.2
+============================  ======================================================
+Base layers                   unchanged
+Metal1                        changed only where the new Via1 cuts land on cell pins
+Via1, Metal2, Via2, Metal3    changed
+Via3 to TopMetal2             unchanged
+============================  ======================================================
+
+The list is read from the sign-off's frozen check, which holds the base
+layers and Metal4 to TopMetal2 with their vias, and from the layers of the
+6 (lane) and 11 (top) nets that the change routed again. It does not come
+from a comparison of whole masks, and the pictures of ``make eco2-pictures``
+compare the first five metals inside their windows only. In the lane the
+port net of ``afe_phase[6]`` keeps its old Via3 onto the Metal4 pin. The
+top's new wires run about 1,100 um on Metal2 and Metal3 through the APB
+area, because the spare group is 50 to 70 um from the gates it joins and
+the copies of the APB inputs lie near the north pins.
+
+.. image:: rxdsp_top_eco2.png
+   :width: 420
+
+The top's change, with the wires that ECO 2 added (red) and took away (blue)
+over the first three metals, between the spare group g0032 and the NAND and
+NOR of ``pslverr`` (``make eco2-pictures``).
+
+.. image:: rxdsp_lane_eco2.png
+   :width: 420
+
+The lane's change, drawn the same way.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check reports the spares in use (run 032). Every other spare
+stands as in release 2.1.
+
+=====  ==============================================  ===============
+Level  Used                                            Left
+=====  ==============================================  ===============
+Lane   two inv_2 (``spare_g0007_inv_0`` and            969 of 971 in
+       ``spare_g0008_inv_0``)                          each lane
+Top    the mux2_1, one inv_2, the a21oi_1 and the      980 of 984
+       buf_2 of group g0032
+=====  ==============================================  ===============
+
+Release 2.1
+-----------
+
+Release 2.1 is commit d083327. It keeps release 2.0's RTL (frozen at
+a77db2b), function, registers, outline and pins, laid out again as a base
+for metal-only changes. ``make signoff`` from a clean clone of the release
+commit passes every step in 2,648 s (run 030), with ``SIGNOFF PASS`` for
+``rxdsp_lane`` and ``rxdsp_top``, both power goals met (29.77 and 142.89 mW
+against 30.4 and 152.0) and every project check. ``signoff run --release``
+passes at both levels and the clone stays clean. ``make handoff`` builds the
+32 views with a manifest that names the clean commit, and ``make
+compare-views`` finds 0 differences in outline and pins at both levels
+against release 2.0's hand-off, built from a clone of 33371b8.
+
+What changed
+~~~~~~~~~~~~
+
+By cause (runs 028 to 030):
+
+* Spare cells at both levels (``flow/lib/spares.tcl``), placed after the
+  scan stitch. A group of gates stands at each tile of 100 um in the lane
+  and 200 um at the top, and groups of four spare scan flops stand at the
+  registers of the units that fixes touch most (lane LMS, canceller,
+  configuration, and top APB, error returns, DFEs). Gates and ties are
+  dont_touch, with inputs tied low and outputs open. Spare flops are off the
+  chains with their clock on the domain's root net. The floorplan check
+  counts them by master and bounds every point of the rows within 110 um
+  (lane) and 200 um (top) of a group, and ``make check-spares-bad`` sees it
+  fail.
+* The top's shift hold repair by class of end. Scan hops between the top's
+  registers take no margin beyond the constraints' 0.05 ns uncertainty.
+  Outputs keep 0.3 ns for the tester strobe, and the lanes' scan outputs
+  0.2 ns for their 4.0 ns functional bound. The ends that still miss on
+  extracted wires are mended in a second routed pass. Hold cells at the top
+  went from 2,042 in 2.0 to 586, 8 of them on scan data pins (1,464 before).
+* Causes mended on the way (run 029). The top's clock muxes are held at
+  mux2_2, since the tree builder had sized them down. The lane's scan
+  outputs are bounded at 1.5 ns, its share of the top's 4.0 ns bound. A
+  switching input whose port buffer the setup repair took out gets one
+  again. The transmit store's input pins in the lane take a delay cell for
+  shift hold.
+* Settings that no step read were removed (commit b66207a):
+  ``max_repair_buffers`` (both routed repairs), ``pin_layer_horizontal``
+  (both levels), the lane's ``pin_layer_vertical`` and the top's
+  ``rxclk_trunk``. ``spare_masters`` and ``spare_pitch`` gave way to the
+  spare settings that the spare step reads.
+
+Against release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 against release 2.0, from the clean clones of d083327 (run 030)
+and of 33371b8 (built for run 030's comparison). The hold cells come from
+the routed repair logs of the working builds (run 029).
+
+==================================  ==================  ==================
+Figure                              2.0                 2.1
+==================================  ==================  ==================
+Cells, lane (12_fill)               24,082              24,870
+Cells, top (12_fill)                32,397              32,056
+Cell area, lane (sign-off)          370,310 um2         378,450 um2
+Cell area, top (sign-off)           496,503 um2         499,360 um2
+Spare cells, lane                   0                   971, 10,533 um2
+Spare cells, top                    0                   984, 14,678 um2
+Hold cells, top                     2,042               586
+  on scan data pins                 1,464               8
+  lockup latches                    2                   0
+  lane scan inputs                  16                  16
+  lane configuration and error      65                  64
+  outputs                           88                  207
+  functional data pins              239                 239
+  feeding several classes           168                 52
+Hold cells, lane                    117                 115
+Setup / hold, lane (sign-off)       +0.293 / +0.022 ns  +0.288 / +0.001 ns
+Setup / hold, top (sign-off)        +0.062 / +0.053 ns  +0.048 / +0.027 ns
+Flat func, setup slow / hold fast   +0.017 / +0.053 ns  +0.078 / +0.059 ns
+Flat shift hold, fast               +0.017 ns           +0.019 ns
+Gray delay / spread, slow           3.053 / 0.800 ns    2.924 / 0.663 ns
+Power, lane (typical)               29.85 mW            29.77 mW
+Power, block (typical)              142.53 mW           142.89 mW
+==================================  ==================  ==================
+
+Spare cells by master in release 2.1 (run 029):
+
+==========  ===========  ===
+Master      Lane (each)  Top
+==========  ===========  ===
+nand2_1     85           116
+nor2_1      85           116
+inv_2       85           116
+buf_2       85           58
+mux2_1      85           58
+xor2_1      85           58
+a21oi_1     85           58
+o21ai_1     85           58
+sdfrbp_1    24           100
+tielo       267          246
+==========  ===========  ===
+
+Sign-off slack by mode and corner, setup / hold in ns, the worst of register
+and port ends (2.0 from run 027, 2.1 from run 030):
+
+=====  ======  ================  ================  ================  ================
+Mode   Corner  Lane 2.0          Lane 2.1          Top 2.0           Top 2.1
+=====  ======  ================  ================  ================  ================
+func   slow    +0.293 / +0.247   +0.288 / +0.220   +0.062 / +0.175   +0.048 / +0.232
+func   typ     +0.560 / +0.166   +0.553 / +0.131   +1.332 / +0.100   +1.448 / +0.151
+func   fast    +0.719 / +0.065   +0.716 / +0.051   +2.038 / +0.053   +2.113 / +0.081
+shift  slow    +17.49 / +0.145   +17.40 / +0.111   +18.32 / +0.394   +18.18 / +0.104
+shift  typ     +18.33 / +0.076   +18.28 / +0.064   +18.80 / +0.191   +18.75 / +0.059
+shift  fast    +18.78 / +0.022   +18.76 / +0.001   +19.00 / +0.101   +18.99 / +0.027
+=====  ======  ================  ================  ================  ================
+
+The top's worst setup end in 2.1 and 2.2 is ``scan_out[4]``, lane b's chain
+output, against its 4.0 ns bound (+0.048 ns). The worst register end meets
+by +0.075 ns. In 2.0 it was the Gray pointer window (at most 3.4 ns at
+slow, at least 0.95 ns at fast), which release 1.1's +0.394 ns predates (run
+028). The hold cells that left did not bring the top's setup slack back
+towards 1.1's, since neither end was set by them. The lane's shift hold at
+fast (+0.001 ns, at the transmit store's inputs) is thin.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 33371b8. It folds ECO 1 into the RTL and carries the
+power changes of runs 022 to 027, which took the lane from 33.10 to
+29.85 mW and the block from 165.6 to 142.53 mW. It is signed off against the
+limits with the power goals, and its figures are in run 027. The integration
+notes give what changed for the integrator.
+
+Power by group at the typical corner, in mW (release 1.1's function on main
+in run 022, release 2.0 in run 027):
+
+=================================  ===========  ==========  ==========  ==========
+Group                              Lane 1.1     Lane 2.0    Top 1.1     Top 2.0
+=================================  ===========  ==========  ==========  ==========
+Clock network                      4.01         2.75        7.49        3.99
+Registers                          10.84        8.81        17.82       11.15
+SRAM macros                        12.34        12.34
+Combinational logic                5.91         5.95        7.91        8.00
+Own cells                          33.10        29.85       33.21       23.14
+Level, lanes included              33.10        29.85       165.6       142.53
+=================================  ===========  ==========  ==========  ==========
