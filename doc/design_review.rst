@@ -334,3 +334,67 @@ reviewer worked the cases on the patched RTL in short simulations of its own.
      - low
      - The interface states that ``apb_paddr[1:0]`` is not decoded.
      - Bench check ``apb_id_byte_address`` (``test=apb``).
+
+Release 3.0, narrow outline
+---------------------------
+
+The plan of the narrow outline (specification, section Narrow outline) was
+read against the requirements, both plans, the locked limits and release
+2.1's figures by a reviewer who had no part in it. Each finding was
+recomputed against release 2.1's figures and the kit's track grid, and the
+plan carried the fixes before the first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - The band was sized on the top's cell area before spares. Release
+       2.1's top places 476,200 um2 with spares, so a band of 54 rows gives
+       0.606 of band and channels, over the placed check's 0.60.
+     - high
+     - A band of 57 rows (215.46 um): die 3000.00 x 1481.76 um,
+       4,445,280 um2, under the die-area goal, and 0.581. The channels stay
+       keep-outs, and band overflow is judged first.
+     - ``make outline-narrow``; floorplan check of the placed narrow top
+       (0.579, die area); global route overflow of the narrow top (runs 034
+       and 036).
+   * - N2
+     - TopMetal1 straps at 75.6 um with VSS offset 13.6 um fall over the
+       lanes at the narrow pitch, so the channels get only VDD and the
+       strip's VSS rails under the lanes get no feed.
+     - high
+     - One VDD and one VSS TopMetal1 strap in every channel, placed from the
+       channel's edges by query. The floorplan check counts both nets in
+       each channel.
+     - Floorplan check of the narrow top; ``check-channels-bad`` removes the
+       b-c channel's VSS strap and must fail; sign-off grid and ir of
+       ``rxdsp_top_narrow`` (runs 034 and 036).
+   * - N3
+     - Snapping each lane to the 0.42 um Metal4 grid at a 760 um pitch gives
+       channels of 39.78, 40.20 and 39.78 um, and the check's 0.5 um
+       tolerance hides the 40.20.
+     - medium
+     - A uniform pitch of 1,809 tracks (759.78 um) from x = 0.42 um: every
+       channel 39.78 um, each lane within 0.42 um of the AFE grid, as the
+       integration notes state.
+     - The floorplan check measures each channel against 40 um with no
+       tolerance above it; ``check-channels-bad`` moves lane d to a
+       40.02 um channel and must fail (run 034).
+   * - N4
+     - New pin placement changes shared flow code, which can move the 4:1
+       block's LEF, Liberty, SDC or a check's verdict while DEF and GDS stay
+       equal, and the GDS writer's time stamp makes equal layouts differ by
+       bytes.
+     - medium
+     - All 32 hand-off views of release 2.2 are compared by content (GDS
+       with its time stamps zeroed, and layer by layer against a reference
+       hand-off), and the sign-off and project-check figures with release
+       2.2's.
+     - ``make compare-release`` and ``compare-release-bad`` in the clean
+       clone's release run (run 036).

@@ -578,3 +578,84 @@ Clocks, scan and test
   mode across the lane boundary on the same views as ``func``.
 * Clock gates (``sg13g2_slgcp_1``), clock muxes, synchronizers and SRAMs sit
   behind wrappers.
+
+Narrow outline
+--------------
+
+Release 3.0 lays the block out again for the AFE's narrow variant, whose four
+pair slices sit at a 760 um pitch instead of 1,064.7 um. It is built from
+release 2.1's RTL (AFE revision A codings, ID writes ignored, 16 direct echo
+taps) with the same bench, clocks, modes, I/O delays and targets. Only the
+outline, pins, floorplan, grid and trees differ. The 4:1 block stays as
+released (releases 2.1 and 2.2).
+
+================  ====================  ===========================  ======================
+Level             Outline               Area                         Placed utilization
+================  ====================  ===========================  ======================
+rxdsp_lane        720.00 x 1258.74 um   906,293 um2 (at most         at most 0.60
+                                        906,500)
+rxdsp_top         3000.00 x 1481.76 um  4,445,280 um2 (at most       at most 0.60 of the
+                                        4,449,700)                   band and channels
+================  ====================  ===========================  ======================
+
+The outline is derived as follows, and ``make outline-narrow`` repeats the
+derivation from the synthesized netlist and release 2.1's placed top.
+
+* Lane origins must sit on the top's Metal4 tracks (0.42 um). 760 um is not a
+  whole number of tracks, so the lanes stand at a uniform 1,809 tracks
+  (759.78 um) from x = 0.42 um: 0.42, 760.20, 1,519.98 and 2,279.76 um. With
+  channels of at most 40 um the lane is 1,500 sites (720.00 um) wide, and
+  every channel is 39.78 um. Each lane lies within 0.42 um of the AFE's
+  760 um grid, and the block is 3,000 um wide.
+* The lane keeps the 4:1 lane's outline freeze: 470,791 um2 of cells and
+  SRAMs at 52 % need 905,368 um2, so 1,257.46 um, rounded up to 333 rows
+  (1,258.74 um). That is 906,293 um2 and 51.9 % at the freeze. The netlist
+  as built fills 0.527 of it, as it fills the 4:1 lane.
+* Release 2.1's placed top holds 476,280 um2 of cells with its spares. The
+  band takes the most rows that the die-area goal allows, 57 rows
+  (215.46 um), since the channels stay keep-outs for logic and the band
+  itself is denser than in release 2.1. The top then fills 0.581 of its band
+  and channels (820,109 um2). 54 rows would give 0.606, and 58 rows would
+  break the die-area goal.
+
+The floorplan follows the 4:1 block's data flow.
+
+* Lanes a to d stand along the south edge in pair order, R0, on the port
+  strip of two rows, with the channels kept out for logic. Each top port
+  that goes to a lane's south pin sits on the die edge right below that pin,
+  with its port buffer in the strip above it.
+* In the lane the three SRAMs form a column on the west edge, centred on the
+  lane's height (its top 384 um below the north edge), R0 with their pin
+  edges south. The column's place was chosen by trial placement and clock
+  tree: at the north-west corner smp insertion came to 2.74 ns against the
+  2.7 ns limit, and in the middle and at the south-west corner to 2.30 ns,
+  with the transmit store's inputs and the SRAM read data best in the
+  middle.
+* The lane's south pins (phase code output, smp, ADC word) stand eight
+  Metal4 tracks apart from x = 300 um, so that each port buffer in the top's
+  strip stands right above its pin. The lane's 112 north pins stand four
+  tracks apart on the north edge beside the column, from the transmit store's
+  inputs in the west to the skew FIFO's read side in the east.
+* The band holds each pair's DFE, timing recovery and output pins above its
+  lane, and alignment, APB, clock roots and the transmit input in the centre
+  slice above the b-c channel. The lanes' scan chain ends and smp resets sit
+  on the north edge right above the lane pins that they feed. Soft symbols
+  sit above each pair, and the transmit symbols, APB, clocks, resets and
+  test ports in the centre. rxclk enters at the south in the middle of the
+  b-c channel.
+
+The grids keep their layers and pitches. At the narrow lane pitch the
+75.6 um TopMetal1 pattern of the top puts no VSS strap into any channel, and
+the strip under the lanes is fed from a channel strap of each net. So every
+channel gets one VDD and one VSS TopMetal1 strap, at a third and two thirds
+of its width, placed from the lanes' edges. Scan, clock gates and muxes are
+as in the 4:1 block, and the spares follow the same rules (a group in every
+tile of at most 100 um in the lane and 200 um at the top).
+
+The lane's port budgets keep the 4:1 lane's split. The narrow lane is 374 um
+taller, and the paths that cross it kept their slack within 0.1 ns of the
+4:1 lane's at the slow corner, except the phase code output, which lost
+0.7 ns of its 2.7 ns (``flow/checks/port_budgets.py`` on both lanes'
+sign-off runs). The scan outputs' bound from the lane's last flop stays
+1.5 ns, since the lane's insertion at the slow corner (2.23 ns in the flow)
+and the top's buffer still leave the top its share within 4.0 ns.
