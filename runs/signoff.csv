@@ -63,6 +63,38 @@ rxdsp_lane_eco2,setup_slack_ns,0.288443
 rxdsp_lane_eco2,synth_cells,20830
 rxdsp_lane_eco2,timed_endpoints,13245
 rxdsp_lane_eco2,wire_length_um,959054
+rxdsp_lane_narrow,bench_slew_backward_slips_a,6
+rxdsp_lane_narrow,bench_slew_backward_slips_b,3
+rxdsp_lane_narrow,bench_slew_backward_slips_c,1
+rxdsp_lane_narrow,bench_slew_backward_slips_d,3
+rxdsp_lane_narrow,bench_slew_fill_max_a,21
+rxdsp_lane_narrow,bench_slew_fill_max_b,21
+rxdsp_lane_narrow,bench_slew_fill_max_c,19
+rxdsp_lane_narrow,bench_slew_fill_max_d,21
+rxdsp_lane_narrow,bench_slew_fill_min_a,12
+rxdsp_lane_narrow,bench_slew_fill_min_b,16
+rxdsp_lane_narrow,bench_slew_fill_min_c,13
+rxdsp_lane_narrow,bench_slew_fill_min_d,13
+rxdsp_lane_narrow,bench_slew_forward_slips_a,52
+rxdsp_lane_narrow,bench_slew_forward_slips_b,49
+rxdsp_lane_narrow,bench_slew_forward_slips_c,54
+rxdsp_lane_narrow,bench_slew_forward_slips_d,56
+rxdsp_lane_narrow,bench_slew_latency_end_cycles,38
+rxdsp_lane_narrow,bench_slew_latency_start_cycles,38
+rxdsp_lane_narrow,bench_throughput_mbps,1000
+rxdsp_lane_narrow,cell_area_um2,381204
+rxdsp_lane_narrow,core_area_um2,902366
+rxdsp_lane_narrow,die_area_um2,906293
+rxdsp_lane_narrow,excepted_endpoints,5446
+rxdsp_lane_narrow,exceptions,19
+rxdsp_lane_narrow,hold_slack_ns,0.018628
+rxdsp_lane_narrow,max_delays_ns,8.5
+rxdsp_lane_narrow,period_ns,8
+rxdsp_lane_narrow,power_mw,30.1446
+rxdsp_lane_narrow,setup_slack_ns,0.301023
+rxdsp_lane_narrow,synth_cells,20839
+rxdsp_lane_narrow,timed_endpoints,13245
+rxdsp_lane_narrow,wire_length_um,979444
 rxdsp_top,bench_slew_backward_slips_a,6
 rxdsp_top,bench_slew_backward_slips_b,3
 rxdsp_top,bench_slew_backward_slips_c,1
