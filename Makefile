@@ -295,10 +295,10 @@ outline-narrow: build/rxdsp_lane/synth/rxdsp_lane.v build/rxdsp_top/7_place.odb 
 
 # PICTURES
 picture-lane: $(LANE)/12_fill.odb
-	$(call logged,$(LANE)/logs/picture.log,$(call run_picture,$(abspath $(LANE)/final.def),$(abspath $(LANE_LEFS)),$(abspath doc/rxdsp_lane_routed.png),1.6))
+	$(call logged,$(LANE)/logs/picture.log,$(call run_picture,$(abspath $(LANE)/final.def),$(abspath $(LANE_LEFS)),$(abspath doc/rxdsp_lane_routed$(OUTLINE_SUFFIX).png),1.6))
 
 picture-top: $(TOP)/12_fill.odb
-	$(call logged,$(TOP)/logs/picture.log,$(call run_picture,$(abspath $(TOP)/final.def),$(abspath $(TOP_LEFS)),$(abspath doc/rxdsp_top_routed.png),3.5))
+	$(call logged,$(TOP)/logs/picture.log,$(call run_picture,$(abspath $(TOP)/final.def),$(abspath $(TOP_LEFS)),$(abspath doc/rxdsp_top_routed$(OUTLINE_SUFFIX).png),3.5))
 
 # Close-ups of the merged GDS: the west edge of lane c beside the b-c channel, and the
 # port strip under lane a at a supply strap, in um

@@ -748,3 +748,63 @@ Not checked
 * Crosstalk, current density, metal density (the sign-off drc leaves it out)
   and the clock check at the typical corner.
 * Scan capture.
+
+Narrow outline (release 3.0)
+----------------------------
+
+Release 3.0 is the block for the AFE's narrow variant, whose pair slices
+sit at a 760 um pitch. It is built from release 2.1's RTL, so its ports,
+registers, codings and timing at the pins are those of release 2.1, and it
+pairs with AFE revision A of the narrow variant. Its views are in
+``build/handoff_narrow`` with their own manifest, beside release 2.2's in
+``build/handoff``.
+
+=====================  ===========================  ===========================
+Figure                 4:1 block (2.1 and 2.2)      Narrow outline (3.0)
+=====================  ===========================  ===========================
+Block                  4219.20 x 1054.62 um         3000.00 x 1481.76 um
+Lane                   1024.80 x 884.52 um          720.00 x 1258.74 um
+Lane pitch             1064.70 um                   759.78 um (1,809 tracks)
+Channels               39.90 um                     39.78 um
+Band above the lanes   43 rows, 162.54 um           57 rows, 215.46 um
+=====================  ===========================  ===========================
+
+The lanes stand at a uniform pitch of 1,809 Metal4 tracks from x = 0.42 um,
+since a lane's origin must sit on the top's tracks. Against the AFE's slices
+at 0, 760, 1,520 and 2,280 um each lane's origin is off by at most 0.42 um:
+
+====  ==============  =========
+Pair  Lane origin x   Off grid
+====  ==============  =========
+a     0.42 um         +0.42 um
+b     760.20 um       +0.20 um
+c     1,519.98 um     -0.02 um
+d     2,279.76 um     -0.24 um
+====  ==============  =========
+
+Each pair's south ports lie on the block's south edge right below its
+lane's pins, at the lane origin plus the offsets below (pin centres, Metal4,
+0.20 um wide), eight tracks apart except where a supply strap's via stack
+meets the edge:
+
+==================  =========================================================
+Ports of pair p     x from the lane origin (um)
+==================  =========================================================
+afe_phase_p[0:6]    300.30, 303.66, 307.02, 310.38, 319.62, 322.98, 326.34
+smp_p               329.70
+afe_adc_p[0:9]      333.06, 336.42, 339.78, 343.14, 346.50, 349.86, 357.42,
+                    360.78, 364.14, 367.50
+==================  =========================================================
+
+So pair a's ports span 300.72 to 367.92 um of the block's south edge, and
+each other pair's the same span shifted by its lane's origin. rxclk enters
+at the south edge in the middle of the b-c channel (x = 1,499.82 um). On the
+north edge the lanes' scan chain ends and smp resets sit above their lanes,
+each pair's soft symbols above the centre of its lane, and the transmit
+symbols, APB, clocks, resets and test ports in the centre slice from
+1,419 to 1,567 um. The exact positions are in the block's LEF.
+
+The supply straps, the grid's layers and the IR budgets are those of the
+4:1 block. Each channel has one VDD and one VSS TopMetal1 strap, at a third
+and two thirds of its width, which also feed the port strip's rails under
+the lanes.
