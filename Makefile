@@ -816,6 +816,11 @@ slew-netlist: $(SIGNED_OFF_LANE_NETLIST) $(SIGNED_OFF_TOP_NETLIST) $(NETLIST_BEN
 	@$(call bench_netlist,$(SIGNED_OFF_LANE_NETLIST),$(CHECKS)/logs/$(NETLIST_TEST)_netlist.log) || \
 	  { echo "FAILED: see $(CHECKS)/logs/$(NETLIST_TEST)_netlist.log"; exit 1; }
 
+# Both outlines' results side by side, into doc/netlist_slew.rst
+slew-table: flow/checks/slew_table.py
+	python3 flow/checks/slew_table.py doc/netlist_slew.rst $(BUILD)/checks/logs/slew_netlist.log \
+	  $(BUILD)/checks_narrow/logs/slew_netlist.log
+
 # A copy of the lane whose register of phase code bit 0 takes an unknown value. The
 # bench alone reads it as 0 until the code turns odd, and the watch must fail it at once.
 $(CHECKS)/bad/netlist/rxdsp_lane.phase_unknown.v: $(SIGNED_OFF_LANE_NETLIST) FORCE
