@@ -22,11 +22,10 @@ every ADC word and phase code crosses the pins with its sign bit inverted
 * The same pins and outline: ``make compare-views`` against release 2.1's
   hand-off finds 0 differences at both levels (run 032).
 * The same base layers and the same layers from Metal4 up, at both levels.
-  The masks that change are those of Via1, Metal2, Via2 and Metal3, and
-  Metal1 only where the new Via1 cuts land on cell pins. The list comes from
-  the sign-off's frozen check, which holds the base layers and Metal4 to
-  TopMetal2 with their vias, and from the layers of the 6 (lane) and 11
-  (top) nets that the change routed again. In the lane the port net of
+  The masks that change are those of Via1, Metal2, Via2 and Metal3. A
+  layer-by-layer XOR of release 2.1's GDS against release 2.2's at both
+  levels (``make mask-changes``, run 036) finds every other layer equal.
+  Metal1 gains shapes only inside Metal1 that was there. In the lane the port net of
   ``afe_phase[6]`` keeps its old Via3 onto the Metal4 pin.
 * New timing views. In the lane's Liberty ``afe_adc[9]`` moves by up to
   +131 ps setup and -131 ps hold at the slow corner, and ``afe_phase[6]`` is

@@ -109,8 +109,8 @@ Spares used, top                    0                   mux2_1, inv_2,
                                                         a21oi_1, buf_2
 Nets rerouted, lane and top         n/a                 6 and 11
 Masks changed                       all (new layout)    Via1, Metal2, Via2,
-                                                        Metal3; Metal1 only
-                                                        under the new Via1
+                                                        Metal3 (layer XOR,
+                                                        run 036)
 Setup / hold, lane (sign-off)       +0.288 / +0.001 ns  +0.288 / +0.001 ns
 Setup / hold, top (sign-off)        +0.048 / +0.027 ns  +0.048 / +0.027 ns
 Flat func, setup slow / hold fast   +0.078 / +0.059 ns  +0.078 / +0.059 ns
@@ -139,22 +139,27 @@ shift  fast    +18.76 / +0.001   +18.76 / +0.001   +18.99 / +0.027   +18.99 / +0
 Masks of ECO 2
 ~~~~~~~~~~~~~~
 
-Only Metal1 to Metal3 and Via1 and Via2 carry new shapes (runs 031 and 032):
+``make mask-changes`` XORs release 2.1's GDS against release 2.2's layer by
+layer at both levels (run 036, and the same on the hand-offs of the clean
+clones of d083327 and d7a4956). Four masks differ:
 
-============================  ======================================================
-Layers                        State in release 2.2
-============================  ======================================================
-Base layers                   unchanged
-Metal1                        changed only where the new Via1 cuts land on cell pins
-Via1, Metal2, Via2, Metal3    changed
-Via3 to TopMetal2             unchanged
-============================  ======================================================
+============  ==================  ==================
+Layer         XOR area, lane      XOR area, top
+============  ==================  ==================
+Metal2        37.76 um2           334.19 um2
+Via1          0.28 um2            2.19 um2
+Via2          1.15 um2            10.15 um2
+Metal3        24.63 um2           231.06 um2
+============  ==================  ==================
 
-The list is read from the sign-off's frozen check, which holds the base
-layers and Metal4 to TopMetal2 with their vias, and from the layers of the
-6 (lane) and 11 (top) nets that the change routed again. It does not come
-from a comparison of whole masks, and the pictures of ``make eco2-pictures``
-compare the first five metals inside their windows only. In the lane the
+Every other layer, the base layers and Metal4 to TopMetal2 with their vias
+included, has an empty XOR. Metal1 gains 2 shapes in the lane and 24 at the
+top where the new Via1 cuts land on cell pins, but they lie inside Metal1
+that was there, so its mask is unchanged. The top's areas hold its four
+lanes' and its own (Metal2 183.16, Via1 1.07, Via2 5.56, Metal3 132.54 um2).
+The sign-off's frozen check agrees: it holds the base layers and Metal4 to
+TopMetal2 with their vias, and the change routed 6 (lane) and 11 (top) nets
+again on Metal2 and Metal3. In the lane the
 port net of ``afe_phase[6]`` keeps its old Via3 onto the Metal4 pin. The
 top's new wires run about 1,100 um on Metal2 and Metal3 through the APB
 area, because the spare group is 50 to 70 um from the gates it joins and
