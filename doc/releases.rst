@@ -9,8 +9,35 @@ AFE (specification, section Releases and AFE revisions).
 Release 3.0, the narrow outline
 -------------------------------
 
-The narrow outline for the AFE's 760 um pair pitch is built beside the 4:1
-block from release 2.1's RTL; its figures are in the README.
+Release 3.0 is commit 0686686. It adds the narrow outline for the AFE's
+narrow variant (760 um pair pitch, revision A codings) beside the 4:1
+block, from release 2.1's RTL, bench, constraints and targets. The 4:1
+block stays as released: main still builds release 2.1's layouts and ECO 2
+on them, and ``make compare-release`` finds all 32 views of release 2.2 and
+its 3,543 sign-off and project-check figures unchanged (run 036). The target
+itself fails on two notes of the ECO fault checks that release 2.2 did not
+give, about the size of the project copy.
+
+==============================  ====================  ====================
+Figure                          4:1 block, 2.2        Narrow outline, 3.0
+==============================  ====================  ====================
+Block                           4219.20 x 1054.62 um  3000.00 x 1481.76 um
+Lane                            1024.80 x 884.52 um   720.00 x 1258.74 um
+Band                            43 rows               57 rows
+Placed utilization, lane, top   0.597, 0.578          0.599, 0.580
+Setup / hold, lane (sign-off)   +0.288 / +0.001 ns    +0.301 / +0.019 ns
+Setup / hold, top (sign-off)    +0.048 / +0.027 ns    +0.098 / +0.005 ns
+smp insertion, slow             2.19 ns               2.13 ns
+rxclk insertion, slow           3.76 ns               2.99 ns
+Gray bus delay / spread, slow   2.924 / 0.663 ns      3.038 / 0.635 ns
+Loop latency                    6.724 cycles          6.671 cycles
+Power, lane and block           29.77, 142.90 mW      30.14, 143.67 mW
+Static IR drop, lane and top    0.072, 0.091 %        0.060, 0.126 %
+==============================  ====================  ====================
+
+The 4:1 figures are those of run 032 and the narrow outline's those of
+run 036. The decision runs are 033 (lane floorplan), 034 (top floorplan and
+closure) and 035 (whole sign-off in the working build).
 
 Release list
 ------------
@@ -18,6 +45,8 @@ Release list
 =======  =======  ============  ==========  ================================================
 Release  Commit   AFE revision  Runs        Content
 =======  =======  ============  ==========  ================================================
+3.0      0686686  A, narrow     033 to 036  the narrow outline for the 760 um pair pitch,
+                  variant                   from release 2.1's RTL, beside the 4:1 block
 2.2      d7a4956  B             031, 032    ECO 2 in metal on the routed lane and top of
                                             release 2.1
 2.1      d083327  A             028 to 030  release 2.0's RTL, outline and pins, laid out

@@ -653,9 +653,24 @@ as in the 4:1 block, and the spares follow the same rules (a group in every
 tile of at most 100 um in the lane and 200 um at the top).
 
 The lane's port budgets keep the 4:1 lane's split. The narrow lane is 374 um
-taller, and the paths that cross it kept their slack within 0.1 ns of the
-4:1 lane's at the slow corner, except the phase code output, which lost
-0.7 ns of its 2.7 ns (``flow/checks/port_budgets.py`` on both lanes'
-sign-off runs). The scan outputs' bound from the lane's last flop stays
-1.5 ns, since the lane's insertion at the slow corner (2.23 ns in the flow)
-and the top's buffer still leave the top its share within 4.0 ns.
+taller, and the worst lane-side slack of each budgeted port at the slow
+corner, read from both lanes' sign-off runs by ``flow/checks/port_budgets.py``
+(run 036), shows that each share still holds:
+
+================  ==============  ==============  ===================
+Ports             4:1 lane        Narrow lane     Top's share, lane's
+================  ==============  ==============  ===================
+afe_adc           +3.923 ns       +3.698 ns       2.8 ns after smp
+tx_sym            +1.262 ns       +1.201 ns       5.0 ns, 3.0 ns
+fifo_rd_addr      +1.086 ns       +1.095 ns       4.0 ns, 4.0 ns
+phase_code        +3.510 ns       +3.371 ns       3.0 ns, 5.0 ns
+fifo_rd_data      +0.455 ns       +0.500 ns       6.5 ns, 1.5 ns
+afe_phase         +2.744 ns       +1.845 ns       3.5 ns, 4.5 ns
+================  ==============  ==============  ===================
+
+Only the phase code output, which runs from the north pins across the lane
+to its register at the south pins, lost much (0.9 ns of 2.7 ns), and the
+top's side of every port met in the narrow top's sign-off. The scan
+outputs' bound from the lane's last flop stays 1.5 ns, since the narrow
+lane's smp insertion (2.13 ns at the slow corner) and the top's 0.2 ns
+buffer still leave 1.67 ns of the top's 4.0 ns bound.

@@ -76,4 +76,12 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 031  both   sign-off    +0.048    0.000   +0.027  n/a       0      499,361     working build, both ECO PASS, faults
 032  lane   sign-off    +0.288    0.000   +0.001  n/a       0      378,446     ECO 2, SIGNOFF PASS, 29.77 mW
 032  top    sign-off    +0.048    0.000   +0.027  n/a       0      499,361     ECO 2, SIGNOFF PASS, 142.90 mW
+033  lane   clock       +0.291    0.000   +0.102  n/a       n/a    n/a         narrow, SRAM column middle, smp 2.30 ns
+033  lane   placement   +0.311    0.000   -0.180  n/a       n/a    370,021     narrow, density 0.70, utilization 0.599
+034  top    global rte  +0.323    0.000   +0.103  165       n/a    n/a         narrow, lane pins 3/4 tracks apart
+034  top    global rte  +0.240    0.000   +0.092  14        0      n/a         narrow, lane pins 4/8 tracks, top 3
+035  lane   sign-off    +0.301    0.000   +0.019  3         0      381,204     narrow, SIGNOFF PASS, 30.15 mW
+035  top    sign-off    +0.109    0.000   -0.003  14        0      n/a         narrow, shift hold at cfg_data[25]
+036  lane   sign-off    +0.301    0.000   +0.019  3         0      381,204     narrow, clone, SIGNOFF PASS, 30.14 mW
+036  top    sign-off    +0.098    0.000   +0.005  14        0      490,088     narrow, clone, SIGNOFF PASS, 143.67 mW
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================

@@ -25,8 +25,10 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # PORT BUDGETS
 # The lane's share of each path to or from the top, split as the functional
-# SDC explains. Every input is driven by a mid-size buffer and every output
-# sees the top's first wire and buffer.
+# SDC explains for the 4:1 lane. The split was held against the narrow lane's
+# longer paths and still stands, with the slack of each share at the slow
+# corner in the specification, section Narrow outline. Every input is driven
+# by a mid-size buffer and every output sees the top's first wire and buffer.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
