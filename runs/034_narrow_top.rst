@@ -47,7 +47,7 @@ Global route
 Top built on                                           Overflow (tracks on edges)
 =====================================================  ==========================
 first lane pins, ports of the lanes' scans in centre   18 on 18
-lane pins 3 and 4 tracks apart, scan ports above      165 on 93 (2 short)
+lane pins 3 and 4 tracks apart, scan ports above       165 on 93 (2 short)
 lane pins 4 and 8 tracks apart, top pins 3 tracks      14 on 14
 lane north pins 5 tracks apart (trial)                 23 on 20
 release 2.1's 4:1 top, for comparison                  467 on 232 (13 short)
