@@ -96,6 +96,11 @@ faults were caught as in release 2.2 (those figures are equal), so the
 difference lies in the note alone, and it stays as the comparison's
 verdict: the target fails.
 
+``make compare-release-bad`` in the same clone (47 s) refused each faulty
+copy for its own reason: a moved pin in the lane's LEF, a box added on
+Metal5 in the lane's GDS, the top's GDS cut short, a missing constraint
+file, a changed power figure and a missing setup slack.
+
 ``make mask-changes`` (release 2.1's GDS against release 2.2's)::
 
    masks: rxdsp_lane 8/0 (Metal1.drawing): XOR 0 um2, shapes 831308 and 831310 (the shapes added or taken away lie within others)
