@@ -115,6 +115,18 @@ file, a changed power figure and a missing setup slack.
    masks: rxdsp_top 30/0 (Metal3.drawing): XOR 231.0588 um2 in 116 polygons
    masks: rxdsp_top, 4 of 38 layers differ
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed in 955 s (15 min 55 s) in another clean clone of 0686686
+with an empty ``HOME``, the narrow outline's placement, its floorplan checks
+with both faulty channels and the early sign-off of both narrow levels
+included::
+
+   floorplan check refused the wide channel and the channel without VSS, as it must
+   SIGNOFF PARTIAL rxdsp_lane_narrow (not signed off): 4 passed; not applicable: placement
+   SIGNOFF PARTIAL rxdsp_top_narrow (not signed off): 4 passed; not applicable: placement
+
 Not run or not met
 ------------------
 
