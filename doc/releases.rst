@@ -14,9 +14,9 @@ narrow variant (760 um pair pitch, revision A codings) beside the 4:1
 block, from release 2.1's RTL, bench, constraints and targets. The 4:1
 block stays as released: main still builds release 2.1's layouts and ECO 2
 on them, and ``make compare-release`` finds all 32 views of release 2.2 and
-its 3,543 sign-off and project-check figures unchanged (run 036). The target
-itself fails on two notes of the ECO fault checks that release 2.2 did not
-give, about the size of the project copy.
+its 3,543 sign-off and project-check figures unchanged (run 036). At the
+release commit the target failed on two notes of the ECO fault checks about
+the size of the project copy, which the extractor now leaves out.
 
 ==============================  ====================  ====================
 Figure                          4:1 block, 2.2        Narrow outline, 3.0

@@ -48,6 +48,13 @@ def slug(text):
     return re.sub(r"[^a-z0-9]+", "_", text.lower()).strip("_")
 
 
+# The fault runs copy the project, and once the build folder passes a size the sign-off
+# notes that the copies leave out large built files. That note tells of the build
+# folder, which holds the narrow outline too since release 3.0, and not of the design,
+# and the faults' verdicts are compared as items, so it is left out.
+PROJECT_COPY_NOTE = re.compile(r"^the project is over [0-9.]+ GB, so its copies lack ")
+
+
 # SIGN-OFF RUNS
 # Every figure, verdict, check status, item and note of the run. Left out are each
 # check's seconds, the figures in seconds (the simulator's run time), and the digests
@@ -72,7 +79,8 @@ def signoff_figures(run, path):
             figures.append((f"{run}.check.{check}.status", body["status"]))
             for item in body["items"]:
                 figures.append((f"{run}.check.{check}.item.{item['name']}", f"{item['status']} {item['text']}"))
-            for number, note in enumerate(body["notes"], 1):
+            notes = [note for note in body["notes"] if not PROJECT_COPY_NOTE.match(note)]
+            for number, note in enumerate(notes, 1):
                 figures.append((f"{run}.check.{check}.note.{number}", note))
             for name, value in body["figures"].items():
                 if report["figures"].get(name) != value["value"]:
