@@ -95,7 +95,7 @@ with the narrow outline's layouts, and the fault runs copy the project. The
 note tells of the build folder and not of the design, and the faults'
 verdicts are compared as items (equal), so the figures extractor now leaves
 that one kind of note out, with the reason in ``flow/lib/release_figures.py``
-(commit after ca73f20). Run again from main on the clone's build, with the
+(commit fc0493e). Run again from main on the clone's build, with the
 same reference hand-off, the comparison passed::
 
    figures: 0 differ, 0 missing, 0 extra, 3543 equal, of 3543
