@@ -210,16 +210,16 @@ rxdsp_top_narrow,bench_slew_forward_slips_d,56
 rxdsp_top_narrow,bench_slew_latency_end_cycles,38
 rxdsp_top_narrow,bench_slew_latency_start_cycles,38
 rxdsp_top_narrow,bench_throughput_mbps,1000
-rxdsp_top_narrow,cell_area_um2,490015
+rxdsp_top_narrow,cell_area_um2,490088
 rxdsp_top_narrow,core_area_um2,4.44528e+06
 rxdsp_top_narrow,die_area_um2,4.44528e+06
 rxdsp_top_narrow,excepted_endpoints,7466
 rxdsp_top_narrow,exceptions,25
-rxdsp_top_narrow,hold_slack_ns,-0.003061
+rxdsp_top_narrow,hold_slack_ns,0.004565
 rxdsp_top_narrow,max_delays_ns,7.4
 rxdsp_top_narrow,period_ns,8
 rxdsp_top_narrow,power_mw,143.668
-rxdsp_top_narrow,setup_slack_ns,0.108733
+rxdsp_top_narrow,setup_slack_ns,0.097616
 rxdsp_top_narrow,synth_cells,25519
 rxdsp_top_narrow,timed_endpoints,17711
-rxdsp_top_narrow,wire_length_um,1.53503e+06
+rxdsp_top_narrow,wire_length_um,1.53544e+06
