@@ -313,6 +313,49 @@ def read_table(path):
     return header, rows
 
 
+# BENCH-SIDE FIGURES
+# A release that changes only the testbench reruns the sign-off's simulations on the same
+# layouts, so the figures below may change. Each change is listed and counted but does
+# not fail the comparison. RUN stands for the name of a sign-off run and * for the rest
+# of a name. The workload run is kept out, since the power and every bench_* figure
+# come from it, and so is every project check. An item or a note may also come or go
+# with a test, while a check's status and a figure must stay in both tables.
+BENCH_SIDE = (
+    ("RUN.check.bench.item.*", "the testbench's runs, their clocks and resets"),
+    ("RUN.check.gatesim.item.*", "the tests rerun on the synthesized and final netlists"),
+    ("RUN.check.coverage.item.*", "the lines and branches that the tests reach"),
+    ("RUN.figure.lines_percent", "line coverage of the tests"),
+    ("RUN.figure.branches_percent", "branch coverage of the tests"),
+    ("RUN.check.mutants.item.*", "the mutants that the tests catch"),
+    ("RUN.check.mutants.note.*", "the mutants that survive the tests"),
+    ("RUN.figure.mutants_percent", "the mutant score of the tests"),
+    ("RUN.figure.control_mutants_percent", "the control mutant score of the tests"),
+    ("RUN.check.bench.status", "the verdict of the testbench's runs"),
+    ("RUN.check.gatesim.status", "the verdict of the netlist tests"),
+    ("RUN.check.coverage.status", "the verdict on coverage"),
+    ("RUN.check.mutants.status", "the verdict on the mutants"),
+)
+BENCH_KEPT = (
+    ("RUN.check.bench.item.run/test=workload", "the workload run, which gives the power and the bench_* figures"),
+)
+
+
+def name_pattern(patterns):
+    expressions = [re.escape(pattern).replace("RUN", "[a-z0-9_]+").replace(r"\*", ".+") for pattern, _ in patterns]
+    return re.compile("|".join(expressions))
+
+
+BENCH_SIDE_NAMES = name_pattern(BENCH_SIDE)
+BENCH_KEPT_NAMES = name_pattern(BENCH_KEPT)
+COMES_AND_GOES = re.compile(r"^[a-z0-9_]+\.check\.[a-z]+\.(item|note)\.")
+
+
+def bench_side(name, in_both):
+    if not BENCH_SIDE_NAMES.fullmatch(name) or BENCH_KEPT_NAMES.fullmatch(name):
+        return False
+    return in_both or COMES_AND_GOES.match(name) is not None
+
+
 def compare_tables(arguments):
     try:
         base_header, base = read_table(arguments.base)
@@ -326,20 +369,23 @@ def compare_tables(arguments):
     counts = collections.Counter()
     for name in sorted(set(base) | set(new)):
         if name not in new:
-            print(f"missing {name}: '{base[name]}' in {arguments.base}, nothing in {arguments.new}")
-            counts["missing"] += 1
+            kind, line = "missing", f"missing {name}: '{base[name]}' in {arguments.base}, nothing in {arguments.new}"
         elif name not in base:
-            print(f"extra {name}: '{new[name]}' in {arguments.new}, nothing in {arguments.base}")
-            counts["extra"] += 1
+            kind, line = "extra", f"extra {name}: '{new[name]}' in {arguments.new}, nothing in {arguments.base}"
         elif base[name] != new[name]:
-            print(f"differs {name}: '{base[name]}' in {arguments.base}, '{new[name]}' in {arguments.new}")
-            counts["differ"] += 1
+            kind, line = "differ", f"differs {name}: '{base[name]}' in {arguments.base}, '{new[name]}' in {arguments.new}"
         else:
             counts["equal"] += 1
+            continue
+        if arguments.bench_changes and bench_side(name, kind == "differ"):
+            kind, line = "bench", f"bench change: {line}"
+        print(line)
+        counts[kind] += 1
     total = sum(counts.values())
+    bench = f"{counts['bench']} changed by the bench, " if arguments.bench_changes else ""
     print(f"{arguments.what}: {counts['differ']} differ, {counts['missing']} missing, {counts['extra']} extra, "
-          f"{counts['equal']} equal, of {total}")
-    return 0 if counts["equal"] == total and total else 1
+          f"{bench}{counts['equal']} equal, of {total}")
+    return 0 if counts["equal"] + counts["bench"] == total and total else 1
 
 
 def compare_folders(arguments):
@@ -424,6 +470,7 @@ def main():
     table.add_argument("what")
     table.add_argument("base")
     table.add_argument("new")
+    table.add_argument("--bench-changes", action="store_true")
     views = modes.add_parser("views")
     views.add_argument("base")
     views.add_argument("new")

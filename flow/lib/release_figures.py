@@ -6,10 +6,19 @@ import re
 import shlex
 import sys
 
-SIGNOFF_RUNS = ("rxdsp_lane", "rxdsp_top", "rxdsp_lane_eco2", "rxdsp_top_eco2")
-CHECK_FOLDERS = (("checks", "checks"), ("eco2.checks", os.path.join("eco2", "checks")))
 CHECK_LOGS = ("clock_slow", "clock_fast", "scan_lane", "scan_top", "chains_lane", "chains_top", "gray_slow", "gray_fast",
               "xcheck", "xcheck_netlist_lane", "xcheck_netlist_top", "outline_shapes", "slew_netlist", "loop_latency")
+
+# RELEASES
+# Release 2.2 is the 4:1 block, signed off as release 2.1's layouts and as ECO 2, and
+# release 3.0 the narrow outline. The RTL-only checks (xcheck, RTL equivalence) run once,
+# in the 4:1 block's folder, so the narrow outline's folder has neither.
+RELEASES = {
+    "2.2": {"runs": ("rxdsp_lane", "rxdsp_top", "rxdsp_lane_eco2", "rxdsp_top_eco2"),
+            "checks": (("checks", "checks", True), ("eco2.checks", os.path.join("eco2", "checks"), True))},
+    "3.0": {"runs": ("rxdsp_lane_narrow", "rxdsp_top_narrow"),
+            "checks": (("checks_narrow", "checks_narrow", False),)},
+}
 LOG_LINE = re.compile(r"^(?:(?:flat|clock|gray|scan|xcheck|loop|outline): |(?:CHECK|BENCH|FIGURE) )")
 NUMBER = r"-?[0-9]+(?:\.[0-9]+)?"
 
@@ -193,7 +202,7 @@ def check_log(prefix, path, clock_table):
     return figures
 
 
-def check_figures(prefix, folder):
+def check_figures(prefix, folder, rtl_checks):
     figures = []
     failures = []
 
@@ -208,14 +217,16 @@ def check_figures(prefix, folder):
     take(loop_latency, f"{prefix}.loop", os.path.join(folder, "loop_latency.txt"))
     for level in ("rxdsp_lane", "rxdsp_top"):
         take(scan_chains, f"{prefix}.scan.{level}", os.path.join(folder, "scan", f"{level}.chains"))
-    for log in CHECK_LOGS:
+    for log in CHECK_LOGS if rtl_checks else [log for log in CHECK_LOGS if log != "xcheck"]:
         clock_table = log.startswith("clock_")
         name = f"{prefix}.clock.{log.split('_')[1]}" if clock_table else f"{prefix}.log.{log}"
         take(check_log, name, os.path.join(folder, "logs", f"{log}.log"), clock_table)
     if not os.path.exists(os.path.join(folder, "outline_shapes.pass")):
         failures.append(f"{folder}/outline_shapes.pass is missing")
-    units = sorted(os.path.basename(path)[:-len(".pass")] for path in glob.glob(os.path.join(folder, "rtl_equivalence", "*.pass")))
-    figures.append((f"{prefix}.rtl_equivalence.passed", " ".join(units) or "none"))
+    if rtl_checks:
+        units = sorted(os.path.basename(path)[:-len(".pass")]
+                       for path in glob.glob(os.path.join(folder, "rtl_equivalence", "*.pass")))
+        figures.append((f"{prefix}.rtl_equivalence.passed", " ".join(units) or "none"))
     return figures, failures
 
 
@@ -224,16 +235,18 @@ def main():
     parser.add_argument("build")
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", default="")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="2.2")
     arguments = parser.parse_args()
+    release = RELEASES[arguments.release]
 
     figures, failures = [], []
-    for run in SIGNOFF_RUNS:
+    for run in release["runs"]:
         try:
             figures += signoff_figures(run, os.path.join(arguments.build, "signoff", run, "report.json"))
         except ExtractError as error:
             failures.append(str(error))
-    for prefix, folder in CHECK_FOLDERS:
-        found, missing = check_figures(prefix, os.path.join(arguments.build, folder))
+    for prefix, folder, rtl_checks in release["checks"]:
+        found, missing = check_figures(prefix, os.path.join(arguments.build, folder), rtl_checks)
         figures += found
         failures += missing
 
