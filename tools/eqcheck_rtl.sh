@@ -1,5 +1,6 @@
 #!/bin/bash
 # Usage: eqcheck_rtl.sh WORKDIR UNIT BASE_COMMIT "CLOCKS" "RESETS" FILE...
+# An empty BASE_COMMIT takes the golden from the working tree.
 set -euo pipefail
 work=$1 unit=$2 base=$3 clocks=$4 resets=$5
 shift 5
@@ -25,7 +26,11 @@ for file in "$@"; do
   else
     candidate+=("$root/$file")
   fi
-  git -C "$root" show "$base:$file" > "$work/golden/$name"
+  if [ -n "$base" ]; then
+    git -C "$root" show "$base:$file" > "$work/golden/$name"
+  else
+    cp "$root/$file" "$work/golden/$name"
+  fi
   golden+=("$work/golden/$name")
 done
 
@@ -54,6 +59,12 @@ gatesyn ref --top "$unit" "${lib_flags[@]}" --findings "$work/in/golden.findings
 gatesyn --top "$unit" "${lib_flags[@]}" --threads "${EQCHECK_THREADS:-4}" --same-polarity \
   --stages "$work/in/stages" -o "$work/in/candidate.v" "${candidate[@]}" > "$work/synth.log" 2>&1
 
+# Held inputs, scan_en low unless EQCHECK_CONSTANTS gives its own list (NAME=VALUE ...)
+constants=""
+for constant in ${EQCHECK_CONSTANTS:-scan_en=0}; do
+  constants+="${constants:+, }${constant%%=*}: ${constant#*=}"
+done
+
 quote() { local out="" item; for item in $1; do out+="${out:+, }'$item'"; done; echo "$out"; }
 asserted() { local out="" item; for item in $1; do out+="${out:+, }$item: 0"; done; echo "$out"; }
 cat > "$work/job.yaml" <<JOB
@@ -65,11 +76,11 @@ verilog_design2_top: '$unit'
 liberty_files: [$(quote "${libs[*]}")]
 mode: reset
 reset: {$(asserted "$resets")}
-reset_cycles: 1
+reset_cycles: ${EQCHECK_RESET_CYCLES:-1}
 golden_x: free
 coarse_cells: true
 clock: [$(quote "$clocks")]
-constants: {scan_en: 0}
+constants: {$constants}
 clock_gates: as_enables
 control_rule: off
 hints: ['in/stages']

@@ -39,6 +39,19 @@ RTL_EQUIVALENCE_REFUSED = Verdict: NOT-EQUIVALENT (exit 1)
 # $(call run_rtl_equivalence_bad,WORKDIR,UNIT,BASE_COMMIT,CLOCKS,RESETS,FILES,MACRO_LIBS,CANDIDATE_DIR)
 run_rtl_equivalence_bad = EQCHECK_CANDIDATE_DIR=$(8) $(call run_rtl_equivalence,$(1),$(2),$(3),$(4),$(5),$(6),$(7),)
 
+# EQUIVALENCE OF MUTANTS
+# A mutated copy in CANDIDATE_DIR against the unit in the working tree. CONSTANTS
+# (NAME=VALUE ...) replace scan_en=0, and the reset is held for RESET_CYCLES ticks.
+# The wall budget is 15 minutes, and timeout stops a run that overstays it.
+# $(call run_mutant_equivalence,WORKDIR,UNIT,CLOCKS,RESETS,FILES,MACRO_LIBS,PARAMETERS,CANDIDATE_DIR,CONSTANTS,RESET_CYCLES)
+run_mutant_equivalence = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=900 EQCHECK_MACRO_LIBS="$(6)" \
+  EQCHECK_PARAMETERS="$(7)" EQCHECK_CANDIDATE_DIR=$(8) EQCHECK_CONSTANTS="$(9)" EQCHECK_RESET_CYCLES=$(or $(10),1) \
+  PLATFORM_DIR=$(PLATFORM_DIR) timeout 1200 tools/eqcheck_rtl.sh $(1) $(2) "" "$(3)" "$(4)" $(5)
+# The verdict of a run from its exit status, then the checker's own verdict line
+# $(call equivalence_verdict,STATUS,LOG)
+equivalence_verdict = case $(1) in 0) word=equivalent;; 1) word="not equivalent";; 2|124) word=undecided;; \
+  *) word="could not run";; esac; echo "$$word, $$(grep -ao 'Verdict: [^:]*' $(2) | tail -1 || echo 'no verdict line')"
+
 # SIMULATION
 SIM_VERSION = poppy --version
 BENCH_SIM_THREADS ?= 4
