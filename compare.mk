@@ -82,6 +82,7 @@ endef
 
 # $(call figure_edit,AWK PROGRAM,IN,OUT)
 figure_edit = awk -F '\t' -v OFS='\t' '$(1)' $(2) > $(3)
+RENEWED_ITEM := rxdsp_top_narrow.check.record.item.hold_slack_ns
 
 compare-release-bad:
 	@rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)/handoff $(COMPARE_BAD)/narrow_handoff
@@ -176,6 +177,19 @@ compare-release-bad:
 	@cat $(COMPARE_BAD)/narrow_cut.log
 	@$(call refused,$(COMPARE_BAD)/narrow_cut.log,^failed figures: .*: 1 fields where the header has 2,the line cut short)
 	@echo "the figures comparison did not read a table with a line cut short, as it must"
+	$(call figure_edit,$$1 == "$(RENEWED_ITEM)" {sub(/recorded as [^ ]+/$(comma) "recorded as 1"$(comma) $$2)} 1,\
+	  $(COMPARE_BAD)/narrow_figures.tsv,$(COMPARE_BAD)/narrow_renewed_figures.tsv)
+	@python3 $(COMPARE_SCRIPT) table figures $(COMPARE_BAD)/narrow_figures.tsv $(COMPARE_BAD)/narrow_renewed_figures.tsv --bench-changes \
+	    > $(COMPARE_BAD)/narrow_renewed.log || { cat $(COMPARE_BAD)/narrow_renewed.log; echo "FAILED: the figures comparison refused a renewed record"; exit 1; }
+	@$(call refused,$(COMPARE_BAD)/narrow_renewed.log,^figures: 0 differ$(comma) 0 missing$(comma) 0 extra$(comma) 0 changed by the bench$(comma) 1 records renewed$(comma) [0-9]+ equal,the renewed record alone)
+	$(call figure_edit,$$1 == "$(RENEWED_ITEM)" {sub(/^pass [^$(comma)]+/$(comma) "pass 1"$(comma) $$2)} 1,\
+	  $(COMPARE_BAD)/narrow_figures.tsv,$(COMPARE_BAD)/narrow_measured_figures.tsv)
+	@if python3 $(COMPARE_SCRIPT) table figures $(COMPARE_BAD)/narrow_figures.tsv $(COMPARE_BAD)/narrow_measured_figures.tsv --bench-changes \
+	    > $(COMPARE_BAD)/narrow_measured.log; then \
+	  echo "FAILED: the figures comparison passed a changed measured value in a renewed record"; exit 1; fi
+	@cat $(COMPARE_BAD)/narrow_measured.log
+	@$(call refused,$(COMPARE_BAD)/narrow_measured.log,^differs $(RENEWED_ITEM): ,the changed measured value)
+	@echo "the figures comparison passed a renewed record and refused a changed measured value in it, as it must"
 
 # MASKS CHANGED BY ECO 2
 # Release 2.1's GDS of each level against release 2.2's, layer by layer, with the kit's

@@ -350,6 +350,22 @@ BENCH_KEPT_NAMES = name_pattern(BENCH_KEPT)
 COMES_AND_GOES = re.compile(r"^[a-z0-9_]+\.check\.[a-z]+\.(item|note)\.")
 
 
+# RENEWED RECORDS
+# runs/signoff.csv was recorded again from the narrow top's released layout, whose rows
+# had come from the layout before its cfg_data[25] delay cells. The record check's items
+# of these figures then name another recorded value, while the measured value that
+# opens the item must stay as released.
+RENEWED_RECORDS = re.compile(r"rxdsp_top_narrow\.check\.record\.item\.(cell_area_um2|hold_slack_ns|setup_slack_ns|wire_length_um)")
+
+
+def renewed_record(name, base_text, new_text):
+    if not RENEWED_RECORDS.fullmatch(name):
+        return False
+    base_measured, _, base_rest = base_text.partition(", recorded as ")
+    new_measured, _, new_rest = new_text.partition(", recorded as ")
+    return bool(base_rest and new_rest) and base_measured == new_measured
+
+
 def bench_side(name, in_both):
     if not BENCH_SIDE_NAMES.fullmatch(name) or BENCH_KEPT_NAMES.fullmatch(name):
         return False
@@ -379,13 +395,16 @@ def compare_tables(arguments):
             continue
         if arguments.bench_changes and bench_side(name, kind == "differ"):
             kind, line = "bench", f"bench change: {line}"
+        elif kind == "differ" and renewed_record(name, base[name], new[name]):
+            kind, line = "renewed", f"record renewed: {line}"
         print(line)
         counts[kind] += 1
     total = sum(counts.values())
     bench = f"{counts['bench']} changed by the bench, " if arguments.bench_changes else ""
+    renewed = f"{counts['renewed']} records renewed, " if counts["renewed"] else ""
     print(f"{arguments.what}: {counts['differ']} differ, {counts['missing']} missing, {counts['extra']} extra, "
-          f"{bench}{counts['equal']} equal, of {total}")
-    return 0 if counts["equal"] + counts["bench"] == total and total else 1
+          f"{bench}{renewed}{counts['equal']} equal, of {total}")
+    return 0 if counts["equal"] + counts["bench"] + counts["renewed"] == total and total else 1
 
 
 def compare_folders(arguments):
