@@ -958,6 +958,79 @@ rtl-equivalence-bad:
 	  { echo "FAILED: the equivalence failed for another reason, see $(CHECKS)/logs/rtl_equivalence_bad.log"; exit 1; }
 	@echo "the equivalence refused the threshold enable without its level term, as it must"
 
+# MUTANT PROOFS
+# Surviving mutants that no output of the specification can show are compared with
+# their unit in the working tree, from reset in functional mode (scan_en and test_mode
+# low). The copies come from flow/checks/mutant_copies.py. A run that ends undecided
+# or times out fails. The lane's SRAM write clock mutant (lane 14) gets no run, since
+# macros are compared at their pins.
+MUTANT_PROOFS := $(CHECKS)/mutant_proofs
+MUTANTS := top_dfe_threshold_gate lane_clocks_rxclk_test lane_lms_deadline lane_tx_store_next_rows
+# deadline and next_rows clear only at clock edges in reset. The equivalence takes the
+# first reset at its length but any later one as free, down to a pulse with no edge,
+# which the specification's 8 cycle minimum rules out, so it finds them different.
+# Their runs need a verdict, but not equivalence.
+MUTANTS_EQUIVALENT := top_dfe_threshold_gate lane_clocks_rxclk_test
+MUTANT_UNIT_top_dfe_threshold_gate := top_dfe
+MUTANT_UNIT_lane_clocks_rxclk_test := lane_clocks
+MUTANT_UNIT_lane_lms_deadline := lane_lms
+MUTANT_UNIT_lane_tx_store_next_rows := lane_tx_store
+RTL_FILES_lane_clocks := rtl/lane/lane_clocks.v rtl/common/rxdsp_clock_mux.v rtl/common/rxdsp_reset_sync.v
+RTL_CLOCKS_lane_clocks := smp rxclk txclk test_clk
+RTL_RESETS_lane_clocks := rst_smp_n rst_rxclk_n rst_txclk_n
+# lane_clocks has no scan_en
+MUTANT_CONSTANTS_lane_clocks_rxclk_test := test_mode=0
+# The specification's shortest reset
+MUTANT_RESET_CYCLES_lane_lms_deadline := 8
+MUTANT_RESET_CYCLES_lane_tx_store_next_rows := 8
+
+$(MUTANT_PROOFS)/copies/done: flow/checks/mutant_copies.py $(foreach mutant,$(MUTANTS),$(RTL_FILES_$(MUTANT_UNIT_$(mutant))))
+	@rm -rf $(@D) && mkdir -p $(@D)
+	python3 flow/checks/mutant_copies.py $(@D)
+	@touch $@
+
+# $(call mutant_proof_args,MUTANT,WORKDIR)
+define mutant_proof_args
+$(2),$(MUTANT_UNIT_$(1)),$(RTL_CLOCKS_$(MUTANT_UNIT_$(1))),$(RTL_RESETS_$(MUTANT_UNIT_$(1))),$(RTL_FILES_$(MUTANT_UNIT_$(1))),$(RTL_MACRO_LIBS_$(MUTANT_UNIT_$(1))),$(RTL_PARAMETERS_$(MUTANT_UNIT_$(1))),$(MUTANT_PROOFS)/copies/$(1)
+endef
+
+# Each proof writes its line and passes, so that every mutant is run; mutant-proofs
+# then fails on any line that is not the verdict expected.
+define mutant_proof_rule
+mutant-proof-$(1): $(MUTANT_PROOFS)/copies/done
+	@mkdir -p $(CHECKS)/logs && echo "run mutant_proof_$(1)"
+	@start=$$$$(date +%s); status=0; \
+	  $$(call run_mutant_equivalence,$(call mutant_proof_args,$(1),$(MUTANT_PROOFS)/$(1)),$(MUTANT_CONSTANTS_$(1)),$(MUTANT_RESET_CYCLES_$(1))) \
+	  > $(CHECKS)/logs/mutant_proof_$(1).log 2>&1 || status=$$$$?; \
+	  seconds=$$$$(( $$$$(date +%s) - start )); \
+	  echo "$(1): $$$$($$(call equivalence_verdict,$$$$status,$(CHECKS)/logs/mutant_proof_$(1).log)), $$$$seconds s" \
+	  > $(MUTANT_PROOFS)/$(1).verdict
+endef
+$(foreach mutant,$(MUTANTS),$(eval $(call mutant_proof_rule,$(mutant))))
+
+mutant-proofs: $(foreach mutant,$(MUTANTS),mutant-proof-$(mutant))
+	@cat $(foreach mutant,$(MUTANTS),$(MUTANT_PROOFS)/$(mutant).verdict)
+	@echo "lane_window1_write_clock: no proof, the SRAM is compared at its pins"
+	@failed=0; for mutant in $(MUTANTS); do \
+	  case " $(MUTANTS_EQUIVALENT) " in \
+	    *" $$mutant "*) expected="equivalent" problem="is not proved equivalent";; \
+	    *) expected="(not )?equivalent" problem="ended without a verdict";; \
+	  esac; \
+	  grep -Eq "^$$mutant: $$expected, " $(MUTANT_PROOFS)/$$mutant.verdict || { echo "FAILED: $$mutant $$problem"; failed=1; }; \
+	done; exit $$failed
+
+# The lane_clocks copy with test_mode high passes the tied test clock, which must be found
+mutant-proofs-bad: $(MUTANT_PROOFS)/copies/done
+	@mkdir -p $(CHECKS)/logs
+	@if $(call run_mutant_equivalence,$(MUTANT_PROOFS)/bad,lane_clocks,$(RTL_CLOCKS_lane_clocks),$(RTL_RESETS_lane_clocks),$(RTL_FILES_lane_clocks),,,$(MUTANT_PROOFS)/copies/lane_clocks_rxclk_test,test_mode=1,) \
+	  > $(CHECKS)/logs/mutant_proof_bad.log 2>&1; then \
+	  echo "FAILED: the equivalence passed the tied rxclk test clock in test mode"; exit 1; fi
+	@grep -q "$(RTL_EQUIVALENCE_REFUSED)" $(CHECKS)/logs/mutant_proof_bad.log || \
+	  { echo "FAILED: the equivalence failed for another reason, see $(CHECKS)/logs/mutant_proof_bad.log"; exit 1; }
+	@echo "the equivalence refused the tied rxclk test clock in test mode, as it must"
+
+.PHONY: mutant-proofs mutant-proofs-bad $(foreach mutant,$(MUTANTS),mutant-proof-$(mutant))
+
 # POWER BREAKDOWN
 # The power of each level by group and unit, from the sign-off's own power run of it
 # (its instance powers and annotated activity) with the final layout and parasitics.
