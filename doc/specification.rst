@@ -568,7 +568,8 @@ Clocks, scan and test
   are tied inactive and ``A_DLY``, ``B_DLY`` high.
 * Timing by mode is the same at both levels and in flat timing. In ``func``
   no path into a scan data pin (``SCD``) is timed, because ``scan_en`` is held
-  low there (the bench asserts it in every functional run), and a lane's
+  low there (the bench holds it low in every run, test-mode phase
+  included), and a lane's
   ``scan_in`` pins count as such pins at the top. In ``shift`` every path is
   timed, paths into the flops' functional ``D`` pins included. That mode has
   the clocks of the capture cycle, so those paths stand in for capture, which
@@ -674,3 +675,92 @@ top's side of every port met in the narrow top's sign-off. The scan
 outputs' bound from the lane's last flop stays 1.5 ns, since the narrow
 lane's smp insertion (2.13 ns at the slow corner) and the top's 0.2 ns
 buffer still leave 1.67 ns of the top's 4.0 ns bound.
+
+Verification
+------------
+
+The self-checking testbench checks the block's outputs against the
+reference model in twelve runs: the sustained workload, the pair skew slew,
+DESKEW, each reset alone, together and at its minimum length, the register
+interface, dither, the FIFO fill limits, the LMS limits and the txclk reset
+in traffic. The sign-off runs them on the RTL and on the synthesized and
+final netlists of each configuration, and draws 30 mutants over all modules
+and 20 more in control logic (the lane's draw in lane a).
+
+Release 3.1 added three checks, each at the end of a run so that what the
+run checked before is unchanged:
+
+* LANE_CFG with window offsets 40 and 100 held across three smp resets of
+  lane a (``reset_smp`` run). The lane runs on reset values until the resend
+  lands, so the model keeps one candidate for each smp edge at which the
+  documents allow the landing, and the outputs must fit one of them. The
+  earliest allowed edge follows from the pclk flag, which the resend cannot
+  precede. A lane that takes the value one edge earlier shows only where
+  the rows at the two offsets differ in sign and the error is not zero, so
+  the check rests on three resets of the seeded traffic.
+* Each pair's TX_ENABLE bit cleared and set again with that pair's symbols
+  random (``dither`` run).
+* A test-mode phase (``apb`` run). With every domain on ``test_clk`` and the
+  functional clocks stopped, pairs a and c, and b and d, get the same ADC
+  words and transmit rows, so their outputs must be equal. Pairs a and b get
+  different rows and must part. Every lane's store must wrap and the pclk
+  domain must answer. ``scan_en`` stays low, so the functional mode's
+  exception on the scan data pins still holds in every run.
+
+Survivors of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===========================================  ==================================================
+Mutant         Change                                       Check or reason
+=============  ===========================================  ==================================================
+lane 18        ``smp_ready`` stuck at 1 in the              caught by the LANE_CFG landing check: the lane
+               configuration transfer                       takes the held value before any landing edge
+                                                            that the documents allow
+top 28         TX_ENABLE bit 1 (pair b) stuck at 1          caught by the TX_ENABLE check
+top 30         lane b's rxclk mux test clock input stuck    caught by the test-mode phase, and proved equal
+               at 1                                         to the RTL with ``test_mode`` low
+                                                            (``make mutant-proofs``)
+top 19         test enable of the DFE threshold clock       not caught. The registers behind the gate equal a
+               gate stuck at 1                              function of their inputs at every edge, so an
+                                                            open gate costs only power. The equivalence
+                                                            checker ends undecided, since it rejects its own
+                                                            proof of the open gate
+lane 14        txclk inverted at the write clock of one     not caught. The macro writes each row half a
+(ECO 2: 15)    window SRAM                                  cycle early, which only a read of the row being
+                                                            written could show, and reads lie 2 to 249 rows
+                                                            behind it. Macros are compared at their pins, so
+                                                            there is no proof
+lane 22        ``next_rows`` never reset                    not caught. While the reset is held the register
+                                                            shifts in a zero row at every smp edge, and a
+                                                            reset of the minimum length holds for at least 10
+                                                            edges against its 8 rows. The equivalence checker
+                                                            finds a difference only through a later reset
+                                                            shorter than one edge, which it cannot be told to
+                                                            rule out
+lane 92        ``deadline`` never reset                     not caught, for the same reason: it decodes a
+(control)                                                   count that the reset holds at 0
+=============  ===========================================  ==================================================
+
+Mutant scores
+~~~~~~~~~~~~~
+
+Caught of 30 over all modules and of 20 in control logic, against the bars
+of 85 % and 70 %. Release 3.0's scores are those of its release run, and
+release 3.1's those of its own (run 037).
+
+====================  ===============  ===============  ==================
+Configuration         Release 3.0      Release 3.1      Survivors in 3.1
+====================  ===============  ===============  ==================
+rxdsp_lane            27, 19 of 20     28, 19 of 20     14, 22, 92
+rxdsp_top             27, 20 of 20     29, 20 of 20     19
+rxdsp_lane_eco2       27, 19 of 20     28, 19 of 20     15, 22, 92
+rxdsp_top_eco2        28, 20 of 20     29, 20 of 20     19
+rxdsp_lane_narrow     27, 19 of 20     28, 19 of 20     14, 22, 92
+rxdsp_top_narrow      27, 20 of 20     29, 20 of 20     19
+====================  ===============  ===============  ==================
+
+Coverage stays at 100 % of lines at both levels. The test-mode phase
+reaches the test-mode arm of the reset synchronizer, so branches rise to
+132 of 133 in the lane and 271 of 272 in the top. The branch left is the
+hold arm of the FFE snapshot register (``lane_lms.v``), whose clock gate
+opens only on the edge that loads it, so only ``scan_en`` high could reach it.
