@@ -190,6 +190,16 @@ compare-release-bad:
 	@cat $(COMPARE_BAD)/narrow_measured.log
 	@$(call refused,$(COMPARE_BAD)/narrow_measured.log,^differs $(RENEWED_ITEM): ,the changed measured value)
 	@echo "the figures comparison passed a renewed record and refused a changed measured value in it, as it must"
+	$(call figure_edit,$$1 == "rxdsp_lane_narrow.check.lock.item.files" {$$2 = "pass 0 of 9 locked files are missing or changed"} \
+	  $$1 == "rxdsp_top_narrow.check.lock.status" {$$2 = "fail"} 1,\
+	  $(COMPARE_BAD)/narrow_figures.tsv,$(COMPARE_BAD)/narrow_lock_figures.tsv)
+	@if python3 $(COMPARE_SCRIPT) table figures $(COMPARE_BAD)/narrow_figures.tsv $(COMPARE_BAD)/narrow_lock_figures.tsv --bench-changes \
+	    > $(COMPARE_BAD)/narrow_lock.log; then \
+	  echo "FAILED: the figures comparison passed a failed lock check"; exit 1; fi
+	@cat $(COMPARE_BAD)/narrow_lock.log
+	@$(call refused,$(COMPARE_BAD)/narrow_lock.log,^figures: 1 differ$(comma) 0 missing$(comma) 0 extra$(comma) 0 changed by the bench$(comma) 1 changed with the lock$(comma) [0-9]+ equal,the lock item listed and the lock status refused)
+	@$(call refused,$(COMPARE_BAD)/narrow_lock.log,^differs rxdsp_top_narrow.check.lock.status: ,the failed lock check)
+	@echo "the figures comparison listed a changed count of locked files and refused a failed lock check, as it must"
 
 # MASKS CHANGED BY ECO 2
 # Release 2.1's GDS of each level against release 2.2's, layer by layer, with the kit's

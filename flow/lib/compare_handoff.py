@@ -366,6 +366,14 @@ def renewed_record(name, base_text, new_text):
     return bool(base_rest and new_rest) and base_measured == new_measured
 
 
+# LOCKED FILES
+# The lock check's items count the locked files and the locked pending rows. The lock
+# holds the specification's model and limits, and since release 3.1 no longer the
+# testbench and its pending list, so these items change with the lock and not with the
+# design. The check's status must stay as released.
+LOCK_SIDE = re.compile(r"[a-z0-9_]+\.check\.lock\.item\.(files|pending)")
+
+
 def bench_side(name, in_both):
     if not BENCH_SIDE_NAMES.fullmatch(name) or BENCH_KEPT_NAMES.fullmatch(name):
         return False
@@ -397,14 +405,17 @@ def compare_tables(arguments):
             kind, line = "bench", f"bench change: {line}"
         elif kind == "differ" and renewed_record(name, base[name], new[name]):
             kind, line = "renewed", f"record renewed: {line}"
+        elif LOCK_SIDE.fullmatch(name) and (kind != "extra" or new[name].startswith("pass ")):
+            kind, line = "lock", f"lock change: {line}"
         print(line)
         counts[kind] += 1
     total = sum(counts.values())
     bench = f"{counts['bench']} changed by the bench, " if arguments.bench_changes else ""
     renewed = f"{counts['renewed']} records renewed, " if counts["renewed"] else ""
+    lock = f"{counts['lock']} changed with the lock, " if counts["lock"] else ""
     print(f"{arguments.what}: {counts['differ']} differ, {counts['missing']} missing, {counts['extra']} extra, "
-          f"{bench}{renewed}{counts['equal']} equal, of {total}")
-    return 0 if counts["equal"] + counts["bench"] + counts["renewed"] == total and total else 1
+          f"{bench}{renewed}{lock}{counts['equal']} equal, of {total}")
+    return 0 if counts["equal"] + counts["bench"] + counts["renewed"] + counts["lock"] == total and total else 1
 
 
 def compare_folders(arguments):
