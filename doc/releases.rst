@@ -6,6 +6,48 @@ as a convenience. Each release is signed off against the limits committed
 with it. Releases 2.1 and 2.2 are each made for one revision of the port's
 AFE (specification, section Releases and AFE revisions).
 
+Release 3.1, tests for the mutant survivors
+-------------------------------------------
+
+Release 3.1 is commit 58080fa. It changes the testbench and the documents
+only. The RTL, constraints, flow and every layout are those of releases 2.2
+(4:1 block and ECO 2) and 3.0 (narrow outline), and ``make compare-release``
+checks each view and every physical figure against both (run 037).
+
+* The bench gained three checks for the survivors of release 3.0 (the
+  specification, section Verification, lists each survivor with its check or
+  reason): LANE_CFG with window offsets across smp resets, each pair's
+  TX_ENABLE bit cleared with traffic on, and a test-mode phase with every
+  domain on ``test_clk``. The workload and slew runs are unchanged, so the
+  activity, the power and the bench figures are too.
+* ECO 2's bench patch is rebased on the new bench.
+* ``make mutant-proofs`` compares the survivors that no output shows with
+  their units in functional mode.
+* The narrow top's rows in ``runs/signoff.csv`` were recorded again from its
+  released layout, with the delay cells at ``cfg_data[25]``.
+* ``tb/pending`` lists no miss.
+
+=====================  ===============  ===============  ===========================
+Configuration          Sign-off         Mutants, 3.0     Mutants, 3.1
+=====================  ===============  ===============  ===========================
+rxdsp_lane             PASS             27, 19 of 20     28, 19 of 20
+rxdsp_top              PASS             27, 20 of 20     29, 20 of 20
+rxdsp_lane_eco2        PASS, release    27, 19 of 20     28, 19 of 20
+rxdsp_top_eco2         PASS, release    28, 20 of 20     29, 20 of 20
+rxdsp_lane_narrow      PASS, release    27, 19 of 20     28, 19 of 20
+rxdsp_top_narrow       PASS, release    27, 20 of 20     29, 20 of 20
+=====================  ===============  ===============  ===========================
+
+Mutants are counted of 30 over all modules and of 20 in control logic.
+Every physical figure of the six runs and of the project checks equals its
+release's: ``make compare-release`` lists as changes only the figures of
+the bench's runs, netlist tests, coverage and mutants, the four renewed
+records of the narrow top, and the lock check's counts of locked files,
+since the lock no longer holds the bench. A first clean-clone run at
+afb8d7e passed every step but ``make compare-release``, which failed on
+those lock counts alone, so the comparison learned them and the run was
+repeated at 58080fa (run 037).
+
 Release 3.0, the narrow outline
 -------------------------------
 
@@ -39,12 +81,222 @@ The 4:1 figures are those of run 032 and the narrow outline's those of
 run 036. The decision runs are 033 (lane floorplan), 034 (top floorplan and
 closure) and 035 (whole sign-off in the working build).
 
+Results by outline
+------------------
+
+The results are those of the 4:1 block in release 2.2, from ``make signoff``
+in a clean clone of the release commit d7a4956 (run 032), which passed every
+step in 5,934 s. The working build gave the same figures. Release 2.1's
+figures (run 030) are in brackets where they differ. The rows from power to
+skew and from die area to mutants are those of the ECO configurations, whose
+layouts are release 2.1's in every cell and in every layer from Metal4 up.
+
+========================  ==================  ============================  ==========================
+Target                    Limit               4:1 block, release 2.2        Run
+========================  ==================  ============================  ==========================
+Power, lane (typical)     30.4 mW             29.77 mW                      lane sign-off, clone
+Power, block (typical)    152.0 mW            142.90 mW (142.89)            top sign-off, clone
+Setup slack, lane         0 ns                +0.288 ns                     lane sign-off, clone
+Hold slack, lane          0 ns                +0.001 ns                     lane sign-off, clone
+Setup slack, top          0 ns                +0.048 ns                     top sign-off, clone
+Hold slack, top           0 ns                +0.027 ns                     top sign-off, clone
+Port budgets              I/O delays of the   every port met in both        sign-off (sdc, slack,
+                          specification       modes at three corners at     clocks), clone
+                                              both levels
+Throughput                1000 Mb/s           1000 Mb/s                     bench, test=workload
+Loop latency              7 rxclk cycles      6.724 cycles at most          make loop-latency
+Pair skew slew            no overflow         fill 12 to 21 of 32, latency  bench, test=slew;
+                                              38 cycles start and end       make slew-netlist
+rxclk, txclk insertion    5.1 ns              3.76 ns, 2.93 ns (slow)       make clock-check
+smp insertion             2.7 ns              2.19 ns (slow)                make clock-check
+Skew in a lane            0.6 ns a domain     0.320 ns (smp), 0.356 ns      make clock-check
+                                              (txclk), 0.017 ns (rxclk)
+Skew across the block     0.8 ns a domain     0.423 ns (rxclk), 0.600 ns    make clock-check
+                                              (txclk), 0.589 ns (pclk)
+Gray bus delay            4.0 ns              2.924 ns (slow)               make gray-table
+Gray bus spread           1.0 ns              0.663 ns (slow)               make gray-table
+Flat timing, both modes   0 ns                func +0.078/+0.059 ns, shift  make flat-timing
+                                              +17.456/+0.019 ns (setup
+                                              slow/hold fast)
+Scan shift                every chain         3,656 (lane) and 21,940       make scan-shift
+                                              (block) bits
+Spare coverage            110 um lane,        95.2 um, 184.8 um (95.7       make eco2-check-lane
+                          200 um top          um in the lane at placement)  eco2-check-top
+Metal-only change         no cell added,      0 added, removed, moved or    sign-off frozen, clone
+                          moved or resized    resized; Metal4 up unchanged
+Nets rerouted             6 lane, 11 top      6 and 11                      sign-off frozen, clone
+Placed utilization        0.60                lane 0.597, top band 0.578    make check-lane check-top
+Outline and pins          those of 2.1        equal, lane and block LEF     make compare-views, run 032
+Die area                  906,500, 4,449,700  906,456, 4,449,653 um2        sign-off size
+Static IR drop            2 % lane, 1 % top   0.072 %, 0.091 %              sign-off ir, clone
+DRC, lane and top         no marker           0, 0                          sign-off drc, clone
+Coverage                  90 % lines,         100 % lines, 98.5 % (lane)    sign-off coverage, clone
+                          branches            and 99.3 % (top) branches
+Mutants                   85 %, 70 % control  top 28 of 30 and 20 of 20     sign-off mutants, clone
+                                              (27 of 30 in 2.1), lane 27
+                                              of 30 and 19 of 20
+========================  ==================  ============================  ==========================
+
+The 4:1 lane is 1024.80 x 884.52 um with 233 rows inset from its edges, and
+the die 4219.20 x 1054.62 um. The lane has 16 direct echo taps and, buffers
+and ties aside, 20,031 cells at sign-off (run 032), as in release 2.0.
+
+The narrow outline of release 3.0 against the same targets, from ``make
+signoff`` and ``signoff run --release`` in a clean clone of commit 0686686
+(run 036). Its own goals are a die width of at most 720 um (lane) and
+3,000 um (block), each channel at most 40 um, and both supplies in each
+channel.
+
+========================  ==================  ============================  ==========================
+Target                    Limit               Narrow outline, release 3.0   Run
+========================  ==================  ============================  ==========================
+Die width                 720 um, 3,000 um    720.00 um, 3000.00 um         sign-off goals, clone
+Die area                  906,500, 4,449,700  906,293, 4,445,280 um2        sign-off size, clone
+Channels                  40 um, VDD and VSS  39.78 um each, one strap of   make narrow-check-top
+                                              each supply in each
+Placed utilization        0.60                lane 0.599, top band 0.580    make narrow-check-lane
+                                                                            narrow-check-top
+Power, lane (typical)     30.4 mW             30.14 mW                      lane sign-off, clone
+Power, block (typical)    152.0 mW            143.67 mW                     top sign-off, clone
+Setup slack, lane         0 ns                +0.301 ns                     lane sign-off, clone
+Hold slack, lane          0 ns                +0.019 ns                     lane sign-off, clone
+Setup slack, top          0 ns                +0.098 ns                     top sign-off, clone
+Hold slack, top           0 ns                +0.005 ns                     top sign-off, clone
+Throughput                1000 Mb/s           1000 Mb/s                     bench, test=workload
+Loop latency              7 rxclk cycles      6.671 cycles at most          make narrow-loop-latency
+rxclk, txclk insertion    5.1 ns              2.99 ns, 2.28 ns (slow)       make narrow-clock-check
+smp insertion             2.7 ns              2.13 ns (slow)                make narrow-clock-check
+Skew in a lane            0.6 ns a domain     0.345 ns (smp), 0.388 ns      make narrow-clock-check
+                                              (txclk), 0.015 ns (rxclk)
+Skew across the block     0.8 ns a domain     0.398 ns (rxclk), 0.493 ns    make narrow-clock-check
+                                              (txclk), 0.431 ns (pclk)
+Gray bus delay            4.0 ns              3.038 ns (slow)               make narrow-gray-table
+Gray bus spread           1.0 ns              0.635 ns (slow)               make narrow-gray-table
+Flat timing, both modes   0 ns                func +0.044/+0.049 ns, shift  make narrow-flat-timing
+                                              +16.775/+0.036 ns
+Scan shift                every chain         3,656 (lane) and 21,940       make narrow-scan-shift
+                                              (block) bits
+Spare coverage            110 um, 200 um      93.4 um, 191.7 um             make narrow-check-lane
+                                                                            narrow-check-top
+Static IR drop            2 % lane, 1 % top   0.060 %, 0.126 %              sign-off ir, clone
+DRC, lane and top         no marker           0, 0                          sign-off drc, clone
+Mutants                   85 %, 70 % control  lane 90 % and 95 %, top 90 %  sign-off mutants, clone
+                                              and 100 %
+========================  ==================  ============================  ==========================
+
+The Gray table and the slew test of both outlines are in
+``doc/gray_buses.rst``, ``doc/gray_buses_narrow.rst`` and
+``doc/netlist_slew.rst``, and the narrow outline's floorplan in the
+specification, section Narrow outline.
+
+Closed and open by release
+--------------------------
+
+Release 3.0 is the narrow outline, built beside the 4:1 block from release
+2.1's RTL, for the AFE's 760 um pair pitch (revision A codings). Its figures
+come from commit 0686686 (run 036).
+
+Closed for release 3.0:
+
+* ``make signoff`` in a clean clone of 0686686 passes every step in
+  1 h 55 min, with ``SIGNOFF PASS`` for ``rxdsp_lane``, ``rxdsp_top``,
+  ``rxdsp_lane_eco2``, ``rxdsp_top_eco2``, ``rxdsp_lane_narrow`` and
+  ``rxdsp_top_narrow``, and every project check passing on both outlines.
+* ``signoff run --release`` passes on both narrow configurations.
+* ``make handoff`` builds release 2.2's views and the narrow outline's into
+  ``build/handoff`` and ``build/handoff_narrow``, each with its manifest.
+  ``make compare-release`` finds all 32 of the 4:1 block's views equal to
+  release 2.2's by digest and layer by layer, and all 3,543 of release
+  2.2's sign-off and project-check figures equal (run 036).
+
+Open for release 3.0:
+
+* The narrow top's global route keeps 14 tracks of overflow on 14 gcell
+  edges, one or two tracks each, in the band's lowest 80 um above lanes c
+  and d, at the centre slice and in lane a's strip. Detailed routing ends
+  with no violation and the sign-off's routing and drc checks pass, but the
+  plan's judgment of no band overflow at global route is not met (design
+  review N1, run 034).
+* ``make compare-release`` at the release commit fails on two notes of the
+  ECO fault checks about the size of the project copy, since the build
+  folder passed 3 GB. The extractor now leaves that note out, and the
+  comparison passes on the clone's build (run 036).
+* Margins are thin: the narrow top's hold slack is +0.005 ns, flat func setup
+  at the slow corner +0.044 ns, and the narrow lane's placed utilization
+  0.599 against 0.60.
+* The narrow top's rows in ``runs/signoff.csv`` were recorded before the
+  delay cells at ``cfg_data[25]`` (run 035). The release run's figures lie
+  within the record tolerance of them.
+
+Release 2.2 is ECO 2 on the routed lane and top of release 2.1, made in metal
+alone for AFE revision B. Its figures come from commit d7a4956 (run 032).
+
+Closed for release 2.2:
+
+* ``make signoff`` in a clean clone of d7a4956 passes every step, with
+  ``SIGNOFF PASS`` for ``rxdsp_lane``, ``rxdsp_top``, ``rxdsp_lane_eco2`` and
+  ``rxdsp_top_eco2`` and the project checks on release 2.1's layouts and on
+  the ECO layouts.
+* ``signoff run --release`` passes on both ECO configurations, and the clone
+  stays clean.
+* ``make handoff`` builds the 32 views, each naming the clean commit, and
+  ``make compare-views`` finds 0 differences in outline and pins at both
+  levels against release 2.1's hand-off.
+
+Open weaknesses
+---------------
+
+These weaknesses remain open, each found by the sign-off, a probe or reading
+the design, with no failing check:
+
+* Four mutants survive in every draw (specification, section Verification):
+  top 19 (the DFE threshold gate's test enable stuck high, which only costs
+  power), lane 14 (ECO 2: 15, one window SRAM written half a cycle early),
+  lane 22 (``next_rows`` never reset) and control 92 (``deadline`` never
+  reset). No output can show them and none has an equivalence proof: the
+  checker ends undecided on 19, compares the SRAM of 14 at its pins, and
+  finds 22 and 92 different only through resets shorter than the minimum,
+  which it cannot be told to rule out.
+* The check that catches lane 18 rests on three smp resets of seeded traffic.
+  The mutant lands one edge before the earliest landing that the documents
+  allow, and a reset shows it only where the rows at the two window offsets
+  differ in sign and the error is not zero.
+* The narrow top's global route keeps 14 tracks of overflow on 14 gcell
+  edges (design review N1, run 034). Detailed routing and the sign-off's
+  routing and drc checks are clean.
+* The narrow outline's margins are thin too: the top's hold slack is
+  +0.005 ns, flat func setup at the slow corner +0.044 ns, and the lane's
+  placed utilization 0.599 against 0.60.
+* Margins are thin. The top's setup slack is +0.048 ns at sign-off (lane b's
+  scan output against its 4.0 ns bound), and the lane's shift hold at the
+  fast corner is +0.001 ns (the transmit store's inputs, after their delay
+  cells). The hold cells that left the top did not bring its setup slack
+  back towards release 1.1's +0.394 ns, since no setup end was set by them.
+* The spare mix can't add a flop with set, a clock gate or a wide arithmetic
+  unit, has one txclk spare flop per lane, and bounds a fix's new wire by the
+  group pitch (run 029).
+* The sign-off's RTL check on the top rests 55 of 10,567 compare points (DFE
+  partial sums) on 20,000 random cycles, not on a proof.
+* The RTL equivalence proves each changed unit alone, from reset, with
+  ``scan_en`` low. The top's wiring of ``scan_en`` into the units is covered
+  by the scan shift check, not by a proof.
+* The four-state reset check sees a left-out reset only on a register that
+  holds its value through a reset (run 020). The scan check shifts every
+  chain but does not test capture.
+* The kit's stricter antenna deck (the one that does not count a driver
+  joined only by a higher metal) was not run on the top's GDS.
+* The top times the lanes through their abstract views, so the top's figures
+  that rest on them are estimates (see the integration notes). Flat timing
+  covers both levels together.
+
 Release list
 ------------
 
 =======  =======  ============  ==========  ================================================
 Release  Commit   AFE revision  Runs        Content
 =======  =======  ============  ==========  ================================================
+3.1      58080fa  A and B, as   037         tests for the mutant survivors; layouts and
+                  2.2 and 3.0               views of releases 2.2 and 3.0 unchanged
 3.0      0686686  A, narrow     033 to 036  the narrow outline for the 760 um pair pitch,
                   variant                   from release 2.1's RTL, beside the 4:1 block
 2.2      d7a4956  B             031, 032    ECO 2 in metal on the routed lane and top of
@@ -77,6 +329,10 @@ document "Tools" lists:
 
 What the two targets do depends on the release:
 
+* 3.1 and 3.0: ``make signoff`` builds and signs off the 4:1 block, ECO 2
+  and the narrow outline (six configurations) with every project check, and
+  ``make handoff`` builds release 2.2's views and the narrow outline's.
+  ``make compare-release`` compares both with their releases.
 * 2.2: ``make signoff`` builds release 2.1 at both levels from main's RTL and
   flow, applies ECO 2 (``eco/eco2``) to both databases, and signs off
   ``rxdsp_lane``, ``rxdsp_top``, ``rxdsp_lane_eco2`` and ``rxdsp_top_eco2``

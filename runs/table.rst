@@ -84,4 +84,8 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 035  top    sign-off    +0.109    0.000   -0.003  14        0      n/a         narrow, shift hold at cfg_data[25]
 036  lane   sign-off    +0.301    0.000   +0.019  3         0      381,204     narrow, clone, SIGNOFF PASS, 30.14 mW
 036  top    sign-off    +0.098    0.000   +0.005  14        0      490,088     narrow, clone, SIGNOFF PASS, 143.67 mW
+037  lane   sign-off    +0.288    0.000   +0.001  n/a       0      378,446     3.1 bench, ECO 2, clone, SIGNOFF PASS
+037  top    sign-off    +0.048    0.000   +0.027  n/a       0      499,361     3.1 bench, ECO 2, clone, SIGNOFF PASS
+037  lane   sign-off    +0.301    0.000   +0.019  3         0      381,204     3.1 bench, narrow, clone, SIGNOFF PASS
+037  top    sign-off    +0.098    0.000   +0.005  14        0      490,088     3.1 bench, narrow, clone, SIGNOFF PASS
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
