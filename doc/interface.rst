@@ -166,7 +166,9 @@ LANE_STAT  3:0      ``lane_status`` of lane p (sticky levels, read through
 
 ``apb_irq`` is high while any STATUS bit 13:0 is set with its enable. A write
 of one to a STATUS bit 9:0 clears it. An event in the same cycle as its clear
-leaves the bit set.
+leaves the bit set. A reset of another domain that overlaps a pclk reset
+leaves its STATUS bit clear if its raw reset rises before the first pclk edge
+after the raw pclk reset rises, and sets it otherwise.
 
 STATUS bits 13:10 are not sticky. Bit 10+p reads one in exactly the cycles in
 which LANE_STAT of lane p reads one in bit 0 (late error) or bit 1
@@ -174,8 +176,12 @@ which LANE_STAT of lane p reads one in bit 0 (late error) or bit 1
 flags and the clear has crossed back, and also once an smp reset of lane p
 has cleared them and that has crossed. A write to STATUS bits 13:10 has no
 effect. The slip and store-wrap flags (LANE_STAT bits 3:2) do not count. A
-pclk reset does not clear the lanes' flags, so after it the bits read zero
-until the flags have crossed again through the synchronizers.
+realignment leaves the late flag set in each lane whose tagged samples it
+skipped, the last of them within 40 rxclk cycles after ``rx_sym_valid`` is
+high again, so firmware clears LANE_STAT after that. The lane sets no late
+flag at an update point while it sees rxclk in reset. A pclk reset clears
+neither the lanes' flags nor the alignment, so after it bits 13:10 and 16
+read zero until these have crossed again through the synchronizers.
 
 ``apb_irq`` is a register. At each pclk edge it takes the OR, over STATUS bits
 13:0, of bit and enable, with bits 9:0 and every enable as they are after that
@@ -188,9 +194,11 @@ are not stored, and they never raise ``apb_irq``.
 A write to LANE_STAT sends a configuration transfer to that lane with the
 written bits 3:0 in ``cfg_data`` bits 27:24, and the lane clears the flags
 named there when it takes the transfer. Every other transfer carries a zero
-mask. LANE_STAT reads
-zero in a bit until its flag has crossed, 3 or 4 pclk edges after the lane
-sets it, by where the lane's edge falls in the pclk cycle.
+mask. The clear masks of LANE_STAT writes that wait for the same transfer are
+ORed. The lane sets its slip flag at the fourth smp edge after the edge at
+which its read row slips. LANE_STAT reads zero in a bit until its flag has
+crossed, 3 or 4 pclk edges after the lane sets it, by where the lane's edge
+falls in the pclk cycle.
 
 Reads of write-only bits and of unused addresses return zero. Writes to
 unused addresses are ignored. Neither sets ``apb_pslverr``.
@@ -213,6 +221,30 @@ starts in the next cycle. If one is in flight, the new value is sent after
 its acknowledge, so the last value written always arrives and the order of
 writes is kept. A domain takes a transfer within 4 of its own cycles plus 3
 pclk cycles of it starting.
+
+One transfer to rxclk can change DESKEW, SLICER, TIMING and CONTROL together.
+Counting rxclk edges from the one at which the read pointer steps by the
+change of DESKEW (edge 0, the first edge after the take), the fields first act
+as follows:
+
+=====================  ============================  ========================
+Field                  Taken into                    First use
+=====================  ============================  ========================
+DESKEW                 read pointer, edge 0          the first sample read
+                                                     from it, decided at
+                                                     edge 3
+SLICER                 thresholds and level, edge 0  the decision and slicer
+                                                     error at edge 1
+``dfe_adapt``          DFE taps, edge 0              the update from the
+                                                     decision at edge -1
+TIMING, ``tr_enable``  loop filter, edge 0           the step from the
+                                                     detector output of the
+                                                     decision at edge -2
+``align_enable``       alignment load, edge 0        a load at edge 0 or
+                                                     later; clearing it does
+                                                     not drop a running
+                                                     alignment
+=====================  ============================  ========================
 
 Access to a domain in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,8 +299,18 @@ A DESKEW write while aligned                    the read pointer of each
                                                 changed lane steps by the
                                                 change; no restart
 A DESKEW step back over a tagged sample whose   its error returns a second
-error has been returned                         time, is not applied, and
+error the lane has taken                        time, is not applied, and
                                                 sets LANE_STAT bit 1
+A DESKEW step back by 1 to 3 over a tagged      the lane applies the error
+sample whose error the lane has not taken yet   held when it takes the first
+                                                return (the first, the
+                                                second, or a mix of their
+                                                bits when the second lands
+                                                at that smp edge) and sets
+                                                LANE_STAT bit 1, or, when
+                                                the two returns fall within
+                                                one smp cycle, may take
+                                                neither and set bit 0
 STATUS clear and event in one cycle             the bit stays set
 IRQ_EN write in the first cycle in which a      ``apb_irq`` rises at the write's
 STATUS bit 13:10 reads one                      edge if the enable is written
@@ -300,14 +342,15 @@ accesses to a domain in reset err.
     coefficients.
 
 ``rst_txclk_n``
-    The transmit input registers and every lane's write pointer clear. Rows
-    read while txclk is in reset, and rows not yet written after it, enter
-    the canceller as zero. Counting the lane's smp edges from the fall of the
-    raw reset, the row read at the first edge still carries its symbols, and
-    rows are zero from the second, the first frozen edge. The lanes freeze slips and adaptation until the
-    pointer runs again, then resume with the read distance kept from before
-    the reset, so the trained coefficients stay in place. STATUS bit 9 is
-    set. The output stays aligned and valid.
+    The transmit input registers, every lane's write pointer and its
+    store-wrap flag (LANE_STAT bit 3) clear. Rows read while txclk is in
+    reset, and rows not yet written after it, enter the canceller as zero.
+    Counting the lane's smp edges from the fall of the raw reset, the row read
+    at the first edge still carries its symbols, and rows are zero from the
+    second, the first frozen edge. The lanes freeze slips and adaptation until
+    the pointer runs again, then resume with the read distance kept from
+    before the reset, so the trained coefficients stay in place. STATUS bit 9
+    is set. The output stays aligned and valid.
 
 ``rst_pclk_n``
     The registers return to their reset values and no transfer is in
@@ -315,7 +358,9 @@ accesses to a domain in reset err.
     (the reset values) to every domain that is out of reset, so the other
     domains follow within a few cycles. An access whose setup phase is in
     the first cycle after the release edge succeeds, except a write to ID
-    from release 2.2. While the pclk reset is asserted ``apb_pslverr`` stays
+    from release 2.2. An access whose setup phase ends at the release edge
+    completes without ``apb_pslverr``, and a write takes effect while a read
+    returns zero. While the pclk reset is asserted ``apb_pslverr`` stays
     low, so accesses to other domains give no error then.
 
 Together, the resets leave every domain at its reset state, and alignment

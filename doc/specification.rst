@@ -158,14 +158,6 @@ and it is corrected by one row (a slip) only when the distance
 A free-running counter with this band cannot step back and forth when smp sits
 on a txclk edge, since one step moves ``d`` to the middle of the band.
 
-The first text left two points open: the txclk edge of the first write, and
-the read row while the pointer synchronizer still holds its reset value. The
-testbench's run of all resets together from a random state showed the lane
-settling one row from the model wherever the lane's start met the first
-writes after a txclk reset: the model wrote from the first txclk edge and
-decided slips from the second smp edge out of reset. The text above states
-what the lane does, and the model follows it.
-
 Between two smp edges the count moves by 0, 1 or 2 rows at equal
 frequencies. A larger move can come only from a sample clock that stopped or
 glitched. The phase of smp against txclk is then unchanged, so the
@@ -178,7 +170,8 @@ direct register holds row ``r_k - j``, and position ``i`` of window ``q``
 holds row ``r_k - D_q - i``. At a forward slip two rows enter: the own-pair
 symbol of the skipped row comes from bits 14:12 of the word read, and its
 other three pairs come from the 16-row flip-flop copy. At a backward slip the
-registers hold.
+registers hold. After a change of ``D_q`` the new rows enter at position 0
+and the old ones leave as the next 7 rows enter.
 
 In the sample of a slip, the echo, window and NEXT coefficient banks, and the
 regressor snapshot of a pending update, shift by one tap: towards the older
@@ -192,7 +185,11 @@ update (a tagged sample in that time is skipped without a flag), and ``r``
 advances by one each edge. The distance ``d`` at the last edge before the
 freeze is kept. At the edge where the pointer runs again, ``r_k = W_k - d``
 and no bank shifts. A txclk reset then leaves the trained coefficients in
-place.
+place. If txclk is seen in reset at the fourth edge out of reset, the freeze
+starts there with the distance 3 kept. A txclk reset seen only in the first
+three edges freezes nothing. An update is skipped when the sample at which
+it would be applied met as tap 0 a row selected in the freeze, which ends
+before the edge where the pointer runs again.
 
 Sample timing
 ~~~~~~~~~~~~~
@@ -276,19 +273,23 @@ for every coefficient group whose adaptation is enabled:
 with ``sign`` giving -1, 0 or +1 and every coefficient saturating at its
 range. Sample ``n+56`` is the first whose products use the new values, in
 every group (the update strobe travels down the pipeline with that sample).
-The round trip is at most 7 samples of canceller and FFE pipeline, 32 of the
-skew FIFO, 6 in the top and 4 of return synchronizer, so 49 of the 56. An
-error that has not arrived by sample ``n+56``, or whose sequence number is
-not the pending one, is not applied and sets a sticky status flag.
+Each group reads its enable at the edge at which it is updated, and the FFE is
+updated three edges after the DC, echo, window and NEXT groups, so a LANE_CFG
+take at their update edge or at one of the two edges after it changes the
+FFE's update alone. The round trip, counted from the canceller input, is at
+most 7 samples of canceller and FFE pipeline, 32 of the skew FIFO, 6 in the
+top and 4 of return synchronizer, so 49 of the 56. An error that has not
+arrived by sample ``n+56``, or whose sequence number is not the pending one,
+is not applied and sets a sticky status flag.
 
 Skew FIFO
 ~~~~~~~~~
 
-The FIFO has 32 entries of 15 bits in flip-flops. It is written with one
-word every smp cycle out of reset. Its write pointer is a 6-bit Gray count
-(5 address bits and a wrap bit) and leaves the lane for the top. The read
-address comes from the top on rxclk, and the read word is registered on
-rxclk in the lane and sent to the top.
+The FIFO has 32 entries of 15 bits in flip-flops. It is written with one word
+every smp cycle out of reset, and the word of ``a(k)`` at smp edge ``k+18``.
+Its write pointer is a 6-bit Gray count (5 address bits and a wrap bit) and
+leaves the lane for the top. The read address comes from the top on rxclk, and
+the read word is registered on rxclk in the lane and sent to the top.
 
 Top
 ---
@@ -331,12 +332,13 @@ with ``rx_sym_valid`` high, and valid then stays high. A write of
 of its field, without a restart. Deskew must be measured again after every
 alignment restart.
 
-The fill level is the synchronized write pointer less the read pointer,
-modulo 64. A fill outside 4 to 28, or any smp or rxclk reset, sets a sticky
-flag and drops valid, and alignment restarts once the resets have ended. A
-slew of 50 ns of pair skew plus one symbol of wander moves a fill by at most
-7.25 entries (6.25 of skew and 1 of wander), so with deskew 0 it stays within
-8.75 to 23.25.
+The fill level is the synchronized write pointer less the read pointer, modulo
+64. Both pointers are taken as they stand before the same rxclk edge, the
+write pointer after its two synchronizer flops. A fill outside 4 to 28, or any
+smp or rxclk reset, sets a sticky flag and drops valid, and alignment restarts
+once the resets have ended. A slew of 50 ns of pair skew plus one symbol of
+wander moves a fill by at most 7.25 entries (6.25 of skew and 1 of wander), so
+with deskew 0 it stays within 8.75 to 23.25.
 
 The top sees each lane's raw smp reset, sets its flag asynchronously, and
 ignores that lane's pointer while it is in reset, so the asynchronous clear
@@ -433,15 +435,16 @@ Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
 
 ``top_apb`` keeps sticky STATUS bits for fill errors and for each domain's
-reset, and from release 1.1 one level bit per lane for an error-return
-fault. That bit is the OR of the lane's late and out-of-sequence flags as the
-pclk side holds them after their two-flop synchronizers, so the firmware sees
-the fault through the interrupt without polling each lane. Only these two
-flags count, because the lane also sets its slip flag on every slip under
-normal wander, and its store-wrap flag 256 rows after each txclk reset, so
-both are set on a working link and would keep ``apb_irq`` high. The bit is not
-sticky, since the lane's flags already are, and it is cleared through
-LANE_STAT. ``apb_irq`` is registered on pclk.
+reset, and from release 1.1 one level bit per lane for an error-return fault.
+That bit is the OR of the lane's late and out-of-sequence flags as the pclk
+side holds them after their two-flop synchronizers, so the firmware sees the
+fault through the interrupt without polling each lane. Only these two flags
+count, because the lane also sets its slip flag on every slip under normal
+wander, and its store-wrap flag 256 rows after each txclk reset, so both are
+set on a working link and would keep ``apb_irq`` high. A realignment also sets
+the late flag, which firmware then clears (*Opunake-RXDSP interface*, section
+Registers). The bit is not sticky, since the lane's flags already are, and it
+is cleared through LANE_STAT. ``apb_irq`` is registered on pclk.
 
 Crossings
 ---------
