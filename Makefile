@@ -985,7 +985,8 @@ MUTANT_UNIT_top_dfe_threshold_gate := top_dfe
 MUTANT_UNIT_lane_clocks_rxclk_test := lane_clocks
 MUTANT_UNIT_lane_lms_deadline := lane_lms
 MUTANT_UNIT_lane_tx_store_next_rows := lane_tx_store
-RTL_FILES_lane_clocks := rtl/lane/lane_clocks.v rtl/common/rxdsp_clock_mux.v rtl/common/rxdsp_reset_sync.v
+RTL_FILES_lane_clocks := rtl/lane/lane_clocks.v rtl/common/rxdsp_clock_mux.v rtl/common/rxdsp_reset_sync.v \
+  rtl/common/rxdsp_reset_view.v
 RTL_CLOCKS_lane_clocks := smp rxclk txclk test_clk
 RTL_RESETS_lane_clocks := rst_smp_n rst_rxclk_n rst_txclk_n
 # lane_clocks has no scan_en

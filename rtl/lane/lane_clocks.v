@@ -65,26 +65,29 @@ module lane_clocks (
   );
 
   // VIEWS OF OTHER DOMAINS' RESETS
-  // These are levels read by the observing domain, never used as resets
-  rxdsp_reset_sync u_rst_sync_txclk_in_smp (
+  // Levels read as data by the observing domain, so they assert through two
+  // flops as well as release. The rxclk view has the same two stages as the
+  // error toggle synchronizer, and the raw reset reaches it first, so it shows
+  // the rxclk reset no later than the toggle that the reset clears.
+  rxdsp_reset_view u_sync_rst_txclk_in_smp (
     .clk       (clk_smp),
     .rst_in_n  (rst_txclk_n),
     .test_mode (test_mode),
-    .rst_out_n (txclk_reset_smp_n)
+    .running   (txclk_reset_smp_n)
   );
 
-  rxdsp_reset_sync u_rst_sync_rxclk_in_smp (
+  rxdsp_reset_view u_sync_rst_rxclk_in_smp (
     .clk       (clk_smp),
     .rst_in_n  (rst_rxclk_n),
     .test_mode (test_mode),
-    .rst_out_n (rxclk_reset_smp_n)
+    .running   (rxclk_reset_smp_n)
   );
 
-  rxdsp_reset_sync u_rst_sync_smp_in_txclk (
+  rxdsp_reset_view u_sync_rst_smp_in_txclk (
     .clk       (clk_tx),
     .rst_in_n  (rst_smp_n),
     .test_mode (test_mode),
-    .rst_out_n (smp_reset_tx_n)
+    .running   (smp_reset_tx_n)
   );
 
   // SMP START

@@ -18,7 +18,7 @@ module lane_config (
   // txclk side
   input         clk_tx,
   input         reset_tx_n,
-  input         smp_reset_tx_n,     // smp reset seen in txclk
+  input         smp_reset_tx_n,     // smp reset seen in txclk through two flops
   input         wrap_event,
   output [3:0]  lane_status
 );
@@ -98,7 +98,8 @@ module lane_config (
   // TXCLK STATUS
   // Bit 3 lives in txclk and takes its clear from the same transfer through
   // its own toggle synchronizer. The held mask is stable until the smp side
-  // has acknowledged, which is later than this side takes it.
+  // has acknowledged, which is later than this side takes it. As on the smp
+  // side, a toggle left from before a txclk reset is followed but not taken.
   wire tx_toggle_synced;
 
   rxdsp_sync #(
@@ -110,9 +111,20 @@ module lane_config (
     .q     (tx_toggle_synced)
   );
 
+  reg [1:0] tx_start_count;
+
+  always @(posedge clk_tx or negedge reset_tx_n) begin
+    if (!reset_tx_n) begin
+      tx_start_count <= 2'd0;
+    end else if (tx_start_count != 2'd3) begin
+      tx_start_count <= tx_start_count + 2'd1;
+    end
+  end
+
   reg tx_toggle_taken;
   reg wrapped_status;
-  wire tx_transfer = (tx_toggle_synced != tx_toggle_taken);
+  wire tx_ready = (tx_start_count == 2'd3);
+  wire tx_transfer = tx_ready & (tx_toggle_synced != tx_toggle_taken);
   wire wrapped_clear = tx_transfer & cfg_data[27];
 
   always @(posedge clk_tx or negedge reset_tx_n) begin

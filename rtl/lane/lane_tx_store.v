@@ -13,7 +13,7 @@ module lane_tx_store #(
   input                           clk_smp,
   input                           reset_smp_n,
   input                           smp_ready,
-  input                           txclk_reset_smp_n,   // txclk reset seen in smp
+  input                           txclk_reset_smp_n,   // txclk reset seen in smp through two flops
   input  [7:0]                    window1_offset,      // D_1
   input  [7:0]                    window2_offset,      // D_2
   output [3*ECHO_DIRECT_TAPS-1:0]  direct_taps,
@@ -133,18 +133,13 @@ module lane_tx_store #(
   reg [7:0] pointer_previous;    // W of the last edge
   reg [7:0] kept_distance;
   reg       frozen;
-  reg       txclk_in_reset;
+  wire      txclk_in_reset;
   reg       store_wrapped;
 
-  // The view of the txclk reset is asserted asynchronously, so it is taken
-  // into one register and every decision below uses that copy
-  always @(posedge clk_smp or negedge reset_smp_n) begin
-    if (!reset_smp_n) begin
-      txclk_in_reset <= 1'b0;
-    end else begin
-      txclk_in_reset <= ~txclk_reset_smp_n;
-    end
-  end
+  // The txclk reset reaches its view before the cleared write pointer
+  // reaches the pointer synchronizer, so the view is used as it is, with no
+  // register between that would let a cleared pointer through first.
+  assign txclk_in_reset = ~txclk_reset_smp_n;
 
   // Between two edges the pointer moves by 0, 1 or 2 rows. The slip test
   // compares the synchronized Gray word with the Gray words of those three

@@ -60,6 +60,7 @@ module rxdsp_top (
   wire       txclk_rst_n;
   wire       pclk_rst_n;
   wire [3:0] smp_running_rxclk;
+  wire       pclk_running_pclk;
   wire       rxclk_running_pclk;
   wire       txclk_running_pclk;
   wire [3:0] smp_running_pclk;
@@ -84,6 +85,7 @@ module rxdsp_top (
     .txclk_rst_n        (txclk_rst_n),
     .pclk_rst_n         (pclk_rst_n),
     .smp_running_rxclk  (smp_running_rxclk),
+    .pclk_running_pclk  (pclk_running_pclk),
     .rxclk_running_pclk (rxclk_running_pclk),
     .txclk_running_pclk (txclk_running_pclk),
     .smp_running_pclk   (smp_running_pclk)
@@ -109,6 +111,7 @@ module rxdsp_top (
   top_apb u_apb (
     .clk               (pclk_muxed),
     .rst_n             (pclk_rst_n),
+    .pclk_running      (pclk_running_pclk),
     .rxclk_running     (rxclk_running_pclk),
     .txclk_running     (txclk_running_pclk),
     .smp_running       (smp_running_pclk),

@@ -2,7 +2,7 @@
 module top_align (
   input             clk,
   input             rst_n,
-  input      [3:0]  smp_running,      // lane p out of reset, rxclk view
+  input      [3:0]  smp_running,      // lane p out of reset, seen on rxclk through two flops
   input      [23:0] fifo_wr_gray,     // lane p in bits 6p+5:6p
   input             align_enable,
   input      [15:0] deskew,
@@ -74,20 +74,22 @@ module top_align (
       assign write_pointer[0] = write_pointer[1] ^ gray[0];
 
       // Words written since the later of the lane reset and the rxclk reset.
-      // The base clears with the lane reset, when the lane pointer restarts
-      // from zero, and takes the pointer seen when counting starts after an
-      // rxclk reset.
+      // The base clears while the lane is in reset, when the lane pointer
+      // restarts from zero, and takes the pointer seen when counting starts
+      // after an rxclk reset.
       assign count_since_start = write_pointer - base;
 
-      always @(posedge clk or negedge smp_running[p]) begin
-        if (!smp_running[p]) begin
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
           base <= 6'd0;
           words_seen <= 1'b0;
         end else begin
-          if (start_count) begin
+          if (!smp_running[p]) begin
+            base <= 6'd0;
+          end else if (start_count) begin
             base <= write_pointer;
           end
-          if (!tracking) begin
+          if (!tracking || !smp_running[p]) begin
             words_seen <= 1'b0;
           end else if (count_since_start >= 6'd24) begin
             words_seen <= 1'b1;
@@ -95,7 +97,10 @@ module top_align (
         end
       end
 
-      assign written[p] = words_seen;
+      // The lane reset reaches the view of it before the cleared pointer
+      // reaches the pointer synchronizers, so the view also masks the edges
+      // at which the asynchronous clear of the Gray pointer is sampled.
+      assign written[p] = words_seen & smp_running[p];
 
       // Read pointer. While aligned it also steps by any change of the
       // deskew field, so a new deskew needs no restart.
@@ -125,7 +130,7 @@ module top_align (
         if (!rst_n) begin
           fill_bad_reg <= 1'b0;
         end else begin
-          fill_bad_reg <= aligned & words_seen & out_of_band[p];
+          fill_bad_reg <= aligned & written[p] & out_of_band[p];
         end
       end
 

@@ -17,7 +17,48 @@ module top_config_receiver #(
 
   rxdsp_sync u_sync_toggle (.clk(clk), .rst_n(rst_n), .d(toggle), .q(toggle_seen));
 
-  wire take = toggle_seen != ack;
+  // START
+  // The synchronizer holds a real sample from the third edge out of reset.
+  // A toggle left from before the reset is acknowledged then without being
+  // taken, because its held word can be older than the pclk copy. The
+  // reload request stays up, so the pclk side sends the whole state again.
+  reg [1:0] start_count;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_count <= 2'd0;
+    end else if (start_count != 2'd3) begin
+      start_count <= start_count + 2'd1;
+    end
+  end
+
+  wire ready = (start_count == 2'd3);
+  wire changed = toggle_seen != ack;
+  wire take = ready & changed;
+
+  // ACKNOWLEDGE
+  wire follow_clock;
+
+  rxdsp_clock_gate u_clock_gate_follow (
+    .clk         (clk),
+    .enable      (changed),
+    .test_enable (scan_en),
+    .gclk        (follow_clock)
+  );
+
+  always @(posedge follow_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+      reload <= 1'b1;
+    end else begin
+      ack <= toggle_seen;
+      reload <= reload & ~ready;
+    end
+  end
+
+  // TAKE
+  // The held word changes only with the toggle and then stays until the
+  // acknowledge returns, so it has settled when the toggle is seen.
   wire take_clock;
 
   rxdsp_clock_gate u_clock_gate (
@@ -27,17 +68,11 @@ module top_config_receiver #(
     .gclk        (take_clock)
   );
 
-  // The held word changes only with the toggle and then stays until the
-  // acknowledge returns, so it has settled when the toggle is seen.
   always @(posedge take_clock or negedge rst_n) begin
     if (!rst_n) begin
       value <= RESET_VALUE;
-      ack <= 1'b0;
-      reload <= 1'b1;
     end else begin
       value <= held;
-      ack <= toggle_seen;
-      reload <= 1'b0;
     end
   end
 

@@ -6,7 +6,8 @@ module top_config_sender #(
   input                  clk,
   input                  rst_n,
   input                  settled,          // synchronizers valid after the pclk reset
-  input                  domain_running,   // receiving domain out of reset
+  input                  pclk_running,     // pclk out of reset, seen through two flops
+  input                  domain_running,   // receiving domain out of reset, seen through two flops
   input                  request,
   input      [WIDTH-1:0] value,
   input                  ack,
@@ -23,8 +24,8 @@ module top_config_sender #(
 
   // SEND
   // Pending comes out of reset set, so the whole state goes again after a
-  // pclk reset. A mismatch left by a reset on either side is settled by the
-  // receiver taking the held word, which is always a complete state.
+  // pclk reset. A receiver acknowledges without taking a toggle left from
+  // before its own reset and keeps its reload request up.
   reg  pending;
   wire idle = (toggle == handshake[0]);
 
@@ -32,15 +33,24 @@ module top_config_sender #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= RESET_VALUE;
-      toggle <= 1'b0;
       pending <= 1'b1;
     end else begin
-      if (start) begin
-        held <= value;
-        toggle <= ~toggle;
-      end
       pending <= request | (pending & ~start);
+    end
+  end
+
+  // HELD WORD
+  // The held word and the toggle are not cleared by the pclk reset, so a
+  // transfer in flight ends with the word it carries. They take their reset
+  // values only while pclk and the receiving domain are both seen in reset,
+  // as at power-up, when no receiver can take them.
+  always @(posedge clk) begin
+    if (!pclk_running && !domain_running) begin
+      held <= RESET_VALUE;
+      toggle <= 1'b0;
+    end else if (start) begin
+      held <= value;
+      toggle <= ~toggle;
     end
   end
 

@@ -12,14 +12,11 @@ module top_error_return (
   output reg        err_toggle
 );
 
-  // The gate opens on the tag alone, a register of this clock. decision_valid
-  // stays in the load condition, since it is cleared by the lane reset's
-  // synchronizer and would reach the gate's latch asynchronously.
   wire take_clock;
 
   rxdsp_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (tag),
+    .enable      (tag & decision_valid),
     .test_enable (scan_en),
     .gclk        (take_clock)
   );
@@ -29,7 +26,7 @@ module top_error_return (
       err_value <= 12'd0;
       err_seq <= 2'd0;
       err_toggle <= 1'b0;
-    end else if (decision_valid) begin
+    end else begin
       err_value <= error;
       err_seq <= seq;
       err_toggle <= ~err_toggle;
