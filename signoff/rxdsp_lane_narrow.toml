@@ -115,7 +115,29 @@ from = ["cfg_data", "err_value", "err_seq"]
 reason = "held configuration and held error return, taken only after their toggle has passed its synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_smp_n", "rst_rxclk_n", "rst_txclk_n"]
-reason = "raw resets, asserted asynchronously and released through two-flop reset synchronizers in each domain that uses them"
+to = ["u_clocks.u_sync_rst_*.sync_stage1"]
+reason = "raw resets sampled as levels by the views that other domains read as data, through two flops that both assert and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_smp_n"]
+to = ["u_clocks.u_rst_sync_smp.sync_stage*"]
+reason = "smp raw reset into the reset synchronizer of its own domain, which it clears asynchronously and which releases it through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_rxclk_n"]
+to = ["u_clocks.u_rst_sync_rxclk.sync_stage*"]
+reason = "rxclk raw reset into the reset synchronizer of its own domain, which it clears asynchronously and which releases it through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_txclk_n"]
+to = ["u_clocks.u_rst_sync_txclk.sync_stage*"]
+reason = "txclk raw reset into the reset synchronizer of its own domain, which it clears asynchronously and which releases it through two flops"

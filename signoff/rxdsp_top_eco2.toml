@@ -138,10 +138,32 @@ to = ["u_lane_*.rst_*"]
 reason = "raw resets into the lanes, whose own reset synchronizers release them; the lane's run checks those"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_smp_a_n", "rst_smp_b_n", "rst_smp_c_n", "rst_smp_d_n", "rst_rxclk_n", "rst_txclk_n", "rst_pclk_n"]
-reason = "raw resets, asserted asynchronously and released through two-flop reset synchronizers in each domain that uses them"
+to = ["u_clocks.u_sync_rst_*.sync_stage1"]
+reason = "raw resets sampled as levels by the views that other domains read as data, through two flops that both assert and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_rxclk_n"]
+to = ["u_clocks.u_rst_sync_rxclk.sync_stage*"]
+reason = "rxclk raw reset into the reset synchronizer of its own domain, which it clears asynchronously and which releases it through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_txclk_n"]
+to = ["u_clocks.u_rst_sync_txclk.sync_stage*"]
+reason = "txclk raw reset into the reset synchronizer of its own domain, which it clears asynchronously and which releases it through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_pclk_n"]
+to = ["u_clocks.u_rst_sync_pclk.sync_stage*"]
+reason = "pclk raw reset into the reset synchronizer of its own domain, which it clears asynchronously and which releases it through two flops"
 
 # FAULTS
 # Each half of ECO 2 must be seen by the bench on the layout: release 2.1's bench fails
