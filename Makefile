@@ -15,17 +15,9 @@ SRAM_LIB_slow := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 TECH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
-# INPUTS
-COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
-LANE_RTL ?= $(sort $(wildcard rtl/lane/*.v)) $(COMMON_RTL)
-TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) $(COMMON_RTL)
-LANE_SDC ?= constraints/rxdsp_lane.func.sdc
-TOP_SDC ?= constraints/rxdsp_top.func.sdc
-SDC_DIR := /opt/signoff
-
 # OUTLINE
 # The 4:1 block by default. OUTLINE=narrow builds the derivative for the AFE's 760 um
-# pair pitch, from the same RTL and constraints, with the settings in flow/*_narrow and
+# pair pitch, from the same constraints, with the settings in flow/*_narrow and
 # its own build folders, sign-off runs, checks and hand-off.
 OUTLINE ?=
 ifeq ($(OUTLINE),)
@@ -35,6 +27,39 @@ OUTLINE_SUFFIX := _narrow
 else
 $(error OUTLINE must be empty or narrow)
 endif
+# SOURCES
+# The 4:1 block is built for AFE revision B, from a copy of the sources with the
+# revision B patches of ECO 2 applied (eco/eco2/*.patch, into build/eco2/src). The
+# narrow outline is built for revision A, from the sources as they stand.
+REVISION_B := $(BUILD)/eco2
+REVISION_B_SRC := $(REVISION_B)/src
+REVISION_B_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+REVISION_B_SOURCES := $(sort $(wildcard rtl/*/*.v tb/*.sv model/*.sv))
+SRC := $(if $(OUTLINE),,$(REVISION_B_SRC)/)
+
+$(REVISION_B)/src.stamp: $(REVISION_B_SOURCES) $(REVISION_B_PATCHES) FORCE
+	$(call stamp,$(REVISION_B_SOURCES) $(REVISION_B_PATCHES))
+
+$(REVISION_B_SRC)/patched: $(REVISION_B)/src.stamp
+	@rm -rf $(REVISION_B_SRC) && mkdir -p $(REVISION_B_SRC)
+	cp -r rtl tb model $(REVISION_B_SRC)/
+	@for patch in $(REVISION_B_PATCHES); do \
+	  echo "patch $$patch"; patch -s -d $(REVISION_B_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+$(REVISION_B_SRC)/%: $(REVISION_B_SRC)/patched ;
+
+.PHONY: revision-b-src
+revision-b-src: $(REVISION_B_SRC)/patched
+
+# INPUTS
+COMMON_RTL := $(addprefix $(SRC),$(sort $(wildcard rtl/common/*.v)))
+LANE_RTL ?= $(addprefix $(SRC),$(sort $(wildcard rtl/lane/*.v))) $(COMMON_RTL)
+TOP_RTL ?= $(addprefix $(SRC),$(sort $(wildcard rtl/top/*.v))) $(COMMON_RTL)
+LANE_SDC ?= constraints/rxdsp_lane.func.sdc
+TOP_SDC ?= constraints/rxdsp_top.func.sdc
+SDC_DIR := /opt/signoff
+
 # $(call settings,BLOCK): the folder of the block's flow settings under flow/
 settings = $(1)$(OUTLINE_SUFFIX)
 
@@ -382,11 +407,12 @@ SIGNOFF_CI := $(BUILD)/signoff/ci
 ci: ci-function ci-flow place-top check-top ci-early narrow-ci-narrow
 
 # Mutants are drawn at the top, over the RTL of both levels, and coverage
-# counts from the RTL freeze on. ECO 2's patched sources run the patched bench.
-ci-function: $(BUILD)/eco2/src/patched
+# counts from the RTL freeze on. The 4:1 block runs the revision B sources and bench,
+# and the narrow top the sources as they stand.
+ci-function: $(REVISION_B_SRC)/patched
 	signoff run signoff/rxdsp_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_CI)/rxdsp_top.function
 	signoff run signoff/rxdsp_lane.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_lane.function
-	signoff run signoff/rxdsp_top_eco2.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_top_eco2.function
+	signoff run signoff/rxdsp_top_narrow.toml --only lock,design,bench -j 12 --out $(SIGNOFF_CI)/rxdsp_top_narrow.function
 
 ci-early: place-lane place-top
 	signoff run signoff/rxdsp_lane$(OUTLINE_SUFFIX).toml --early $(LANE)/placed.def --out $(SIGNOFF_CI)/rxdsp_lane$(OUTLINE_SUFFIX).early
@@ -481,7 +507,7 @@ endef
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call gray_cut_rule,$(corner))))
 
 # FOUR-STATE RESET
-XCHECK_FILES := $(abspath $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/top/*.v)) tb/rxdsp_xcheck_tb.sv)
+XCHECK_FILES := $(abspath $(LANE_RTL) $(addprefix $(SRC),$(sort $(wildcard rtl/top/*.v)) tb/rxdsp_xcheck_tb.sv))
 
 xcheck:
 	@mkdir -p $(CHECKS)/logs
@@ -507,8 +533,8 @@ xcheck-bad:
 # gives back.
 XCHECK_LANE_NETLIST ?= $(LANE)/final.v
 XCHECK_TOP_NETLIST ?= $(TOP)/final.v
-XCHECK_TOP_BENCH ?= tb/rxdsp_xcheck_tb.sv
-XCHECK_LANE_BENCH ?= tb/rxdsp_lane_xcheck_tb.sv
+XCHECK_TOP_BENCH ?= $(SRC)tb/rxdsp_xcheck_tb.sv
+XCHECK_LANE_BENCH ?= $(SRC)tb/rxdsp_lane_xcheck_tb.sv
 XCHECK_VIEWS := tb/rxdsp_xcheck_netlist_views.sv
 XCHECK_INPUTS = $(XCHECK_TOP_BENCH) $(XCHECK_LANE_BENCH) $(XCHECK_VIEWS)
 
@@ -702,12 +728,10 @@ $(foreach corner,$(CHECK_CORNERS),$(eval $(call gray_rule,$(corner))))
 gray_table = tclsh flow/checks/gray_table.tcl $(1) "$(call check_parasitics,slow)" "$(CHECK_NETLISTS)" $(2)
 
 # The table is built with the layout, commit and build that it comes from below its
-# title. Only gray-table-doc copies it into the documents, so a build leaves the
-# checkout as it was. The 4:1 block is handed over as ECO 2, so its document comes from
-# eco2-gray-table-doc and the narrow outline's from narrow-gray-table-doc.
+# title. Only gray-table-doc copies it into doc/gray_buses.rst (the 4:1 block) or
+# doc/gray_buses_narrow.rst, so a build leaves the checkout as it was.
 GRAY_TABLE := $(CHECKS)/gray_table.rst
-GRAY_TABLE_LAYOUT ?= routed lane and top
-GRAY_TABLE_DOC ?= $(if $(OUTLINE),doc/gray_buses$(OUTLINE_SUFFIX).rst)
+GRAY_TABLE_LAYOUT := routed lane and top$(if $(OUTLINE), of the $(OUTLINE) outline, of the 4:1 block)
 
 gray-table: $(CHECK_CORNERS:%=$(CHECKS)/gray/%.rows) flow/checks/gray_table.tcl
 	@rm -f $(CHECKS)/gray/table.rst $(GRAY_TABLE)
@@ -721,11 +745,10 @@ gray-table: $(CHECK_CORNERS:%=$(CHECKS)/gray/%.rows) flow/checks/gray_table.tcl
 	  cat $(GRAY_TABLE); \
 	  exit $$status
 
-GRAY_TABLE_TARGET ?= $(if $(OUTLINE),$(OUTLINE)-)gray-table-doc
+GRAY_TABLE_TARGET := $(if $(OUTLINE),$(OUTLINE)-)gray-table-doc
 
 gray-table-doc: gray-table
-	@test -n "$(GRAY_TABLE_DOC)" || { echo "the 4:1 block's table comes from its ECO 2 layout: make eco2-gray-table-doc"; exit 1; }
-	cp $(GRAY_TABLE) $(GRAY_TABLE_DOC)
+	cp $(GRAY_TABLE) doc/gray_buses$(OUTLINE_SUFFIX).rst
 
 # Two faulty inputs, each of which must fail the table: one bit of lane b's skew FIFO
 # pointer reaching its synchronizer 1.5 ns late, and the top's SPEF without the net of
@@ -805,7 +828,7 @@ outline-shapes-bad: $(LANE)/final.gds $(LANE)/abstract/rxdsp_lane.lef flow/check
 SIGNED_OFF ?= $(BUILD)/signoff
 SIGNED_OFF_LANE_NETLIST ?= $(SIGNED_OFF)/rxdsp_lane$(OUTLINE_SUFFIX)/layout/final.v
 SIGNED_OFF_TOP_NETLIST ?= $(SIGNED_OFF)/rxdsp_top$(OUTLINE_SUFFIX)/layout/final.v
-NETLIST_BENCH_FILES := $(sort $(wildcard model/*.sv)) tb/rxdsp_tb.sv tb/rxdsp_netlist_watch.sv
+NETLIST_BENCH_FILES := $(addprefix $(SRC),$(sort $(wildcard model/*.sv)) tb/rxdsp_tb.sv) tb/rxdsp_netlist_watch.sv
 NETLIST_TEST ?= slew
 
 # $(call bench_netlist,LANE_NETLIST,LOG): prints the checks, the first failures, the
@@ -907,14 +930,17 @@ loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.s
 	@echo "the loop latency refused the lane pin net without the top's RC, as it must"
 
 # RTL EQUIVALENCE WITH RELEASE 1.1
-# Every unit that the power work of release 2.0 changed is proved equal, from reset, to
-# its RTL at RTL_BASE, which is release 1.1 with ECO 1 folded in. A clock gate stands
+# The units that the power work of release 2.0 changed are proved equal, from reset, to
+# their RTL at RTL_BASE, which is release 1.1 with ECO 1 folded in. A clock gate stands
 # for the enable of its registers and scan_en is held low. Units are proved alone, with
 # the parameters that the lane gives them. The bad run drops the level
-# term from the DFE's threshold enable, which must be found.
+# term from the DFE's threshold enable, which must be found. Release 4.0 changed the
+# function of top_config_receiver, top_error_return, lane_lms, lane_tx_store and
+# lane_config (the ADC lead and the views of other domains' resets), so only the DFE and
+# the skew FIFO are still compared with release 1.1.
 RTL_BASE := 8014451
 RTL_EQUIVALENCE := $(CHECKS)/rtl_equivalence
-RTL_UNITS := top_dfe top_config_receiver top_error_return lane_lms lane_tx_store lane_skew_fifo lane_config
+RTL_UNITS := top_dfe lane_skew_fifo
 RTL_FILES_top_dfe := rtl/top/top_dfe.v rtl/top/top_dfe_change.v rtl/top/top_dfe_limit.v rtl/top/top_dfe_term.v \
   rtl/top/top_dfe_update.v rtl/common/rxdsp_clock_gate.v
 RTL_FILES_top_config_receiver := rtl/top/top_config_receiver.v rtl/common/rxdsp_sync.v rtl/common/rxdsp_clock_gate.v
@@ -1097,19 +1123,18 @@ narrow-%:
 	@$(MAKE) --no-print-directory OUTLINE=narrow $*
 endif
 
-# The derivative's project checks. The RTL-only checks (rtl-equivalence, xcheck) are
-# the 4:1 block's, since both outlines build the same RTL.
-NARROW_PROJECT_CHECKS := $(addprefix narrow-,check-lane check-top outline-shapes xcheck-netlist scan-shift flat-timing \
-  gray-table clock-check slew-netlist loop-latency)
+# The derivative's project checks. rtl-equivalence compares units that revision B
+# leaves as they are, so it runs once.
+NARROW_PROJECT_CHECKS := $(addprefix narrow-,check-lane check-top outline-shapes xcheck xcheck-netlist scan-shift \
+  flat-timing gray-table clock-check slew-netlist loop-latency)
 
 # Each step runs whatever the ones before it gave, and the verdicts are listed at
 # the end. The target fails if any step failed. The 4:1 lane runs first, then the 4:1
-# top, the ECO lane and the narrow lane side by side, then the ECO top and the narrow
-# top, which read their lanes' reports. The project's checks then run on release
-# 2.1's levels, on the ECO layouts and on the narrow outline.
-SIGNOFF_PARALLEL_STEPS := signoff-top signoff-lane-eco2 narrow-signoff-lane
-SIGNOFF_PARALLEL_TOPS := signoff-top-eco2 narrow-signoff-top
-SIGNOFF_STEPS = $(PROJECT_CHECKS) $(ECO2_PROJECT_CHECKS) $(NARROW_PROJECT_CHECKS)
+# top and the narrow lane side by side, then the narrow top, which reads its lane's
+# report. The project's checks then run on both outlines.
+SIGNOFF_PARALLEL_STEPS := signoff-top narrow-signoff-lane
+SIGNOFF_PARALLEL_TOPS := narrow-signoff-top
+SIGNOFF_STEPS = $(PROJECT_CHECKS) $(NARROW_PROJECT_CHECKS)
 
 # $(call signoff_side_by_side,STEPS)
 define signoff_side_by_side
@@ -1123,7 +1148,7 @@ for step in $(1); do \
 done
 endef
 
-signoff: all eco2 narrow
+signoff: all narrow
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory signoff-lane; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict signoff-lane" >> $(BUILD)/signoff/verdicts.txt
@@ -1136,26 +1161,22 @@ signoff: all eco2 narrow
 	@echo "VERDICTS"; cat $(BUILD)/signoff/verdicts.txt
 	@! grep -q "^FAIL" $(BUILD)/signoff/verdicts.txt
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs, after a change that
+# moves the recorded figures.
 .PHONY: signoff-lane signoff-top
 signoff-lane:
-	signoff run signoff/rxdsp_lane$(OUTLINE_SUFFIX).toml -j 12 --out $(BUILD)/signoff/rxdsp_lane$(OUTLINE_SUFFIX)
+	signoff run signoff/rxdsp_lane$(OUTLINE_SUFFIX).toml -j 12 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rxdsp_lane$(OUTLINE_SUFFIX)
 
 signoff-top:
-	signoff run signoff/rxdsp_top$(OUTLINE_SUFFIX).toml -j 12 --out $(BUILD)/signoff/rxdsp_top$(OUTLINE_SUFFIX)
-
-.PHONY: signoff-lane-eco2 signoff-top-eco2
-signoff-lane-eco2:
-	signoff run signoff/rxdsp_lane_eco2.toml -j 12 --out $(BUILD)/signoff/rxdsp_lane_eco2
-
-signoff-top-eco2:
-	signoff run signoff/rxdsp_top_eco2.toml -j 12 --out $(BUILD)/signoff/rxdsp_top_eco2
+	signoff run signoff/rxdsp_top$(OUTLINE_SUFFIX).toml -j 12 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rxdsp_top$(OUTLINE_SUFFIX)
 
 # ECO 2
-# Release 2.2: AFE revision B and the ID write error, in metal on release 2.1's layouts
-include eco/eco2/eco2.mk
+# ECO 2 made AFE revision B in metal on the layouts of release 2.1. Since release 4.0
+# the 4:1 block is laid out from the revision B sources, so its metal scripts, sign-off
+# configurations and release comparison stay in eco/eco2 and compare.mk outside the
+# build, and run from a checkout of release 3.1 (58080fa).
 
 # HAND-OFF
 # The views of both levels for the port's integration, built from the final databases
 # and the sign-off runs of this layout, into build/handoff with a manifest
 include handoff.mk
-include compare.mk

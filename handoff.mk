@@ -9,36 +9,17 @@ HANDOFF_MODES := func shift
 HANDOFF_COMMIT := $(or $(shell git describe --always --dirty --abbrev=12 2>/dev/null),unknown)
 
 # RELEASE
-# Main builds release 2.2, ECO 2 on the layouts of release 2.1, and make handoff
-# RELEASE=2.1 the views of release 2.1. The narrow outline is release 3.0, into its own
-# folder. Releases 1.0, 1.1 and 2.0 are built from clones of their own commits (the
-# document "Releases").
-RELEASE ?= $(if $(OUTLINE_SUFFIX),3.0,2.2)
-HANDOFF_LANE_DIR_2.1 := $(LANE)
-HANDOFF_TOP_DIR_2.1 := $(TOP)
-HANDOFF_RUN_SUFFIX_2.1 :=
-HANDOFF_LAYOUT_2.1 := release 2.1: rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
-HANDOFF_LANE_DIR_2.2 := $(ECO2_LANE)
-HANDOFF_TOP_DIR_2.2 := $(ECO2_TOP)
-HANDOFF_RUN_SUFFIX_2.2 := _eco2
-HANDOFF_LAYOUT_2.2 := release 2.2: rxdsp_top from $(ECO2_TOP) and rxdsp_lane from $(ECO2_LANE) (ECO 2 on the routed levels of release 2.1)
-HANDOFF_LANE_DIR_3.0 := $(LANE)
-HANDOFF_TOP_DIR_3.0 := $(TOP)
-HANDOFF_RUN_SUFFIX_3.0 := _narrow
-HANDOFF_LAYOUT_3.0 := release 3.0, the narrow outline: rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
-ifneq ($(if $(filter 3.0,$(RELEASE)),narrow),$(OUTLINE))
-$(error RELEASE 3.0 is the narrow outline, OUTLINE=narrow, and 2.1 and 2.2 the 4:1 block)
-endif
-HANDOFF_LANE_DIR := $(HANDOFF_LANE_DIR_$(RELEASE))
-HANDOFF_TOP_DIR := $(HANDOFF_TOP_DIR_$(RELEASE))
-HANDOFF_LAYOUT := $(HANDOFF_LAYOUT_$(RELEASE))
-ifeq ($(HANDOFF_TOP_DIR),)
-$(error RELEASE must be 2.1, 2.2 or 3.0)
-endif
+# Release 4.0: the 4:1 block for AFE revision B, and with OUTLINE=narrow the narrow
+# outline for revision A, into its own folder. Earlier releases are built from clones
+# of their own commits (the document "Releases").
+RELEASE := 4.0
+HANDOFF_LANE_DIR := $(LANE)
+HANDOFF_TOP_DIR := $(TOP)
+HANDOFF_LAYOUT := release $(RELEASE), $(if $(OUTLINE),the narrow outline,the 4:1 block): rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
 HANDOFF_LANE_VIEWS := $(foreach corner,slow fast typ,$(HANDOFF_LANE_DIR)/abstract/rxdsp_lane_$(corner).lib) \
   $(HANDOFF_LANE_DIR)/abstract/rxdsp_lane.lef
 # $(call signoff_run,LEVEL): the sign-off run of the level's layout in this release
-signoff_run = $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX_$(RELEASE))
+signoff_run = $(SIGNOFF_RUNS)/$(1)$(OUTLINE_SUFFIX)
 
 # CORNERS
 # The sign-off runs name each corner by its cell library. The SRAM's fast view is
@@ -194,7 +175,7 @@ check_views = status=0; \
 
 .PHONY: handoff handoff-views handoff-bad clean-handoff
 
-# Both outlines: release 2.2's views of the 4:1 block, and the narrow outline's
+# Both outlines
 handoff: handoff-views
 ifeq ($(OUTLINE),)
 handoff: narrow-handoff-views

@@ -1,8 +1,8 @@
 {
   "top": "rxdsp_lane",
   "files": [
-    "rtl/common/*.v",
-    "rtl/lane/*.v"
+    "build/eco2/src/rtl/common/*.v",
+    "build/eco2/src/rtl/lane/*.v"
   ],
   "inc": [],
   "clocks": [
@@ -42,9 +42,9 @@
   "bench": {
     "top": "rxdsp_tb",
     "files": [
-      "rtl/top/*.v",
-      "model/*.sv",
-      "tb/rxdsp_tb.sv"
+      "build/eco2/src/rtl/top/*.v",
+      "build/eco2/src/model/*.sv",
+      "build/eco2/src/tb/rxdsp_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_lane_a",
@@ -64,7 +64,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/*.sv",
+  "model": "build/eco2/src/model/*.sv",
   "macros": [
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],

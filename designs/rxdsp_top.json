@@ -1,9 +1,9 @@
 {
   "top": "rxdsp_top",
   "files": [
-    "rtl/common/*.v",
-    "rtl/lane/*.v",
-    "rtl/top/*.v"
+    "build/eco2/src/rtl/common/*.v",
+    "build/eco2/src/rtl/lane/*.v",
+    "build/eco2/src/rtl/top/*.v"
   ],
   "inc": [],
   "clocks": [
@@ -83,8 +83,8 @@
   "bench": {
     "top": "rxdsp_tb",
     "files": [
-      "model/*.sv",
-      "tb/rxdsp_tb.sv"
+      "build/eco2/src/model/*.sv",
+      "build/eco2/src/tb/rxdsp_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -103,7 +103,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/*.sv",
+  "model": "build/eco2/src/model/*.sv",
   "macros": [
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
     "rxdsp_lane"

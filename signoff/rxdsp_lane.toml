@@ -133,3 +133,17 @@ modes = ["func"]
 from = ["rst_txclk_n"]
 to = ["u_clocks.u_rst_sync_txclk.sync_stage*"]
 reason = "txclk raw reset into the reset synchronizer of its own domain, which it clears asynchronously and which releases it through two flops"
+
+# FAULTS
+# The bench must tell the AFE revisions apart on the layout: the bench of revision A
+# fails on this netlist, and this bench on the narrow outline's netlist of revision A.
+[[fault]]
+name = "lane_revision_b_bench_left_out"
+build = "cp tb/rxdsp_tb.sv build/eco2/src/tb/rxdsp_tb.sv"
+fails = "gatesim"
+
+[[fault]]
+name = "lane_revision_a_layout"
+build = "cp build/rxdsp_lane_narrow/final.def build/rxdsp_lane/final.def"
+needs = ["build/rxdsp_lane_narrow/final.def"]
+fails = "gatesim"

@@ -131,3 +131,17 @@ modes = ["func"]
 from = ["rst_pclk_n"]
 to = ["u_clocks.u_rst_sync_pclk.sync_stage*"]
 reason = "pclk raw reset into the reset synchronizer of its own domain, which it clears asynchronously and which releases it through two flops"
+
+# FAULTS
+# The bench must tell the AFE revisions apart on the layout: the bench of revision A
+# fails on this netlist, and this bench on the narrow outline's netlist of revision A.
+[[fault]]
+name = "top_revision_b_bench_left_out"
+build = "cp tb/rxdsp_tb.sv build/eco2/src/tb/rxdsp_tb.sv"
+fails = "gatesim"
+
+[[fault]]
+name = "top_revision_a_layout"
+build = "cp build/rxdsp_top_narrow/final.def build/rxdsp_top/final.def"
+needs = ["build/rxdsp_top_narrow/final.def"]
+fails = "gatesim"

@@ -1,3 +1,6 @@
+# Not included in the build since release 4.0, which lays the 4:1 block out from the
+# revision B sources. These rules, the scripts beside them and the configurations in
+# eco/eco2/signoff and eco/eco2/designs run from a checkout of release 3.1 (58080fa).
 # ECO 2: AFE REVISION B AND THE ID WRITE ERROR
 # Release 2.1's sources, scripts and layouts stay as they are. The patches apply to a
 # copy of the sources in build/eco2/src, which synthesis and the sign-off runs read,
@@ -140,12 +143,11 @@ ECO2_CHECK_VARS = CHECKS=$(ECO2_CHECKS) LANE_CHECK_STAGE=final TOP_CHECK_STAGE=f
   SIGNED_OFF_LANE_SPEF=$(ECO2_SIGNED)/rxdsp_lane_eco2/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER)) \
   SIGNED_OFF_TOP_SPEF=$(ECO2_SIGNED)/rxdsp_top_eco2/parasitics/$(SIGNED_OFF_SPEF_$(LOOP_CORNER)) \
   NETLIST_BENCH_FILES="$(addprefix $(ECO2_SRC)/,$(sort $(wildcard model/*.sv)) tb/rxdsp_tb.sv) tb/rxdsp_netlist_watch.sv" \
-  OUTLINE_LANE_GDS=$(ECO2_LANE)/final.gds OUTLINE_LANE_LEF=$(ECO2_LANE)/abstract/rxdsp_lane.lef \
-  GRAY_TABLE_LAYOUT="ECO 2 lane and top" GRAY_TABLE_DOC=doc/gray_buses.rst GRAY_TABLE_TARGET=eco2-gray-table-doc
+  OUTLINE_LANE_GDS=$(ECO2_LANE)/final.gds OUTLINE_LANE_LEF=$(ECO2_LANE)/abstract/rxdsp_lane.lef
 ECO2_SIM_CHECKS := xcheck xcheck-netlist scan-shift flat-timing gray-table clock-check outline-shapes slew-netlist loop-latency
 ECO2_PROJECT_CHECKS := eco2-check-lane eco2-check-top $(addprefix eco2-,$(ECO2_SIM_CHECKS))
 
-.PHONY: eco2-project-checks $(ECO2_PROJECT_CHECKS) eco2-gray-table-doc
+.PHONY: eco2-project-checks $(ECO2_PROJECT_CHECKS)
 
 # $(call eco2_check,BLOCK,DIR,SDC,ABSTRACT_DIR)
 define eco2_check
@@ -162,7 +164,7 @@ eco2-check-lane: $(ECO2_LANE)/final.def
 eco2-check-top: $(ECO2_TOP)/final.def
 	$(call eco2_check,rxdsp_top,$(ECO2_TOP),$(TOP_SDC),$(ECO2_LANE)/abstract)
 
-$(addprefix eco2-,$(ECO2_SIM_CHECKS) gray-table-doc): eco2-%: $(ECO2_LANE)/final.def $(ECO2_TOP)/final.def $(ECO2_LANE_VIEWS) $(ECO2_SRC)/patched
+$(addprefix eco2-,$(ECO2_SIM_CHECKS)): eco2-%: $(ECO2_LANE)/final.def $(ECO2_TOP)/final.def $(ECO2_LANE_VIEWS) $(ECO2_SRC)/patched
 	@$(MAKE) --no-print-directory $* $(ECO2_CHECK_VARS)
 
 eco2-project-checks: $(ECO2_PROJECT_CHECKS)
