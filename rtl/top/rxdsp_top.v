@@ -299,7 +299,7 @@ module rxdsp_top (
 
   top_error_return u_error_return_a (
     .clk            (rxclk_muxed),
-    .rst_n          (rxclk_rst_n),
+    .lane_running   (smp_running_rxclk[0]),
     .scan_en        (scan_en),
     .error          (error_a),
     .seq            (seq_a),
@@ -382,7 +382,7 @@ module rxdsp_top (
 
   top_error_return u_error_return_b (
     .clk            (rxclk_muxed),
-    .rst_n          (rxclk_rst_n),
+    .lane_running   (smp_running_rxclk[1]),
     .scan_en        (scan_en),
     .error          (error_b),
     .seq            (seq_b),
@@ -465,7 +465,7 @@ module rxdsp_top (
 
   top_error_return u_error_return_c (
     .clk            (rxclk_muxed),
-    .rst_n          (rxclk_rst_n),
+    .lane_running   (smp_running_rxclk[2]),
     .scan_en        (scan_en),
     .error          (error_c),
     .seq            (seq_c),
@@ -548,7 +548,7 @@ module rxdsp_top (
 
   top_error_return u_error_return_d (
     .clk            (rxclk_muxed),
-    .rst_n          (rxclk_rst_n),
+    .lane_running   (smp_running_rxclk[3]),
     .scan_en        (scan_en),
     .error          (error_d),
     .seq            (seq_d),

@@ -1,7 +1,7 @@
 // Held slicer error and sequence number with a toggle, returned to one lane.
 module top_error_return (
   input             clk,
-  input             rst_n,
+  input             lane_running,     // lane out of reset, seen through two flops
   input      [11:0] error,
   input      [1:0]  seq,
   input             tag,
@@ -12,17 +12,20 @@ module top_error_return (
   output reg        err_toggle
 );
 
+  // The held word and the toggle are not cleared by the rxclk reset, since the
+  // lane can still be taking them then. They clear while the lane is seen in
+  // reset, when it takes nothing, and so also at power-up.
   wire take_clock;
 
   rxdsp_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (tag & decision_valid),
+    .enable      ((tag & decision_valid) | ~lane_running),
     .test_enable (scan_en),
     .gclk        (take_clock)
   );
 
-  always @(posedge take_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge take_clock) begin
+    if (!lane_running) begin
       err_value <= 12'd0;
       err_seq <= 2'd0;
       err_toggle <= 1'b0;
