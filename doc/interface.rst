@@ -216,11 +216,12 @@ Configuration transfers
 
 Registers of the rxclk, txclk and smp domains are held in pclk and sent as a
 whole by a toggle handshake. A write updates the pclk copy at once, and reads
-return the pclk copy. If no transfer to that domain is in flight, a transfer
-starts in the next cycle. If one is in flight, the new value is sent after
-its acknowledge, so the last value written always arrives and the order of
-writes is kept. A domain takes a transfer within 4 of its own cycles plus 3
-pclk cycles of it starting.
+return the pclk copy. If no transfer to that domain is in flight and the
+pclk side does not see the domain in reset, a transfer starts in the next
+cycle. If one is in flight, the new value is sent after its acknowledge, so
+the last value written always arrives and the order of writes is kept. A
+domain takes a transfer within 4 of its own cycles plus 3 pclk cycles of it
+starting.
 
 One transfer to rxclk can change DESKEW, SLICER, TIMING and CONTROL together.
 Counting rxclk edges from the one at which the read pointer steps by the
@@ -253,15 +254,19 @@ A domain's reset ends when its own synchronizer releases it, at the second
 edge of the domain's clock after the raw reset rises. No port of the domain
 accepts a transfer before that edge.
 
-An APB read or write of a register whose domain is in reset completes with
-``apb_pslverr`` high and changes nothing. The pclk domain sees another
-domain's reset through a flag that the raw reset sets asynchronously and
-that is released at the second pclk edge after the raw reset rises. The
-response is registered at the end of the setup phase, so an access errs if
-the flag is set in its setup phase. The first access that succeeds therefore
-completes at the fourth pclk edge after the raw reset rises. After its reset
-a domain raises its reload request, and the pclk side sends the whole held
-state again. A write that erred is not part of that state.
+An APB read or write of a register whose domain the pclk side sees in reset
+completes with ``apb_pslverr`` high and changes nothing. The pclk domain sees
+another domain's reset through two pclk flops, from the second pclk edge after
+the raw reset falls to the second pclk edge after it rises. The response is
+registered at the end of the setup phase, so an access errs if its setup phase
+ends at the third pclk edge after the fall or later, and the domain's STATUS
+bit is set at that third edge. Both move to the fourth edge if the fall meets
+the first edge in its setup and hold window. A write whose setup phase ends at
+the first or second edge is accepted, and the domain takes it after its reset.
+The first access that succeeds completes at the fourth pclk edge after the raw
+reset rises. After its reset a domain raises its reload request, and the pclk
+side sends the whole held state again. A write that erred is not part of that
+state.
 
 Outcomes where requests meet
 ----------------------------
@@ -272,7 +277,9 @@ Case                                            Outcome
 APB write while a transfer to that domain is    accepted; the pclk copy
 in flight                                       changes, and the last value is
                                                 sent after the acknowledge
-APB access to a domain in reset                 ``apb_pslverr``, no change
+APB access to a domain in reset                 ``apb_pslverr``, no change,
+                                                once the pclk side sees the
+                                                reset (above)
 Access in the first pclk cycle after a reset    pclk reset: an access whose
 ends                                            setup phase follows the
                                                 release edge succeeds, and
@@ -280,7 +287,8 @@ ends                                            setup phase follows the
                                                 release 2.2 a write to ID
                                                 errs here too). Other
                                                 domains: it errs until the
-                                                pclk flag releases, as above
+                                                pclk side no longer sees
+                                                their reset, as above
 Both windows on one SRAM row                    allowed; each window reads its
                                                 own macro
 A read of a row being written                   cannot happen: the read rows
@@ -324,7 +332,7 @@ Resets alone
 
 No port accepts a transfer while the logic behind it is in reset: transmit
 rows are dropped while txclk is in reset, ADC words while smp is, and APB
-accesses to a domain in reset err.
+accesses to a domain err while the pclk side sees it in reset.
 
 ``rst_smp_p_n``
     Lane p's capture, canceller, FFE, LMS, FIFO write side and configuration
@@ -338,25 +346,28 @@ accesses to a domain in reset err.
     and every lane's FIFO read register and phase output reset, so
     ``afe_phase_p`` reads its reset value (section Ports of rxdsp_top).
     STATUS bit 8 is set and alignment restarts when the reset ends. The lanes
-    ignore the error return while rxclk is in reset and keep their
-    coefficients.
+    ignore the error return from the third smp edge after the raw reset
+    falls until they see rxclk out of reset, and keep their coefficients.
 
 ``rst_txclk_n``
     The transmit input registers, every lane's write pointer and its
     store-wrap flag (LANE_STAT bit 3) clear. Rows read while txclk is in
     reset, and rows not yet written after it, enter the canceller as zero.
-    Counting the lane's smp edges from the fall of the raw reset, the row read
-    at the first edge still carries its symbols, and rows are zero from the
-    second, the first frozen edge. The lanes freeze slips and adaptation until
-    the pointer runs again, then resume with the read distance kept from
-    before the reset, so the trained coefficients stay in place. STATUS bit 9
-    is set. The output stays aligned and valid.
+    Counting the lane's smp edges from the fall of the raw reset, the rows
+    read at the first two edges still carry their symbols, and rows are zero
+    from the third, the first frozen edge. They are zero from the fourth if
+    the fall meets the first edge in its setup and hold window. The lanes
+    freeze slips and adaptation until the pointer runs again, then resume with
+    the read distance kept from before the reset, so the trained coefficients
+    stay in place. STATUS bit 9 is set. The output stays aligned and valid.
 
 ``rst_pclk_n``
-    The registers return to their reset values and no transfer is in
-    flight. When the reset ends, the pclk side sends its whole held state
-    (the reset values) to every domain that is out of reset, so the other
-    domains follow within a few cycles. An access whose setup phase is in
+    The registers return to their reset values. A transfer in flight
+    completes with the word it carries. The pclk side sends the reset values
+    to every domain that is out of reset at the sixth pclk edge after the
+    raw reset rises, and each domain takes them at the third edge of its own
+    clock after that send, or at the fourth if the send meets the first of
+    these edges in its setup and hold window. An access whose setup phase is in
     the first cycle after the release edge succeeds, except a write to ID
     from release 2.2. An access whose setup phase ends at the release edge
     completes without ``apb_pslverr``, and a write takes effect while a read

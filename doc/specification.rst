@@ -79,11 +79,12 @@ Resets
 
 Each domain has its own active-low reset port. It is asserted
 asynchronously and released through a two-flop synchronizer in each partition
-that uses it. The minimum assertion is 8 cycles of the domain's clock for the
-125 MHz domains and 4 cycles for pclk (64 ns and 80 ns). These lengths cover
-the slowest synchronizer that must see the reset: pclk needs three of its
-cycles (60 ns) to see an smp reset. What each reset does alone is given in the
-interface document.
+that uses it as a reset. Other domains read it as data through two flops of
+their own clock, which assert it as well as release it. The minimum assertion
+is 8 cycles of the domain's clock for the 125 MHz domains and 4 cycles for
+pclk (64 ns and 80 ns). These lengths cover the slowest synchronizer that must
+see the reset: pclk needs three of its cycles (60 ns) to see an smp reset.
+What each reset does alone is given in the interface document.
 
 Data flow in a lane
 -------------------
@@ -340,9 +341,14 @@ once the resets have ended. A slew of 50 ns of pair skew plus one symbol of
 wander moves a fill by at most 7.25 entries (6.25 of skew and 1 of wander), so
 with deskew 0 it stays within 8.75 to 23.25.
 
-The top sees each lane's raw smp reset, sets its flag asynchronously, and
-ignores that lane's pointer while it is in reset, so the asynchronous clear
-of a Gray pointer is never sampled.
+The top sees each lane's raw smp reset through two rxclk flops, from the
+second rxclk edge after the fall, and ignores that lane's pointer while it
+sees the reset. The raw reset reaches these flops before the cleared pointer
+reaches the pointer synchronizers, so the asynchronous clear of a Gray
+pointer is never used. ``aligned`` and ``rx_sym_valid`` fall at the third
+rxclk edge after the fall, or at the fourth if the fall meets the first edge
+in its setup and hold window, and the outputs before then are valid samples
+from before the reset.
 
 DFE and slicer
 ~~~~~~~~~~~~~~
@@ -465,8 +471,9 @@ Configuration and    pclk (top), smp and    held data with a toggle, reload
 status               txclk (lane)           request, sticky status levels
 APB to rxclk and     pclk, rxclk and txclk  held data with a toggle
 txclk                (top)
-Raw resets           any, rxclk and pclk    asynchronous set, two-flop
-                                            release
+Raw resets           any, rxclk and pclk    two flops of the observing
+                     (top), smp and txclk   clock, for assertion and release
+                     (lane)
 ===================  =====================  ==================================
 
 Every Gray bus is bounded to 4.0 ns with a bit-to-bit spread under 1.0 ns at
@@ -477,7 +484,9 @@ A toggle handshake is only as good as both sides' reset state. After its own
 reset each receiving domain raises a reload request level, and the sender
 answers by sending its whole held state again. The error return needs no
 request, since the sequence number comes from the lane. Each side ignores
-events while the other is in reset.
+events while it sees the other in reset. The receivers do not see a pclk
+reset, which clears neither the held words nor the toggles, so a transfer
+in flight completes.
 
 Sizes and margins
 -----------------
