@@ -30,7 +30,7 @@
    // REPORTING
    function automatic void fail(string name, string detail);
      fail_count = fail_count + 1;
-@@ -470,7 +484,7 @@
+@@ -471,7 +485,7 @@
      seen_reset = !seen_sync[p][1];
      written_seen[p][k & 7] = written_count;
      written = (k >= 2) ? written_seen[p][(k - 2) & 7] : 0;
@@ -39,7 +39,7 @@
      stamp_now = adc_stamp[p];
      if (!rst_smp_n[p]) begin
        smp_sync[p][0] = 0;
-@@ -536,7 +550,7 @@
+@@ -534,7 +548,7 @@
  
    task automatic drive_adc(int p);
      #(period_ps / 8);
@@ -83,7 +83,7 @@
      if (candidates[p][0].phase_pipe[0] != phase_model_last[p]) begin
        phase_change_queue[p].push_back(rx_edges);
        phase_model_last[p] = candidates[p][0].phase_pipe[0];
-@@ -947,13 +961,19 @@
+@@ -996,13 +1010,19 @@
          rx_reset_acted = 1;
          check(!valid, "valid_in_reset", "rx_sym_valid high during the rxclk reset");
          for (int p = 0; p < 4; p++)
@@ -104,7 +104,7 @@
      for (int p = 0; p < 4; p++) begin
        if (valid && !was_valid) begin
          candidates[p].delete();
-@@ -1005,7 +1025,7 @@
+@@ -1054,7 +1074,7 @@
        $display("DEBUG t=%0t soft %0d %0d %0d %0d dec %0d %0d %0d %0d phase %0d %0d %0d %0d adc %0d", $time,
                 $signed(rx_soft[0]), $signed(rx_soft[1]), $signed(rx_soft[2]), $signed(rx_soft[3]),
                 $signed(rx_dec[0]), $signed(rx_dec[1]), $signed(rx_dec[2]), $signed(rx_dec[3]),
@@ -113,7 +113,7 @@
      if (valid) begin
        valid_cycles = valid_cycles + 1;
        last_valid_ps = $time;
-@@ -1055,15 +1075,21 @@
+@@ -1110,15 +1130,21 @@
      end
    endtask
  
@@ -139,16 +139,16 @@
  
    always @(negedge rxclk) rx_edge();
  
-@@ -1274,7 +1300,7 @@
+@@ -1359,7 +1385,7 @@
      int domain;
      domain = domain_of(address);
      apb_transfer(1, address, data, 0, read_data, error);
 -    expected_error = domain_error(domain);
-+    expected_error = domain_error(domain) || address == ADDR_ID;   // ID refuses writes
-     check(error == expected_error, name, $sformatf("write 0x%03h pslverr %0d expected %0d (domain %0d low %0d edges %0d)",
++    expected_error = (address == ADDR_ID) ? 1 : domain_error(domain);   // ID refuses writes
+     check(error == expected_error || expected_error == 2, name, $sformatf("write 0x%03h pslverr %0d expected %0d (domain %0d low %0d edges %0d)",
            address, error, expected_error, domain, reset_low[domain > 0 ? domain - 1 : 0], released_edges[domain > 0 ? domain - 1 : 0]));
      if (!error)
-@@ -2164,6 +2190,24 @@
+@@ -2298,6 +2324,24 @@
      apb_write(ADDR_LANE_CFG, 32'h0000_001f);
      end_check("pclk_reset_values");
      wait_rx(100);
@@ -173,7 +173,7 @@
    endtask
  
    // ALL RESETS TOGETHER AND RESETS IN A TRANSFER
-@@ -2901,8 +2945,6 @@
+@@ -3024,8 +3068,6 @@
        apb_write(unused[i], 32'hffff_ffff, "apb_unused");
        apb_expect(unused[i], 0, 32'hffffffff, "apb_unused");
      end
@@ -182,7 +182,7 @@
      end_check("apb_unused");
  
      begin_check();
-@@ -2918,6 +2960,28 @@
+@@ -3041,6 +3083,28 @@
      end
      end_check("apb_read_write");
  
@@ -211,7 +211,7 @@
      // STATUS RW1C and interrupt
      begin_check();
      apb_write(ADDR_STATUS, 32'h3ff);
-@@ -2930,6 +2994,8 @@
+@@ -3053,6 +3117,8 @@
      check(apb_irq, "apb_status_irq", "irq low with STATUS bit 8 enabled");
      apb_write(ADDR_STATUS, 32'h0ff);
      apb_expect(ADDR_STATUS, 32'h100, 32'h3ff, "apb_status_irq");
@@ -220,7 +220,7 @@
      apb_write(ADDR_IRQ_EN, 32'h200);
      repeat (2) @(posedge pclk);
      check(!apb_irq, "apb_status_irq", "irq high with bit 8 masked");
-@@ -3003,7 +3069,7 @@
+@@ -3126,7 +3192,7 @@
      for (int p = 0; p < 4; p++)
        apb_write(ADDR_LANE_CFG + 32 * p, 32'h1f);
      apb_write(ADDR_STATUS, 32'h3ff);
@@ -229,7 +229,7 @@
      traffic_on = 1;
      wait_rx(40);
      apb_write(ADDR_CONTROL, 32'h7);
-@@ -3021,8 +3087,9 @@
+@@ -3144,8 +3210,9 @@
      test_mode_phase();
    endtask
  
@@ -241,7 +241,7 @@
    task automatic apb_reset_access(int index, int address, int value);
      int data;
      int previous;
-@@ -3034,6 +3101,8 @@
+@@ -3157,6 +3224,8 @@
      check(error, "apb_pslverr_in_reset", $sformatf("write 0x%03h in reset: pslverr %0d", address, error));
      apb_transfer(0, address, 0, 0, data, error);
      check(error, "apb_pslverr_in_reset", $sformatf("read 0x%03h in reset: pslverr %0d", address, error));
@@ -250,7 +250,7 @@
      @(posedge pclk);
      #(period_ps / 9);
      set_reset(index_to_reset(index), 1);
-@@ -3727,7 +3796,7 @@
+@@ -3847,7 +3916,7 @@
      test_mode = 1;
      tx_sym_valid = 1;
      for (int p = 0; p < 4; p++) begin
@@ -259,7 +259,7 @@
        tx_sym[p] = 0;
      end
      rst_smp_n = 4'b0000;
-@@ -3762,7 +3831,7 @@
+@@ -3882,7 +3951,7 @@
        word = int'($urandom_range(0, 400)) - 200;
        symbol = random_pam5();
        for (int p = 0; p < 4; p++) begin
@@ -268,7 +268,7 @@
          tx_sym[p] = 3'(symbol);
        end
        @(negedge test_clk);
-@@ -3771,12 +3840,12 @@
+@@ -3891,12 +3960,12 @@
        if (!rx_sym_valid && valid_cycle >= 0)
          drops = drops + 1;
        for (int p = 0; p < 2; p++)
@@ -284,7 +284,7 @@
          end
        if (rx_soft[0] !== rx_soft[1])
          apart = apart + 1;
-@@ -4329,7 +4398,7 @@
+@@ -4438,7 +4507,7 @@
        phase_change_edge[p] = 0;
        phase_model_last[p] = 0;
        phase_pin_last[p] = 0;
