@@ -1,6 +1,6 @@
 --- a/tb/rxdsp_tb.sv
 +++ b/tb/rxdsp_tb.sv
-@@ -50,7 +50,7 @@
+@@ -50,7 +50,7 @@ module rxdsp_tb;
    logic rst_pclk_n;
  
    // DUT PORTS
@@ -9,7 +9,7 @@
    wire  [6:0] afe_phase [4];
    wire        rx_sym_valid;
    wire  [9:0] rx_soft [4];
-@@ -124,6 +124,20 @@
+@@ -124,6 +124,20 @@ module rxdsp_tb;
      .scan_out     (scan_out)
    );
  
@@ -30,7 +30,7 @@
    // REPORTING
    function automatic void fail(string name, string detail);
      fail_count = fail_count + 1;
-@@ -471,7 +485,7 @@
+@@ -471,7 +485,7 @@ module rxdsp_tb;
      seen_reset = !seen_sync[p][1];
      written_seen[p][k & 7] = written_count;
      written = (k >= 2) ? written_seen[p][(k - 2) & 7] : 0;
@@ -39,16 +39,19 @@
      stamp_now = adc_stamp[p];
      if (!rst_smp_n[p]) begin
        smp_sync[p][0] = 0;
-@@ -534,7 +548,7 @@
- 
+@@ -535,9 +549,9 @@ module rxdsp_tb;
    task automatic drive_adc(int p);
      #(period_ps / 8);
--    afe_adc[p] = 10'(adc_next[p]);
-+    adc_word[p] = 10'(adc_next[p]);
+     if (hybrid_gain == 0)
+-      afe_adc[p] = 10'(adc_next[p]);
++      adc_word[p] = 10'(adc_next[p]);
+     else
+-      afe_adc[p] = 10'(saturate(adc_next[p] + hybrid_gain * hybrid_symbol(p), 10));
++      adc_word[p] = 10'(saturate(adc_next[p] + hybrid_gain * hybrid_symbol(p), 10));
      adc_stamp[p] = stamp_next[p];
    endtask
  
-@@ -881,14 +895,14 @@
+@@ -918,14 +932,14 @@ module rxdsp_tb;
      rxdsp_pair_model keep [$];
      rxdsp_pair_model c;
      int seen;
@@ -65,7 +68,7 @@
        keep.push_back(candidates[p][0]);
      end
      candidates[p] = keep;
-@@ -911,7 +925,7 @@
+@@ -948,7 +962,7 @@ module rxdsp_tb;
      int latency;
      if (candidates[p].size() != 1)
        return;
@@ -74,7 +77,7 @@
        latency = rx_edges - phase_change_queue[p].pop_front() + 4;
        if (latency < phase_latency_min)
          phase_latency_min = latency;
-@@ -919,7 +933,7 @@
+@@ -956,7 +970,7 @@ module rxdsp_tb;
          phase_latency_max = latency;
        phase_changes[p] = phase_changes[p] + 1;
      end
@@ -83,7 +86,7 @@
      if (candidates[p][0].phase_pipe[0] != phase_model_last[p]) begin
        phase_change_queue[p].push_back(rx_edges);
        phase_model_last[p] = candidates[p][0].phase_pipe[0];
-@@ -996,13 +1010,19 @@
+@@ -1033,13 +1047,19 @@ module rxdsp_tb;
          rx_reset_acted = 1;
          check(!valid, "valid_in_reset", "rx_sym_valid high during the rxclk reset");
          for (int p = 0; p < 4; p++)
@@ -104,7 +107,7 @@
      for (int p = 0; p < 4; p++) begin
        if (valid && !was_valid) begin
          candidates[p].delete();
-@@ -1054,7 +1074,7 @@
+@@ -1091,7 +1111,7 @@ module rxdsp_tb;
        $display("DEBUG t=%0t soft %0d %0d %0d %0d dec %0d %0d %0d %0d phase %0d %0d %0d %0d adc %0d", $time,
                 $signed(rx_soft[0]), $signed(rx_soft[1]), $signed(rx_soft[2]), $signed(rx_soft[3]),
                 $signed(rx_dec[0]), $signed(rx_dec[1]), $signed(rx_dec[2]), $signed(rx_dec[3]),
@@ -113,7 +116,7 @@
      if (valid) begin
        valid_cycles = valid_cycles + 1;
        last_valid_ps = $time;
-@@ -1110,15 +1130,21 @@
+@@ -1147,15 +1167,21 @@ module rxdsp_tb;
      end
    endtask
  
@@ -139,7 +142,7 @@
  
    always @(negedge rxclk) rx_edge();
  
-@@ -1359,7 +1385,7 @@
+@@ -1396,7 +1422,7 @@ module rxdsp_tb;
      int domain;
      domain = domain_of(address);
      apb_transfer(1, address, data, 0, read_data, error);
@@ -148,7 +151,7 @@
      check(error == expected_error || expected_error == 2, name, $sformatf("write 0x%03h pslverr %0d expected %0d (domain %0d low %0d edges %0d)",
            address, error, expected_error, domain, reset_low[domain > 0 ? domain - 1 : 0], released_edges[domain > 0 ? domain - 1 : 0]));
      if (!error)
-@@ -2298,6 +2324,24 @@
+@@ -2336,6 +2362,24 @@ module rxdsp_tb;
      apb_write(ADDR_LANE_CFG, 32'h0000_001f);
      end_check("pclk_reset_values");
      wait_rx(100);
@@ -170,10 +173,10 @@
 +    wait_rx(200);
 +    check(unexpected_drops == 0, "apb_id_after_pclk_reset", "valid dropped after the pclk reset");
 +    end_check("apb_id_after_pclk_reset");
+     rxclk_reset_after_write("rxclk_reset_after_write");
    endtask
  
-   // ALL RESETS TOGETHER AND RESETS IN A TRANSFER
-@@ -3024,8 +3068,6 @@
+@@ -3271,8 +3315,6 @@ module rxdsp_tb;
        apb_write(unused[i], 32'hffff_ffff, "apb_unused");
        apb_expect(unused[i], 0, 32'hffffffff, "apb_unused");
      end
@@ -182,7 +185,7 @@
      end_check("apb_unused");
  
      begin_check();
-@@ -3041,6 +3083,28 @@
+@@ -3288,6 +3330,28 @@ module rxdsp_tb;
      end
      end_check("apb_read_write");
  
@@ -211,7 +214,7 @@
      // STATUS RW1C and interrupt
      begin_check();
      apb_write(ADDR_STATUS, 32'h3ff);
-@@ -3053,6 +3117,8 @@
+@@ -3300,6 +3364,8 @@ module rxdsp_tb;
      check(apb_irq, "apb_status_irq", "irq low with STATUS bit 8 enabled");
      apb_write(ADDR_STATUS, 32'h0ff);
      apb_expect(ADDR_STATUS, 32'h100, 32'h3ff, "apb_status_irq");
@@ -220,7 +223,7 @@
      apb_write(ADDR_IRQ_EN, 32'h200);
      repeat (2) @(posedge pclk);
      check(!apb_irq, "apb_status_irq", "irq high with bit 8 masked");
-@@ -3126,7 +3192,7 @@
+@@ -3373,7 +3439,7 @@ module rxdsp_tb;
      for (int p = 0; p < 4; p++)
        apb_write(ADDR_LANE_CFG + 32 * p, 32'h1f);
      apb_write(ADDR_STATUS, 32'h3ff);
@@ -229,7 +232,7 @@
      traffic_on = 1;
      wait_rx(40);
      apb_write(ADDR_CONTROL, 32'h7);
-@@ -3144,8 +3210,9 @@
+@@ -3391,8 +3457,9 @@ module rxdsp_tb;
      test_mode_phase();
    endtask
  
@@ -241,7 +244,7 @@
    task automatic apb_reset_access(int index, int address, int value);
      int data;
      int previous;
-@@ -3157,6 +3224,8 @@
+@@ -3404,6 +3471,8 @@ module rxdsp_tb;
      check(error, "apb_pslverr_in_reset", $sformatf("write 0x%03h in reset: pslverr %0d", address, error));
      apb_transfer(0, address, 0, 0, data, error);
      check(error, "apb_pslverr_in_reset", $sformatf("read 0x%03h in reset: pslverr %0d", address, error));
@@ -250,7 +253,7 @@
      @(posedge pclk);
      #(period_ps / 9);
      set_reset(index_to_reset(index), 1);
-@@ -3847,7 +3916,7 @@
+@@ -4271,7 +4340,7 @@ module rxdsp_tb;
      test_mode = 1;
      tx_sym_valid = 1;
      for (int p = 0; p < 4; p++) begin
@@ -259,7 +262,7 @@
        tx_sym[p] = 0;
      end
      rst_smp_n = 4'b0000;
-@@ -3882,7 +3951,7 @@
+@@ -4306,7 +4375,7 @@ module rxdsp_tb;
        word = int'($urandom_range(0, 400)) - 200;
        symbol = random_pam5();
        for (int p = 0; p < 4; p++) begin
@@ -268,7 +271,7 @@
          tx_sym[p] = 3'(symbol);
        end
        @(negedge test_clk);
-@@ -3891,12 +3960,12 @@
+@@ -4315,12 +4384,12 @@ module rxdsp_tb;
        if (!rx_sym_valid && valid_cycle >= 0)
          drops = drops + 1;
        for (int p = 0; p < 2; p++)
@@ -284,7 +287,7 @@
          end
        if (rx_soft[0] !== rx_soft[1])
          apart = apart + 1;
-@@ -4438,7 +4507,7 @@
+@@ -4862,7 +4931,7 @@ module rxdsp_tb;
        phase_change_edge[p] = 0;
        phase_model_last[p] = 0;
        phase_pin_last[p] = 0;
