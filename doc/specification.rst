@@ -198,20 +198,19 @@ Sample timing
 Let ``a(k)`` be the ADC word captured at smp edge ``k``, as a two's complement
 value. The capture register converts the word of release 2.2, so ``a(k)`` and
 all that follows from it are the same in both releases, and the register
-resets to 0 in both. ``a(k)`` is delayed in the lane so that it meets the
-direct row ``R = r_(k+5)`` as its tap 0. A symbol reaches row ``R`` about 5
-sample periods before the edge at which ``r`` selects it (top and lane input
-registers, the write, two synchronizer flops and the read gap of 3), so tap 0
-carries the row that crossed the top's ``tx_sym`` port within about one symbol
-of the capture of ``a(k)``. The direct taps so cover an echo that reaches
-``afe_adc`` 0 to ``ECHO_DIRECT_TAPS - 1`` symbols after its symbol crossed
-``tx_sym``, plus or minus one symbol of slip band, and window ``q`` covers
-``D_q`` to ``D_q + 7`` symbols. The strong hybrid echo, which returns within a
-symbol, falls on tap 0 or 1.
+resets to 0 in both. ``a(k)`` passes eleven registers after the capture
+register, so that it meets the direct row ``R = r_(k+7)`` as its tap 0.
 
-The first delay chosen met ``r_(k+8)``. The testbench showed that an echo
-returning within one symbol then converged on tap 3, so three taps modelled
-no echo at all, and the delay was shortened by three samples.
+Let ``d`` be the read distance of 2 to 4 (Read row and slips), and ``phi``
+the time, 0 to 8 ns, from the txclk edge at which the top's input register
+takes a row to the next smp edge. At the capture of ``a(k)`` the row in direct
+tap ``j`` crossed ``tx_sym`` ``8(d + j) - 32 + phi`` ns before. An echo that
+reaches ``afe_adc`` ``t`` ns after its row crossed ``tx_sym`` so falls on tap
+``j = 4 - d + ceil((t - phi) / 8)``. At every phase and distance the direct
+taps cover echoes of 0 to 104 ns (``ECHO_DIRECT_TAPS - 3`` symbols), and
+window ``q`` echoes of ``D_q`` to ``D_q + 5`` symbols. The strong hybrid echo,
+which returns within a symbol, falls on tap 0 or 1 at ``d = 4``, on tap 1 or
+2 at ``d = 3`` and on tap 2 or 3 at ``d = 2``.
 
 Arithmetic
 ~~~~~~~~~~

@@ -1,20 +1,22 @@
 --- a/rtl/lane/lane_adc.v
 +++ b/rtl/lane/lane_adc.v
-@@ -6,9 +6,10 @@ module lane_adc (
-   output [9:0] aligned_sample    // a(k) at the edge the taps hold r(k+5)
+@@ -6,10 +6,11 @@ module lane_adc (
+   output [9:0] aligned_sample    // a(k) at the edge the taps hold r(k+7)
  );
  
 -  // The capture register is placed at the pins and takes afe_adc with no
--  // logic before it. Nine further registers bring a(k) to the edge at
--  // which the tap registers hold the row r(k+5).
+-  // logic before it. Eleven further registers bring a(k) to the edge at
+-  // which the tap registers hold the row r(k+7). Even at read distance 4,
+-  // tap 0's row then crossed tx_sym at most 8 ns before the capture, so an
 +  // The capture register is placed at the pins. AFE revision B sends offset
 +  // binary, so bit 9 passes an inverter on its way in and the register holds
-+  // two's complement as before. Nine further registers bring a(k) to the
-+  // edge at which the tap registers hold the row r(k+5).
-   localparam integer DELAY = 9;
++  // two's complement as before. Eleven further registers bring a(k) to the
++  // edge at which the tap registers hold the row r(k+7). Even at read distance
++  // 4, tap 0's row then crossed tx_sym at most 8 ns before the capture, so an
+   // echo that returns within a symbol still lands on a direct tap.
+   localparam integer DELAY = 11;
  
-   reg [9:0] capture;
-@@ -19,7 +20,7 @@ module lane_adc (
+@@ -21,7 +22,7 @@ module lane_adc (
        capture <= 10'd0;
        delay_line <= {10*DELAY{1'b0}};
      end else begin
@@ -61,7 +63,7 @@
  endmodule
 --- a/rtl/top/top_apb.v
 +++ b/rtl/top/top_apb.v
-@@ -62,6 +62,8 @@ module top_apb (
+@@ -63,6 +63,8 @@ module top_apb (
    wire [3:0] select_lane_stat = {word == 10'h059, word == 10'h051, word == 10'h049, word == 10'h041};
  
    wire select_rxclk = select_control | select_slicer | select_deskew | select_timing;
@@ -70,7 +72,7 @@
    wire domain_in_reset = (select_rxclk & ~rxclk_running) | (select_tx_enable & ~txclk_running) | (|((select_lane_cfg | select_lane_stat) & ~smp_running));
  
    // ACCESS PHASES
-@@ -246,7 +248,7 @@ module top_apb (
+@@ -247,7 +249,7 @@ module top_apb (
        pslverr <= 1'b0;
      end else begin
        prdata <= (setup && !pwrite && !domain_in_reset) ? read_value : 32'd0;

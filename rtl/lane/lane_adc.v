@@ -3,13 +3,15 @@ module lane_adc (
   input        clk,
   input        reset_n,
   input  [9:0] afe_adc,
-  output [9:0] aligned_sample    // a(k) at the edge the taps hold r(k+5)
+  output [9:0] aligned_sample    // a(k) at the edge the taps hold r(k+7)
 );
 
   // The capture register is placed at the pins and takes afe_adc with no
-  // logic before it. Nine further registers bring a(k) to the edge at
-  // which the tap registers hold the row r(k+5).
-  localparam integer DELAY = 9;
+  // logic before it. Eleven further registers bring a(k) to the edge at
+  // which the tap registers hold the row r(k+7). Even at read distance 4,
+  // tap 0's row then crossed tx_sym at most 8 ns before the capture, so an
+  // echo that returns within a symbol still lands on a direct tap.
+  localparam integer DELAY = 11;
 
   reg [9:0] capture;
   reg [10*DELAY-1:0] delay_line;

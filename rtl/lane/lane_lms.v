@@ -58,8 +58,9 @@ module lane_lms #(
 
   // The stage events are decoded one edge early into registers. The
   // decision for sample n+56 is taken one edge before its products, so
-  // that the update strobe leaves a register. The first deadline, of sample
-  // 0, falls in the count's first pass.
+  // that the update strobe leaves a register. It falls at count n+65, so
+  // the first pass of the count holds no deadline and the decode waits for
+  // count_filled.
   reg tag_at_decision;    // tagged sample n one edge before the products
   reg tag_at_snapshot;    // tagged sample n in the product registers
   reg tag_at_ffe;         // tagged sample n at the FFE input
@@ -72,19 +73,19 @@ module lane_lms #(
       tag_at_ffe <= 1'b0;
       deadline <= 1'b0;
     end else begin
-      tag_at_decision <= (sample_count[5:0] == 6'd7);
-      tag_at_snapshot <= (sample_count[5:0] == 6'd9);
-      tag_at_ffe <= (sample_count[5:0] == 6'd12);
-      deadline <= (sample_count[5:0] == 6'd63);
+      tag_at_decision <= (sample_count[5:0] == 6'd9);
+      tag_at_snapshot <= (sample_count[5:0] == 6'd11);
+      tag_at_ffe <= (sample_count[5:0] == 6'd14);
+      deadline <= count_filled & (sample_count[5:0] == 6'd1);
     end
   end
 
-  // FIFO word of the sample written at this edge, 16 stages past the capture
-  wire [7:0] fifo_index = sample_count - 8'd16;
+  // FIFO word of the sample written at this edge, 18 stages past the capture
+  wire [7:0] fifo_index = sample_count - 8'd18;
   wire [5:0] unused_fifo_phase = fifo_index[5:0];
-  wire fifo_started = count_filled | (sample_count >= 8'd16);
+  wire fifo_started = count_filled | (sample_count >= 8'd18);
 
-  assign fifo_tag = (sample_count[5:0] == 6'd16);
+  assign fifo_tag = (sample_count[5:0] == 6'd18);
   assign fifo_seq = fifo_started ? fifo_index[7:6] : 2'd0;
 
   // ERROR RECEIVE
