@@ -97,10 +97,11 @@ set_false_path -hold -from $fifo_entries -to [get_clocks rxclk]
 # them. The bench asserts that scan_en stays low in every functional run. The
 # last flop of each chain drives scan_out. The top bounds its own scan_out
 # ports at 4.0 ns from the lane's clock pin, which takes in the lane's clock
-# insertion (2.05 ns at the slow corner) and the top's output buffer (0.2 ns),
-# so the lane's share from its last flop is bounded at 1.5 ns.
+# insertion (2.05 ns at the slow corner) and, at the top, the delay cell that
+# shift hold needs (0.67 ns) and two buffers (0.3 ns), so the lane's share from
+# its last flop is bounded at 0.9 ns.
 set scan_data [get_pins -hierarchical */SCD]
 set_max_delay 4.0 -ignore_clock_latency -to $scan_data
 set_false_path -hold -to $scan_data
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 1.5 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay 0.9 -ignore_clock_latency -to [get_ports scan_out*]

@@ -64,7 +64,9 @@ if {$setup_miss || $hold_miss || [llength $hold_pins] || $shift_repair} {
     read_sdc $shift_sdc
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
-    if {[info exists test_clock_port] && [llength [macro_insts]]} {
+    # Only hardened blocks carry a test clock latency beside their views, not SRAMs
+    set block_latency $::env(ABSTRACT_DIR)/[lindex $macro_masters 0]_slow.test_clock.tcl
+    if {[info exists test_clock_port] && [llength [macro_insts]] && [file exists $block_latency]} {
       hold_clock_muxes 0
       balance_test_clock_routed slow
       hold_clock_muxes 1

@@ -49,11 +49,21 @@ set eco_slew_margin 20
 # 0.090 ns, an error return bit at the typical one by 0.007 ns, and configuration bit
 # 27 by 0.020 ns. Each of these lane pins takes a delay cell beside it.
 set eco_hold_pins {u_lane_*/scan_in* u_lane_*/cfg_data[27] u_lane_*/err_value* u_lane_*/err_seq* u_lane_*/err_toggle}
+# In the layout of the two-flop reset views the alignment's fill error toggle reached
+# the first stage of its pclk synchronizer 0.037 ns too early for shift hold at sign-off's
+# slow corner, a bit that the repair had met on its own wires, so those stages take a
+# delay cell each too.
+lappend eco_hold_pins u_apb.u_sync_rxclk_status.sync_stage1*/D
 # Before this repair, on global-route wires at the fast corner, the top's 1,586 scan data
 # pins that lay within 0.2 ns of a miss all met hold by 0.037 ns or more, so register
 # to register hops take no margin beyond the constraints' uncertainty. Only the ends
-# that miss are mended.
-set eco_shift_hold_margin 0.0
+# that miss are mended, with 0.02 ns in hand on extracted wires. In the layout of the
+# two-flop reset views sign-off read apb_psel into prdata short of shift hold at the
+# fast corner by up to 0.024 ns with no margin here, and still by 0.016 ns with this
+# one, so the read data registers take a delay cell each, with 3.2 ns of setup slack
+# to spare at the slow corner.
+set eco_shift_hold_margin 0.02
+lappend eco_hold_pins u_apb.prdata*/D
 # The tester strobes the outputs at the mean test_clk arrival. Flat timing takes that
 # mean over the lanes' registers too, which arrive later than the top's own, and its
 # reference pin then shares no clock path with the launching register: an output that
