@@ -263,10 +263,10 @@ the RTL change and the builds of the time.
        gate's setup window of a tagged decision reaches the gate's latch
        (4.66 ns path at slow, untimed).
      - low
-     - The gate opens on ``tag`` alone and ``decision_valid`` stays in the
-       load condition, as in release 1.1.
-     - ``make rtl-equivalence`` (``top_error_return``), the top's crossings
-       check.
+     - ``decision_valid`` follows the lane reset through a two-flop view
+       (row 32), so the gate opens on ``tag`` and ``decision_valid`` again.
+     - The top's crossings check with the reset waiver narrowed to each
+       reset's own synchronizer.
    * - 24
      - The unit proofs elaborated the LMS and the store with their default
        24 direct taps, while the lane builds 16.
@@ -308,9 +308,9 @@ reviewer worked the cases on the patched RTL in short simulations of its own.
      - high
      - The bench patch of ECO 2 converts at the pins and checks 0x40 in the
        reset and in the first cycle after it, and the ID write's error.
-     - Bench on the patched RTL and gate-level runs in both ECO sign-offs;
-       faults ``eco2_*_bench_patch_left_out`` and ``eco2_*_layout_left_out``
-       (run 032).
+     - Bench on the revision B sources and gate-level runs in the sign-off
+       of the 4:1 block; faults ``*_revision_b_bench_left_out`` and
+       ``*_revision_a_layout`` (run 038).
    * - 27
      - A write to ID in the first pclk cycle after the pclk reset ends errs,
        while the interface said that such an access succeeds. During the
@@ -398,3 +398,69 @@ plan carried the fixes before the first script.
        2.2's.
      - ``make compare-release`` and ``compare-release-bad`` in the clean
        clone's release run (run 036).
+
+Release 4.0, RTL mends
+----------------------
+
+Three faults of the released RTL were shown by concrete cases, and a fourth
+came up in the bench while the third was mended. Each is mended in the RTL of
+both outlines and laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 30
+     - An echo of 100 LSB returning 1 ns after its row, with the read distance
+       at 3 (phase above about 1 ns) or 4: the row in direct tap 0 crossed
+       ``tx_sym`` 9.5 to 17.5 ns before the capture, so the echo's row was
+       in no tap and ``rx_soft`` stayed at rms 73 to 77.
+     - high
+     - ``a(k)`` meets ``r_(k+7)`` (two more delay registers, every LMS stage
+       decode moved by two), so tap 0's row crossed at most 8 ns before the
+       capture at ``d = 4``. Specification, section Sample timing.
+     - Bench check ``hybrid_echo`` (``test=dither``): each lane held at a
+       distance of 2, 3 or 4 and walked across the symbol, rms ``rx_soft``
+       at most 16 (67 to 77 on the released RTL).
+   * - 31
+     - TX_ENABLE written with A, then B just as ``rst_txclk_n`` falls: after
+       the reset the txclk receiver took the stale held A for about 8 rows
+       before the reload brought B. The rxclk receiver had the same fault.
+     - high
+     - The rxclk and txclk receivers acknowledge a toggle left from before
+       their own reset without taking its word and keep the reload request
+       up, as the lane's smp receiver does.
+     - Bench checks ``txclk_reset_after_write`` (``test=reset_txclk_traffic``),
+       ``rxclk_reset_after_write`` (``test=reset_domains``) and
+       ``smp_reset_after_write`` (``test=reset_smp``).
+   * - 32
+     - A reset falling in the setup window of another domain's flop: the
+       lane resets reached the DFE taps and error returns through
+       ``words_seen``, and the other resets reached the held words, toggles,
+       ``prdata`` and ``apb_pslverr`` through the pclk running flags, each
+       through an asynchronously asserted view. The pclk reset also cleared
+       a held word that a receiver could be taking.
+     - high
+     - Every view of another domain's reset read as data asserts and
+       releases through two flops of the observing clock
+       (``rxdsp_reset_view``). The senders' held words and toggles are not
+       cleared by the pclk reset.
+     - Sign-off crossings with the reset waiver narrowed to each reset's own
+       synchronizer: 20 unlisted crossings at the top and 6 in the lane on
+       the released RTL, none after; the bench's reset runs with the
+       documents' new edge counts (``smp_reset_valid``).
+   * - 33
+     - With the lanes' two-flop view of the rxclk reset, an error toggle in
+       flight was still taken at the first two smp edges after the reset
+       fell, after the reset had cleared its word: sequence 0 against a
+       pending 2 set the out-of-sequence flag.
+     - medium
+     - The error return's held word, sequence number and toggle clear only
+       while the lane is seen in reset, and an rxclk reset leaves them.
+     - Bench check ``rxclk_reset_phase_1`` (``test=reset_minimum``).
+
