@@ -994,7 +994,7 @@ rtl-equivalence-bad:
 # Surviving mutants that no output of the specification can show are compared with
 # their unit in the working tree, from reset in functional mode (scan_en and test_mode
 # low). The copies come from flow/checks/mutant_copies.py. A run that ends undecided
-# or times out fails. The lane's SRAM write clock mutant (lane 14) gets no run, since
+# or times out fails. The lane's SRAM write clock mutant (lane 16) gets no run, since
 # macros are compared at their pins.
 MUTANT_PROOFS := $(CHECKS)/mutant_proofs
 MUTANTS := top_dfe_threshold_gate lane_clocks_rxclk_test lane_lms_deadline lane_tx_store_next_rows

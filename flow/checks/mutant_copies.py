@@ -4,7 +4,7 @@ import sys
 # Each mutant is one or more exact replacements in one RTL file. Every old text has to
 # occur exactly once, so a change in the RTL stops the copy instead of moving the mutant.
 MUTANTS = {
-    # top 19, threshold gate always open
+    # threshold gate always open (top survivor 18)
     "top_dfe_threshold_gate": ("rtl/top/top_dfe.v", [(
         "  rxdsp_clock_gate u_clock_gate_threshold (\n"
         "    .clk         (clk),\n"
@@ -16,7 +16,7 @@ MUTANTS = {
         "    .test_enable (1'b1),\n",
     )]),
 
-    # top 30, rxclk test clock tied high
+    # rxclk test clock tied high (top mutant 30 of release 3.0, caught by the test-mode phase)
     "lane_clocks_rxclk_test": ("rtl/lane/lane_clocks.v", [(
         "  rxdsp_clock_mux u_clock_mux_rxclk (\n"
         "    .clk_func  (rxclk),\n"
@@ -26,23 +26,23 @@ MUTANTS = {
         "    .clk_test  (1'b1),\n",
     )]),
 
-    # lane 92, deadline without reset
+    # deadline without reset (lane survivor 92)
     "lane_lms_deadline": ("rtl/lane/lane_lms.v", [
         ("      tag_at_ffe <= 1'b0;\n"
          "      deadline <= 1'b0;\n",
          "      tag_at_ffe <= 1'b0;\n"),
-        ("      deadline <= (sample_count[5:0] == 6'd63);\n"
+        ("      deadline <= count_filled & (sample_count[5:0] == 6'd1);\n"
          "    end\n"
          "  end\n",
          "    end\n"
          "  end\n"
          "\n"
          "  always @(posedge clk) begin\n"
-         "    deadline <= (sample_count[5:0] == 6'd63);\n"
+         "    deadline <= count_filled & (sample_count[5:0] == 6'd1);\n"
          "  end\n"),
     ]),
 
-    # lane 22, next_rows without reset
+    # next_rows without reset (lane survivor 23)
     "lane_tx_store_next_rows": ("rtl/lane/lane_tx_store.v", [
         ("      next_rows <= 72'd0;\n", ""),
         ("      next_rows <= {next_rows[53:0], next_skipped, next_new};\n", ""),
