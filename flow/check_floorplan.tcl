@@ -61,14 +61,39 @@ if {[info exists ::env(CHECK_OVERRIDE)]} {
   eval $::env(CHECK_OVERRIDE)
 }
 
+# PENDING MISSES
+# A miss listed in signoff/pending under floorplan-BLOCK, with the item's leading words
+# before a colon, is printed as open and does not fail the check. A row whose item does
+# not fail fails the check, so that it is removed once met.
+set pending_items {}
+set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^floorplan-(\S+)\s+([^:]+):} $line -> block item] && $block eq $::env(BLOCK)} {
+      dict set pending_items [string trim $item] 0
+    }
+  }
+  close $channel
+}
+
 set failures 0
+set opens 0
 proc expect {condition message} {
   if {[uplevel 1 [list expr $condition]]} {
     puts "check: ok   $message"
-  } else {
-    puts "check: FAIL $message"
-    incr ::failures
+    return
   }
+  foreach item [dict keys $::pending_items] {
+    if {[string first $item $message] == 0} {
+      puts "check: OPEN $message (signoff/pending)"
+      dict set ::pending_items $item 1
+      incr ::opens
+      return
+    }
+  }
+  puts "check: FAIL $message"
+  incr ::failures
 }
 
 proc near {a b tolerance} {
@@ -504,8 +529,14 @@ expect {$samples > 0 && $worst >= 0 && $worst <= [dbu $target(spare_coverage)]} 
   [format "every point of the rows within %.1f um of a spare group (worst %.1f um at %.1f %.1f)" \
     $target(spare_coverage) [microns $worst] [microns [lindex $where 0]] [microns [lindex $where 1]]]
 
-puts "check: $failures failures"
+dict for {item seen} $pending_items {
+  if {!$seen} {
+    puts "check: FAIL signoff/pending lists $item, which does not fail"
+    incr failures
+  }
+}
+puts "check: $failures failures, $opens open"
 if {$failures} {
   exit 1
 }
-puts "check: PASS"
+puts [expr {$opens ? "check: OPEN" : "check: PASS"}]
