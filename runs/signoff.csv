@@ -15,22 +15,22 @@ rxdsp_lane,bench_slew_forward_slips_a,52
 rxdsp_lane,bench_slew_forward_slips_b,49
 rxdsp_lane,bench_slew_forward_slips_c,54
 rxdsp_lane,bench_slew_forward_slips_d,56
-rxdsp_lane,bench_slew_latency_end_cycles,38
-rxdsp_lane,bench_slew_latency_start_cycles,38
+rxdsp_lane,bench_slew_latency_end_cycles,40
+rxdsp_lane,bench_slew_latency_start_cycles,40
 rxdsp_lane,bench_throughput_mbps,1000
-rxdsp_lane,cell_area_um2,378446
+rxdsp_lane,cell_area_um2,381938
 rxdsp_lane,core_area_um2,901737
 rxdsp_lane,die_area_um2,906456
-rxdsp_lane,excepted_endpoints,5446
+rxdsp_lane,excepted_endpoints,5482
 rxdsp_lane,exceptions,19
-rxdsp_lane,hold_slack_ns,0.001443
-rxdsp_lane,max_delays_ns,8.5
+rxdsp_lane,hold_slack_ns,0.021843
+rxdsp_lane,max_delays_ns,7.9
 rxdsp_lane,period_ns,8
-rxdsp_lane,power_mw,29.7655
-rxdsp_lane,setup_slack_ns,0.288443
-rxdsp_lane,synth_cells,20839
-rxdsp_lane,timed_endpoints,13245
-rxdsp_lane,wire_length_um,958859
+rxdsp_lane,power_mw,29.9569
+rxdsp_lane,setup_slack_ns,0.059289
+rxdsp_lane,synth_cells,20916
+rxdsp_lane,timed_endpoints,13347
+rxdsp_lane,wire_length_um,953866
 rxdsp_lane_eco2,bench_slew_backward_slips_a,6
 rxdsp_lane_eco2,bench_slew_backward_slips_b,3
 rxdsp_lane_eco2,bench_slew_backward_slips_c,1
@@ -79,22 +79,22 @@ rxdsp_lane_narrow,bench_slew_forward_slips_a,52
 rxdsp_lane_narrow,bench_slew_forward_slips_b,49
 rxdsp_lane_narrow,bench_slew_forward_slips_c,54
 rxdsp_lane_narrow,bench_slew_forward_slips_d,56
-rxdsp_lane_narrow,bench_slew_latency_end_cycles,38
-rxdsp_lane_narrow,bench_slew_latency_start_cycles,38
+rxdsp_lane_narrow,bench_slew_latency_end_cycles,40
+rxdsp_lane_narrow,bench_slew_latency_start_cycles,40
 rxdsp_lane_narrow,bench_throughput_mbps,1000
-rxdsp_lane_narrow,cell_area_um2,381204
+rxdsp_lane_narrow,cell_area_um2,383481
 rxdsp_lane_narrow,core_area_um2,902366
 rxdsp_lane_narrow,die_area_um2,906293
-rxdsp_lane_narrow,excepted_endpoints,5446
+rxdsp_lane_narrow,excepted_endpoints,5482
 rxdsp_lane_narrow,exceptions,19
-rxdsp_lane_narrow,hold_slack_ns,0.018628
-rxdsp_lane_narrow,max_delays_ns,8.5
+rxdsp_lane_narrow,hold_slack_ns,0.016457
+rxdsp_lane_narrow,max_delays_ns,7.9
 rxdsp_lane_narrow,period_ns,8
-rxdsp_lane_narrow,power_mw,30.1446
-rxdsp_lane_narrow,setup_slack_ns,0.301023
-rxdsp_lane_narrow,synth_cells,20839
-rxdsp_lane_narrow,timed_endpoints,13245
-rxdsp_lane_narrow,wire_length_um,979444
+rxdsp_lane_narrow,power_mw,30.3108
+rxdsp_lane_narrow,setup_slack_ns,0.045445
+rxdsp_lane_narrow,synth_cells,20866
+rxdsp_lane_narrow,timed_endpoints,13347
+rxdsp_lane_narrow,wire_length_um,984512
 rxdsp_top,bench_slew_backward_slips_a,6
 rxdsp_top,bench_slew_backward_slips_b,3
 rxdsp_top,bench_slew_backward_slips_c,1
@@ -111,22 +111,22 @@ rxdsp_top,bench_slew_forward_slips_a,52
 rxdsp_top,bench_slew_forward_slips_b,49
 rxdsp_top,bench_slew_forward_slips_c,54
 rxdsp_top,bench_slew_forward_slips_d,56
-rxdsp_top,bench_slew_latency_end_cycles,38
-rxdsp_top,bench_slew_latency_start_cycles,38
+rxdsp_top,bench_slew_latency_end_cycles,40
+rxdsp_top,bench_slew_latency_start_cycles,40
 rxdsp_top,bench_throughput_mbps,1000
-rxdsp_top,cell_area_um2,499361
+rxdsp_top,cell_area_um2,512760
 rxdsp_top,core_area_um2,4.44965e+06
 rxdsp_top,die_area_um2,4.44965e+06
-rxdsp_top,excepted_endpoints,7466
+rxdsp_top,excepted_endpoints,7464
 rxdsp_top,exceptions,25
-rxdsp_top,hold_slack_ns,0.026763
+rxdsp_top,hold_slack_ns,0.018698
 rxdsp_top,max_delays_ns,7.4
 rxdsp_top,period_ns,8
-rxdsp_top,power_mw,142.894
-rxdsp_top,setup_slack_ns,0.048147
-rxdsp_top,synth_cells,25576
-rxdsp_top,timed_endpoints,17711
-rxdsp_top,wire_length_um,1.8269e+06
+rxdsp_top,power_mw,143.884
+rxdsp_top,setup_slack_ns,0.108138
+rxdsp_top,synth_cells,27134
+rxdsp_top,timed_endpoints,17519
+rxdsp_top,wire_length_um,1.916e+06
 rxdsp_top_eco1,bench_slew_backward_slips_a,6
 rxdsp_top_eco1,bench_slew_backward_slips_b,3
 rxdsp_top_eco1,bench_slew_backward_slips_c,1
@@ -207,19 +207,19 @@ rxdsp_top_narrow,bench_slew_forward_slips_a,52
 rxdsp_top_narrow,bench_slew_forward_slips_b,49
 rxdsp_top_narrow,bench_slew_forward_slips_c,54
 rxdsp_top_narrow,bench_slew_forward_slips_d,56
-rxdsp_top_narrow,bench_slew_latency_end_cycles,38
-rxdsp_top_narrow,bench_slew_latency_start_cycles,38
+rxdsp_top_narrow,bench_slew_latency_end_cycles,40
+rxdsp_top_narrow,bench_slew_latency_start_cycles,40
 rxdsp_top_narrow,bench_throughput_mbps,1000
-rxdsp_top_narrow,cell_area_um2,490088
+rxdsp_top_narrow,cell_area_um2,502865
 rxdsp_top_narrow,core_area_um2,4.44528e+06
 rxdsp_top_narrow,die_area_um2,4.44528e+06
-rxdsp_top_narrow,excepted_endpoints,7466
+rxdsp_top_narrow,excepted_endpoints,7462
 rxdsp_top_narrow,exceptions,25
-rxdsp_top_narrow,hold_slack_ns,0.004565
+rxdsp_top_narrow,hold_slack_ns,0.021922
 rxdsp_top_narrow,max_delays_ns,7.4
 rxdsp_top_narrow,period_ns,8
-rxdsp_top_narrow,power_mw,143.668
-rxdsp_top_narrow,setup_slack_ns,0.097616
-rxdsp_top_narrow,synth_cells,25519
-rxdsp_top_narrow,timed_endpoints,17711
-rxdsp_top_narrow,wire_length_um,1.53544e+06
+rxdsp_top_narrow,power_mw,143.95
+rxdsp_top_narrow,setup_slack_ns,0.30485
+rxdsp_top_narrow,synth_cells,27211
+rxdsp_top_narrow,timed_endpoints,17517
+rxdsp_top_narrow,wire_length_um,1.55381e+06
