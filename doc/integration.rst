@@ -9,6 +9,30 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
+Release 4.0 mends three faults of the RTL in both outlines and lays both out
+again: the 4:1 block for AFE revision B and the narrow outline for revision A
+(specification, section Releases and AFE revisions). For the integrator:
+
+* The same outline and pins at both levels and in both outlines: the lanes'
+  abstracts show 0 differences (``flow/lib/compare_views.py``) and the tops'
+  die areas and DEF pin sections are equal, against release 3.1's layouts
+  (releases 2.2 and 3.0) built from commit 05e1ca2 on the same machine
+  (run 039).
+* Every mask changes, since both levels of both outlines were placed and
+  routed again, and every view is written again. The 4:1 block is laid out
+  from the revision B sources, so ECO 2's metal change is gone and its spare
+  cells stand unused like the others.
+* The ADC words meet the canceller two smp cycles later, so the latency from
+  ``afe_adc_p`` to ``rx_sym`` grows by two cycles (40 rxclk cycles in the
+  bench's slew run, from 38). The timing recovery loop is unchanged.
+* Another domain's reset is seen through two flops of the observing clock,
+  so it acts one or two cycles later than before: APB accesses to a domain
+  in reset err from the third pclk edge after its raw reset falls,
+  ``rx_sym_valid`` falls at the third rxclk edge after an smp reset falls,
+  and a txclk reset freezes the lanes from the third smp edge. After a pclk
+  reset the other domains take the reset values once it ends (interface,
+  sections Access to a domain in reset and Resets alone).
+
 Release 2.2 is ECO 2 on the routed lane and top of release 2.1, made in metal
 alone. It pairs with AFE revision B, and release 2.1 with revision A: a
 release must be used with its own AFE revision, since with the other one

@@ -47,11 +47,13 @@ to 19 through the top. ``test_mode`` is held high through a scan test and
 low in functional use. In functional use ``scan_en`` is low and ``scan_out``
 is don't-care.
 
-The south pins carry the coding of the AFE revision that the release is made
-for (*Opunake-RXDSP specification*, section Releases and AFE revisions):
+The south pins carry the coding of the AFE revision that the block is made
+for: revision A in releases 2.1 and 3.0 and the narrow outline of release
+4.0, revision B in release 2.2 and the 4:1 block of release 4.0
+(*Opunake-RXDSP specification*, section Releases and AFE revisions):
 
 ===============  ========================  ==================================
-Port             Release 2.1 (revision A)  Release 2.2 (revision B)
+Port             Revision A                Revision B
 ===============  ========================  ==================================
 ``afe_adc_p``    two's complement          offset binary, the two's complement
                                            word with bit 9 inverted (0x000
@@ -61,7 +63,7 @@ Port             Release 2.1 (revision A)  Release 2.2 (revision B)
 ===============  ========================  ==================================
 
 ``afe_phase_p`` holds its reset value while the lane's rxclk domain is in
-reset and until timing recovery first moves the code. In both releases this
+reset and until timing recovery first moves the code. In both revisions this
 value is the AFE's centre code.
 
 Ports of rxdsp_lane
@@ -203,13 +205,13 @@ falls in the pclk cycle.
 Reads of write-only bits and of unused addresses return zero. Writes to
 unused addresses are ignored. Neither sets ``apb_pslverr``.
 
-From release 2.2 a write to ID completes with ``apb_pslverr`` high and
-changes nothing. Release 2.1 ignores it without an error. A read of ID is the
-same in both releases. The error is registered at the end of the setup phase,
+In revision B blocks a write to ID completes with ``apb_pslverr`` high and
+changes nothing. Revision A blocks ignore it without an error. A read of ID is
+the same in both. The error is registered at the end of the setup phase,
 like every other response, and holds in the first cycle after the pclk reset
 ends too. Apart from the write to ID, only an access to a domain in reset
 sets ``apb_pslverr`` (below). While the pclk domain itself is in reset,
-``apb_pslverr`` is held low, in both releases.
+``apb_pslverr`` is held low, in both revisions.
 
 Configuration transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,8 +285,8 @@ APB access to a domain in reset                 ``apb_pslverr``, no change,
 Access in the first pclk cycle after a reset    pclk reset: an access whose
 ends                                            setup phase follows the
                                                 release edge succeeds, and
-                                                reads reset values (from
-                                                release 2.2 a write to ID
+                                                reads reset values (in
+                                                revision B a write to ID
                                                 errs here too). Other
                                                 domains: it errs until the
                                                 pclk side no longer sees
@@ -369,7 +371,7 @@ accesses to a domain err while the pclk side sees it in reset.
     clock after that send, or at the fourth if the send meets the first of
     these edges in its setup and hold window. An access whose setup phase is in
     the first cycle after the release edge succeeds, except a write to ID
-    from release 2.2. An access whose setup phase ends at the release edge
+    in revision B. An access whose setup phase ends at the release edge
     completes without ``apb_pslverr``, and a write takes effect while a read
     returns zero. While the pclk reset is asserted ``apb_pslverr`` stays
     low, so accesses to other domains give no error then.

@@ -3,8 +3,39 @@ Releases
 
 A release of Opunake-RXDSP is named by its commit, and a tag may point to it
 as a convenience. Each release is signed off against the limits committed
-with it. Releases 2.1 and 2.2 are each made for one revision of the port's
+with it. From release 2.1 each block is made for one revision of the port's
 AFE (specification, section Releases and AFE revisions).
+
+Release 4.0, RTL mends and new layouts
+--------------------------------------
+
+Release 4.0 is commit 07dd541. It mends three faults of the RTL in both
+outlines (design review, rows 30 to 33) and lays both out again, the 4:1
+block for AFE revision B and the narrow outline for revision A.
+
+* ``a(k)`` meets the direct row ``r_(k+7)``, two smp edges later than
+  before, so an echo returning within a symbol lies on a direct tap at every
+  phase and read distance (specification, section Sample timing).
+* After its own reset no domain takes a configuration word older than the
+  pclk copy, and no held word changes while a receiver may take it.
+* Every view of another domain's reset that is read as data asserts and
+  releases through two flops of the observing clock, and the error returns
+  are not cleared by the rxclk reset. Several reset responses move by one or
+  two cycles (interface, sections Access to a domain in reset and Resets
+  alone).
+* The 4:1 block is laid out from the revision B sources, so ECO 2's metal
+  change leaves the build. Its scripts, sign-off configurations and the
+  release comparison stay in the tree and run from a checkout of release 3.1
+  (58080fa).
+* The sign-off's reset crossing waiver names only each reset's own
+  synchronizer, so a reset reaching another domain fails the crossing check.
+* The bench gained the checks of the three faults (specification, section
+  Verification), and its reset timing follows the documents.
+* The Gray tables (``doc/gray_buses.rst``, ``doc/gray_buses_narrow.rst``)
+  and the slew test (``doc/netlist_slew.rst``) come from the new layouts.
+
+Its figures are in section Results by outline (run 039). The trial layouts
+and the closure fixes that they needed are in run 038.
 
 Release 3.1, tests for the mutant survivors
 -------------------------------------------
@@ -84,113 +115,78 @@ closure) and 035 (whole sign-off in the working build).
 Results by outline
 ------------------
 
-The results are those of the 4:1 block in release 2.2, from ``make signoff``
-in a clean clone of the release commit d7a4956 (run 032), which passed every
-step in 5,934 s. The working build gave the same figures. Release 2.1's
-figures (run 030) are in brackets where they differ. The rows from power to
-skew and from die area to mutants are those of the ECO configurations, whose
-layouts are release 2.1's in every cell and in every layer from Metal4 up.
+The results of release 4.0 come from ``make signoff`` (with
+``SIGNOFF_RECORD=--record``) and ``signoff run --release`` in a clean clone
+of the release commit (run 039). ``make signoff`` took 5,888 s. Flat timing
+gives setup at the slow corner and hold at the fast one, and the Gray figures
+are the worst bus at the slow corner (both corners are in the tables).
 
-========================  ==================  ============================  ==========================
-Target                    Limit               4:1 block, release 2.2        Run
-========================  ==================  ============================  ==========================
-Power, lane (typical)     30.4 mW             29.77 mW                      lane sign-off, clone
-Power, block (typical)    152.0 mW            142.90 mW (142.89)            top sign-off, clone
-Setup slack, lane         0 ns                +0.288 ns                     lane sign-off, clone
-Hold slack, lane          0 ns                +0.001 ns                     lane sign-off, clone
-Setup slack, top          0 ns                +0.048 ns                     top sign-off, clone
-Hold slack, top           0 ns                +0.027 ns                     top sign-off, clone
-Port budgets              I/O delays of the   every port met in both        sign-off (sdc, slack,
-                          specification       modes at three corners at     clocks), clone
-                                              both levels
-Throughput                1000 Mb/s           1000 Mb/s                     bench, test=workload
-Loop latency              7 rxclk cycles      6.724 cycles at most          make loop-latency
-Pair skew slew            no overflow         fill 12 to 21 of 32, latency  bench, test=slew;
-                                              38 cycles start and end       make slew-netlist
-rxclk, txclk insertion    5.1 ns              3.76 ns, 2.93 ns (slow)       make clock-check
-smp insertion             2.7 ns              2.19 ns (slow)                make clock-check
-Skew in a lane            0.6 ns a domain     0.320 ns (smp), 0.356 ns      make clock-check
-                                              (txclk), 0.017 ns (rxclk)
-Skew across the block     0.8 ns a domain     0.423 ns (rxclk), 0.600 ns    make clock-check
-                                              (txclk), 0.589 ns (pclk)
-Gray bus delay            4.0 ns              2.924 ns (slow)               make gray-table
-Gray bus spread           1.0 ns              0.663 ns (slow)               make gray-table
-Flat timing, both modes   0 ns                func +0.078/+0.059 ns, shift  make flat-timing
-                                              +17.456/+0.019 ns (setup
-                                              slow/hold fast)
-Scan shift                every chain         3,656 (lane) and 21,940       make scan-shift
-                                              (block) bits
-Spare coverage            110 um lane,        95.2 um, 184.8 um (95.7       make eco2-check-lane
-                          200 um top          um in the lane at placement)  eco2-check-top
-Metal-only change         no cell added,      0 added, removed, moved or    sign-off frozen, clone
-                          moved or resized    resized; Metal4 up unchanged
-Nets rerouted             6 lane, 11 top      6 and 11                      sign-off frozen, clone
-Placed utilization        0.60                lane 0.597, top band 0.578    make check-lane check-top
-Outline and pins          those of 2.1        equal, lane and block LEF     make compare-views, run 032
-Die area                  906,500, 4,449,700  906,456, 4,449,653 um2        sign-off size
-Static IR drop            2 % lane, 1 % top   0.072 %, 0.091 %              sign-off ir, clone
-DRC, lane and top         no marker           0, 0                          sign-off drc, clone
-Coverage                  90 % lines,         100 % lines, 98.5 % (lane)    sign-off coverage, clone
-                          branches            and 99.3 % (top) branches
-Mutants                   85 %, 70 % control  top 28 of 30 and 20 of 20     sign-off mutants, clone
-                                              (27 of 30 in 2.1), lane 27
-                                              of 30 and 19 of 20
-========================  ==================  ============================  ==========================
+========================  ==================  =======================  =======================
+Target                    Limit               4:1 block (revision B)   Narrow (revision A)
+========================  ==================  =======================  =======================
+Die, lane                 906,500 um2         1024.80 x 884.52 um      720.00 x 1258.74 um
+Die, block                4,449,700 um2       4219.20 x 1054.62 um     3000.00 x 1481.76 um
+Power, lane (typical)     30.4 mW             29.96 mW                 30.31 mW
+Power, block (typical)    152.0 mW            143.88 mW                143.95 mW
+Setup / hold, lane        0 ns                +0.059 / +0.022 ns       +0.045 / +0.016 ns
+Setup / hold, top         0 ns                +0.108 / +0.019 ns       +0.305 / +0.022 ns
+Flat timing, func         0 ns                +0.034 / +0.071 ns       +0.195 / +0.068 ns
+Flat timing, shift        0 ns                +16.623 / +0.031 ns      +17.032 / +0.053 ns
+Throughput                1000 Mb/s           1000 Mb/s                1000 Mb/s
+Slew run                  no overflow         fill 12 to 21 of 32,     the same
+                                              latency 40 cycles
+Loop latency              7 rxclk cycles      6.772 cycles at most     6.673 cycles at most
+rxclk insertion           5.1 ns              4.26 ns                  3.11 ns
+smp insertion             2.7 ns              2.18 ns                  2.07 ns
+Skew in a lane            0.6 ns a domain     0.368 ns (txclk)         0.600 ns (smp), a miss
+Skew across the block     0.8 ns a domain     0.617 ns (txclk)         0.581 ns (txclk)
+Gray bus delay / spread   4.0 / 1.0 ns        3.005 / 0.796 ns         2.848 / 0.666 ns
+Scan shift                every chain         3,676 and 21,960 bits    3,676 and 21,960 bits
+Placed utilization        0.60                lane 0.600, band 0.594   lane 0.602 (a miss),
+                                                                       band 0.596
+Spare coverage            110 um, 200 um      95.6 um, 184.0 um        92.7 um, 191.0 um
+Static IR drop            2 % lane, 1 % top   0.081 %, 0.098 %         0.094 %, 0.105 %
+DRC, LVS                  no marker           clean at both levels     clean at both levels
+Coverage, lines           90 %                100 %                    100 %
+Coverage, branches        90 %                99.3 % lane, 99.6 % top  the same
+Mutants, lane             85 %, 70 % control  28 of 30, 19 of 20       28 of 30, 19 of 20
+Mutants, top              85 %, 70 % control  29 of 30, 19 of 20       29 of 30, 19 of 20
+Global-route overflow     none planned        lane 3, top 672 tracks   lane 9, top 21 tracks
+========================  ==================  =======================  =======================
 
-The 4:1 lane is 1024.80 x 884.52 um with 233 rows inset from its edges, and
-the die 4219.20 x 1054.62 um. The lane has 16 direct echo taps and, buffers
-and ties aside, 20,031 cells at sign-off (run 032), as in release 2.0.
-
-The narrow outline of release 3.0 against the same targets, from ``make
-signoff`` and ``signoff run --release`` in a clean clone of commit 0686686
-(run 036). Its own goals are a die width of at most 720 um (lane) and
-3,000 um (block), each channel at most 40 um, and both supplies in each
-channel.
-
-========================  ==================  ============================  ==========================
-Target                    Limit               Narrow outline, release 3.0   Run
-========================  ==================  ============================  ==========================
-Die width                 720 um, 3,000 um    720.00 um, 3000.00 um         sign-off goals, clone
-Die area                  906,500, 4,449,700  906,293, 4,445,280 um2        sign-off size, clone
-Channels                  40 um, VDD and VSS  39.78 um each, one strap of   make narrow-check-top
-                                              each supply in each
-Placed utilization        0.60                lane 0.599, top band 0.580    make narrow-check-lane
-                                                                            narrow-check-top
-Power, lane (typical)     30.4 mW             30.14 mW                      lane sign-off, clone
-Power, block (typical)    152.0 mW            143.67 mW                     top sign-off, clone
-Setup slack, lane         0 ns                +0.301 ns                     lane sign-off, clone
-Hold slack, lane          0 ns                +0.019 ns                     lane sign-off, clone
-Setup slack, top          0 ns                +0.098 ns                     top sign-off, clone
-Hold slack, top           0 ns                +0.005 ns                     top sign-off, clone
-Throughput                1000 Mb/s           1000 Mb/s                     bench, test=workload
-Loop latency              7 rxclk cycles      6.671 cycles at most          make narrow-loop-latency
-rxclk, txclk insertion    5.1 ns              2.99 ns, 2.28 ns (slow)       make narrow-clock-check
-smp insertion             2.7 ns              2.13 ns (slow)                make narrow-clock-check
-Skew in a lane            0.6 ns a domain     0.345 ns (smp), 0.388 ns      make narrow-clock-check
-                                              (txclk), 0.015 ns (rxclk)
-Skew across the block     0.8 ns a domain     0.398 ns (rxclk), 0.493 ns    make narrow-clock-check
-                                              (txclk), 0.431 ns (pclk)
-Gray bus delay            4.0 ns              3.038 ns (slow)               make narrow-gray-table
-Gray bus spread           1.0 ns              0.635 ns (slow)               make narrow-gray-table
-Flat timing, both modes   0 ns                func +0.044/+0.049 ns, shift  make narrow-flat-timing
-                                              +16.775/+0.036 ns
-Scan shift                every chain         3,656 (lane) and 21,940       make narrow-scan-shift
-                                              (block) bits
-Spare coverage            110 um, 200 um      93.4 um, 191.7 um             make narrow-check-lane
-                                                                            narrow-check-top
-Static IR drop            2 % lane, 1 % top   0.060 %, 0.126 %              sign-off ir, clone
-DRC, lane and top         no marker           0, 0                          sign-off drc, clone
-Mutants                   85 %, 70 % control  lane 90 % and 95 %, top 90 %  sign-off mutants, clone
-                                              and 100 %
-========================  ==================  ============================  ==========================
-
-The Gray table and the slew test of both outlines are in
-``doc/gray_buses.rst``, ``doc/gray_buses_narrow.rst`` and
-``doc/netlist_slew.rst``, and the narrow outline's floorplan in the
-specification, section Narrow outline.
+The 4:1 block's Gray table is ``doc/gray_buses.rst`` and the narrow
+outline's ``doc/gray_buses_narrow.rst``, and the slew test on the signed-off
+netlists of both is in ``doc/netlist_slew.rst``. The figures of earlier
+releases are in their run records (releases 2.2 and 3.0: runs 032 and 036).
 
 Closed and open by release
 --------------------------
+
+Release 4.0 is commit 07dd541, and its figures come from run 039.
+
+Closed for release 4.0:
+
+* ``make signoff`` in a clean clone gives ``SIGNOFF PASS`` for
+  ``rxdsp_lane``, ``rxdsp_top``, ``rxdsp_lane_narrow`` and
+  ``rxdsp_top_narrow``. Every project check passes on the 4:1 block, and on
+  the narrow outline every one but the two below.
+* ``signoff run --release`` passes on all four configurations.
+* ``make handoff`` builds both outlines' views, each with its manifest.
+* The three RTL faults and the error-return case met while mending them
+  have their checks (design review, rows 30 to 33).
+
+Open for release 4.0:
+
+* ``make narrow-check-lane``: placed utilization 0.602 against the plan's
+  0.60, from the two ADC delay registers and the reset views. Listed in
+  ``signoff/pending``, which the floorplan check reads.
+* ``make narrow-clock-check``: smp skew 0.600 ns in each narrow lane
+  against 0.6 ns, by under 0.0005 ns (0.345 ns in release 3.0). Listed in
+  ``signoff/pending``. The narrow lane's routed repair now also mends shift
+  hold, and its tree was not examined before the release.
+* Top mutant 109 (narrow 108), new with the reset-view mend, survives in
+  run 039. The bench check ``rxclk_write_landing`` added after the run
+  catches it in a mutant run of the deskew run.
 
 Release 3.0 is the narrow outline, built beside the 4:1 block from release
 2.1's RTL, for the AFE's 760 um pair pitch (revision A codings). Its figures
@@ -247,39 +243,44 @@ Open weaknesses
 ---------------
 
 These weaknesses remain open, each found by the sign-off, a probe or reading
-the design, with no failing check:
+the design, with no failing check unless named:
 
-* Four mutants survive in every draw (specification, section Verification):
-  top 19 (the DFE threshold gate's test enable stuck high, which only costs
-  power), lane 14 (ECO 2: 15, one window SRAM written half a cycle early),
-  lane 22 (``next_rows`` never reset) and control 92 (``deadline`` never
-  reset). No output can show them and none has an equivalence proof: the
-  checker ends undecided on 19, compares the SRAM of 14 at its pins, and
-  finds 22 and 92 different only through resets shorter than the minimum,
-  which it cannot be told to rule out.
-* The check that catches lane 18 rests on three smp resets of seeded traffic.
-  The mutant lands one edge before the earliest landing that the documents
-  allow, and a reset shows it only where the rows at the two window offsets
-  differ in sign and the error is not zero.
-* The narrow top's global route keeps 14 tracks of overflow on 14 gcell
-  edges (design review N1, run 034). Detailed routing and the sign-off's
-  routing and drc checks are clean.
-* The narrow outline's margins are thin too: the top's hold slack is
-  +0.005 ns, flat func setup at the slow corner +0.044 ns, and the lane's
-  placed utilization 0.599 against 0.60.
-* Margins are thin. The top's setup slack is +0.048 ns at sign-off (lane b's
-  scan output against its 4.0 ns bound), and the lane's shift hold at the
-  fast corner is +0.001 ns (the transmit store's inputs, after their delay
-  cells). The hold cells that left the top did not bring its setup slack
-  back towards release 1.1's +0.394 ns, since no setup end was set by them.
+* The two misses of the narrow lane above (placed utilization 0.602, smp
+  skew 0.600 ns), listed in ``signoff/pending``.
+* Mutant survivors top 18 (the DFE threshold gate's test enable stuck high,
+  which only costs power), lane 16 (narrow 15, one window SRAM written half a
+  cycle early), lane 23 (``next_rows`` never reset) and control 92
+  (``deadline`` never reset). No output can show them and none has an
+  equivalence proof (specification, section Verification).
+* ``rxclk_reset_after_write`` and ``smp_reset_after_write`` pass on release
+  3.1's RTL too. The lane's smp receiver never took a stale word, and the
+  rxclk domain's stale word lasted about 64 ns, ending before any rxclk
+  register acts on an output, so no output showed it. Only
+  ``txclk_reset_after_write`` fails on the old RTL.
+* The crossing check breaks paths at flop outputs, so with the narrowed reset
+  waiver it reports a reset's assertion where the raw reset reaches another
+  domain's view, not at the data behind the view.
+* The lane reset's view in ``top_align`` masks the edges at which the
+  cleared Gray pointer is sampled, and the lane's txclk view masks the
+  cleared store pointer, because the raw reset reaches each view through the
+  same number of flops before the cleared value reaches its synchronizer. A
+  metastable first stage can take one edge longer on either side.
+* The workload run's ``echo_tap0_cancelled`` check still names tap 0. With
+  the new delay the hybrid echo falls on tap 0 to 3 by the read distance,
+  and in the other simulator pair b missed its bound (7 from 10 against
+  two thirds) with the echo on tap 2. The sign-off's simulator passes it.
+* The lane's synthesized netlist misses setup by 0.087 ns at the FFE adder
+  before layout. The layouts meet timing after repair.
+* Global-route overflow: 672 tracks at the 4:1 top and 21 at the narrow top,
+  with clean detailed routing.
 * The spare mix can't add a flop with set, a clock gate or a wide arithmetic
   unit, has one txclk spare flop per lane, and bounds a fix's new wire by the
   group pitch (run 029).
-* The sign-off's RTL check on the top rests 55 of 10,567 compare points (DFE
-  partial sums) on 20,000 random cycles, not on a proof.
-* The RTL equivalence proves each changed unit alone, from reset, with
-  ``scan_en`` low. The top's wiring of ``scan_en`` into the units is covered
-  by the scan shift check, not by a proof.
+* The sign-off's RTL check on the top rests some compare points (DFE partial
+  sums) on 20,000 random cycles, not on a proof.
+* ``make rtl-equivalence`` compares with release 1.1 only the DFE and the
+  skew FIFO, since release 4.0 changed the function of the other five units
+  that the power work had changed.
 * The four-state reset check sees a left-out reset only on a register that
   holds its value through a reset (run 020). The scan check shifts every
   chain but does not test capture.
@@ -295,6 +296,8 @@ Release list
 =======  =======  ============  ==========  ================================================
 Release  Commit   AFE revision  Runs        Content
 =======  =======  ============  ==========  ================================================
+4.0      07dd541  B (4:1), A    038, 039    three RTL mends, both outlines laid out again,
+                  (narrow)                  the 4:1 block from the revision B sources
 3.1      58080fa  A and B, as   037         tests for the mutant survivors; layouts and
                   2.2 and 3.0               views of releases 2.2 and 3.0 unchanged
 3.0      0686686  A, narrow     033 to 036  the narrow outline for the 760 um pair pitch,
@@ -329,6 +332,10 @@ document "Tools" lists:
 
 What the two targets do depends on the release:
 
+* 4.0: ``make signoff`` builds and signs off the 4:1 block from the revision
+  B sources and the narrow outline from the sources as they stand (four
+  configurations) with every project check, and ``make handoff`` builds the
+  views of both.
 * 3.1 and 3.0: ``make signoff`` builds and signs off the 4:1 block, ECO 2
   and the narrow outline (six configurations) with every project check, and
   ``make handoff`` builds release 2.2's views and the narrow outline's.

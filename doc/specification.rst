@@ -37,12 +37,13 @@ always in bits 2:0.
 Releases and AFE revisions
 --------------------------
 
-Each release is made for one revision of the port's AFE. Release 2.1 pairs
-with AFE revision A and release 2.2 with AFE revision B. The two releases
-differ only at the south pins, where the ADC words and phase codes follow the
-AFE's coding, and in the response to a write of ID. The codings and the
+Each block is made for one revision of the port's AFE. Releases 2.1 and 3.0
+and the narrow outline of release 4.0 pair with AFE revision A, and release
+2.2 and the 4:1 block of release 4.0 with AFE revision B. The two revisions'
+blocks differ only at the south pins, where the ADC words and phase codes
+follow the AFE's coding, and in the response to a write of ID. The codings and the
 register rule are given in *Opunake-RXDSP interface*, sections Ports of
-rxdsp_top and Registers. A release must be used with its own AFE revision,
+rxdsp_top and Registers. A block must be used with its own AFE revision,
 because with the other one every ADC word and phase code would cross the
 pins with its sign bit inverted.
 
@@ -89,7 +90,7 @@ What each reset does alone is given in the interface document.
 Data flow in a lane
 -------------------
 
-A lane handles one pair. All arithmetic is two's complement. In release 2.2
+A lane handles one pair. All arithmetic is two's complement. In revision B
 the lane converts the offset binary words of its south pins to and from two's
 complement at the pins (below).
 
@@ -196,8 +197,8 @@ Sample timing
 ~~~~~~~~~~~~~
 
 Let ``a(k)`` be the ADC word captured at smp edge ``k``, as a two's complement
-value. The capture register converts the word of release 2.2, so ``a(k)`` and
-all that follows from it are the same in both releases, and the register
+value. The capture register converts the word of revision B, so ``a(k)`` and
+all that follows from it are the same in both revisions, and the register
 resets to 0 in both. ``a(k)`` passes eleven registers after the capture
 register, so that it meets the direct row ``R = r_(k+7)`` as its tap 0.
 
@@ -404,7 +405,7 @@ updates two 16-bit registers, wrapping:
    phase    += (ted << kp) + (integral >>> 6)
 
 ``kp`` and ``ki`` are the fields of ``TIMING_LOOP``; ``integral`` is the old
-value. The phase code to the AFE is ``phase[15:9]``. Release 2.2 converts it
+value. The phase code to the AFE is ``phase[15:9]``. Revision B converts it
 to offset binary between the ``lane_phase_out`` register and the pins, which
 adds no register to the loop.
 
@@ -424,7 +425,7 @@ Edge  Register
 ====  ===============================================
 
 The code is at the pin 6 cycles plus 8 - 3.2 = 4.8 ns after edge 0, so 6.6
-cycles against the limit of 7, in both releases. No register may be added on
+cycles against the limit of 7, in both revisions. No register may be added on
 this path.
 
 Error return
@@ -594,12 +595,11 @@ Clocks, scan and test
 Narrow outline
 --------------
 
-Release 3.0 lays the block out again for the AFE's narrow variant, whose four
-pair slices sit at a 760 um pitch instead of 1,064.7 um. It is built from
-release 2.1's RTL (AFE revision A codings, ID writes ignored, 16 direct echo
-taps) with the same bench, clocks, modes, I/O delays and targets. Only the
-outline, pins, floorplan, grid and trees differ. The 4:1 block stays as
-released (releases 2.1 and 2.2).
+The narrow outline lays the block out for the AFE's narrow variant, whose
+four pair slices sit at a 760 um pitch instead of 1,064.7 um. It is built from
+the same RTL as the 4:1 block but for AFE revision A (revision A codings, ID
+writes ignored, 16 direct echo taps), with the same bench, clocks, modes, I/O
+delays and targets. Only the outline, pins, floorplan, grid and trees differ.
 
 ================  ====================  ===========================  ======================
 Level             Outline               Area                         Placed utilization
@@ -698,8 +698,8 @@ in traffic. The sign-off runs them on the RTL and on the synthesized and
 final netlists of each configuration, and draws 30 mutants over all modules
 and 20 more in control logic (the lane's draw in lane a).
 
-Release 3.1 added three checks, each at the end of a run so that what the
-run checked before is unchanged:
+Some checks sit at the end of a run, so that what the run checked before is
+unchanged:
 
 * LANE_CFG with window offsets 40 and 100 held across three smp resets of
   lane a (``reset_smp`` run). The lane runs on reset values until the resend
@@ -717,61 +717,79 @@ run checked before is unchanged:
   different rows and must part. Every lane's store must wrap and the pclk
   domain must answer. ``scan_en`` stays low, so the functional mode's
   exception on the scan data pins still holds in every run.
+* ``hybrid_echo`` (``dither`` run): one echo of 100 LSB returning 1 ns after
+  its row, far end silent, with each lane held at a read distance of 2, 3 or
+  4 and walked across the symbol. The rms of ``rx_soft`` over 256 outputs
+  must stay at 16 or less, a quarter of the distance to the nearest slicer
+  threshold.
+* ``rxclk_write_landing`` (``deskew`` run): with ``align_enable`` clear and
+  the alignment dropped by an smp reset, CONTROL is written with
+  ``align_enable`` set and at once cleared, at each of four pclk phases. The
+  first write finds no transfer in flight, so ``rx_sym_valid`` must rise
+  within 4 pclk and 9 rxclk cycles of it (Configuration transfers in the
+  interface, and Alignment).
+* ``txclk_reset_after_write``, ``rxclk_reset_after_write`` and
+  ``smp_reset_after_write`` (``reset_txclk_traffic``, ``reset_domains`` and
+  ``reset_smp`` runs): a write taken, then a second write whose domain enters
+  reset just after its setup phase. The domain must run on reset values until
+  the reload lands and then on the second value, and never on the first.
 
-Survivors of release 3.0
-~~~~~~~~~~~~~~~~~~~~~~~~
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The survivors of release 4.0's draws (run 039). No output shows any of them
+but top 109, which a later check catches:
 
 =============  ===========================================  ==================================================
-Mutant         Change                                       Check or reason
+Mutant         Change                                       Reason
 =============  ===========================================  ==================================================
-lane 18        ``smp_ready`` stuck at 1 in the              caught by the LANE_CFG landing check: the lane
-               configuration transfer                       takes the held value before any landing edge
-                                                            that the documents allow
-top 28         TX_ENABLE bit 1 (pair b) stuck at 1          caught by the TX_ENABLE check
-top 30         lane b's rxclk mux test clock input stuck    caught by the test-mode phase, and proved equal
-               at 1                                         to the RTL with ``test_mode`` low
-                                                            (``make mutant-proofs``)
-top 19         test enable of the DFE threshold clock       not caught. The registers behind the gate equal a
-               gate stuck at 1                              function of their inputs at every edge, so an
-                                                            open gate costs only power. The equivalence
-                                                            checker ends undecided, since it rejects its own
-                                                            proof of the open gate
-lane 14        txclk inverted at the write clock of one     not caught. The macro writes each row half a
-(ECO 2: 15)    window SRAM                                  cycle early, which only a read of the row being
-                                                            written could show, and reads lie 2 to 249 rows
-                                                            behind it. Macros are compared at their pins, so
-                                                            there is no proof
-lane 22        ``next_rows`` never reset                    not caught. While the reset is held the register
-                                                            shifts in a zero row at every smp edge, and a
-                                                            reset of the minimum length holds for at least 10
-                                                            edges against its 8 rows. The equivalence checker
-                                                            finds a difference only through a later reset
-                                                            shorter than one edge, which it cannot be told to
-                                                            rule out
-lane 92        ``deadline`` never reset                     not caught, for the same reason: it decodes a
-(control)                                                   count that the reset holds at 0
+top 18         test enable of the DFE threshold clock       The registers behind the gate equal a function of
+               gate stuck at 1                              their inputs at every edge, so an open gate costs
+                                                            only power. The equivalence checker ends
+                                                            undecided, since it rejects its own proof of the
+                                                            open gate
+top 109        ``pending`` of the rxclk configuration       A transfer is then nearly always in flight, so a
+(narrow: 108,  sender stuck at 1                            new rxclk write waits for the one in flight and
+control)                                                    can be replaced before it is sent. Caught by
+                                                            ``rxclk_write_landing``, added after run 039, in
+                                                            the CI mutant run of commit 0ce186b
+lane 16        txclk inverted at the write clock of one     The macro writes each row half a cycle early,
+(narrow: 15)   window SRAM                                  which only a read of the row being written could
+                                                            show, and reads lie 2 to 249 rows behind it.
+                                                            Macros are compared at their pins, so there is no
+                                                            proof
+lane 23        ``next_rows`` never reset                    While the reset is held the register shifts in a
+                                                            zero row at every smp edge, and a reset of the
+                                                            minimum length holds for at least 10 edges against
+                                                            its 8 rows. The equivalence checker finds a
+                                                            difference only through a later reset shorter than
+                                                            one edge, which it cannot be told to rule out
+lane 92        ``deadline`` never reset                     The same: it decodes a count that the reset holds
+(control)                                                   at 0
 =============  ===========================================  ==================================================
+
+``make mutant-proofs`` compares the survivors that the checker can take
+with their units in functional mode: it ends undecided on the DFE gate and
+finds ``next_rows`` and ``deadline`` different, as above.
 
 Mutant scores
 ~~~~~~~~~~~~~
 
 Caught of 30 over all modules and of 20 in control logic, against the bars
-of 85 % and 70 %. Release 3.0's scores are those of its release run, and
-release 3.1's those of its own (run 037).
+of 85 % and 70 %, from the sign-off runs of run 039. With
+``rxclk_write_landing``, CI's mutant run of the top at commit 0ce186b catches
+109 and leaves 29 of 30 and 20 of 20.
 
-====================  ===============  ===============  ==================
-Configuration         Release 3.0      Release 3.1      Survivors in 3.1
-====================  ===============  ===============  ==================
-rxdsp_lane            27, 19 of 20     28, 19 of 20     14, 22, 92
-rxdsp_top             27, 20 of 20     29, 20 of 20     19
-rxdsp_lane_eco2       27, 19 of 20     28, 19 of 20     15, 22, 92
-rxdsp_top_eco2        28, 20 of 20     29, 20 of 20     19
-rxdsp_lane_narrow     27, 19 of 20     28, 19 of 20     14, 22, 92
-rxdsp_top_narrow      27, 20 of 20     29, 20 of 20     19
-====================  ===============  ===============  ==================
+====================  ===============  ==================
+Configuration         Caught           Survivors
+====================  ===============  ==================
+rxdsp_lane            28, 19 of 20     16, 23, 92
+rxdsp_top             29, 19 of 20     18, 109
+rxdsp_lane_narrow     28, 19 of 20     15, 23, 92
+rxdsp_top_narrow      29, 19 of 20     18, 108
+====================  ===============  ==================
 
-Coverage stays at 100 % of lines at both levels. The test-mode phase
-reaches the test-mode arm of the reset synchronizer, so branches rise to
-132 of 133 in the lane and 271 of 272 in the top. The branch left is the
-hold arm of the FFE snapshot register (``lane_lms.v``), whose clock gate
-opens only on the edge that loads it, so only ``scan_en`` high could reach it.
+Coverage is 100 % of lines at both levels, and 135 of 136 branches in the
+lane. The branch left is the hold arm of the FFE snapshot register
+(``lane_lms.v``), whose clock gate opens only on the edge that loads it, so
+only ``scan_en`` high could reach it.

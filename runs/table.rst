@@ -88,4 +88,14 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 037  top    sign-off    +0.048    0.000   +0.027  n/a       0      499,361     3.1 bench, ECO 2, clone, SIGNOFF PASS
 037  lane   sign-off    +0.301    0.000   +0.019  3         0      381,204     3.1 bench, narrow, clone, SIGNOFF PASS
 037  top    sign-off    +0.098    0.000   +0.005  14        0      490,088     3.1 bench, narrow, clone, SIGNOFF PASS
+038  lane   sign-off    +0.244    0.000   +0.023  n/a       0      n/a         mends, 4:1 rev B, trial, physical only
+038  top    sign-off    n/a       n/a     -0.037  n/a       n/a    n/a         trial: scan_out setup -0.321, shift hold
+038  lane   sign-off    n/a       n/a     -0.090  n/a       n/a    n/a         narrow trial: shift hold at scan_in[0]
+038  top    sign-off    +0.305    0.000   +0.023  n/a       n/a    n/a         narrow trial, scan_out bound 0.9 ns
+038  top    sign-off    n/a       n/a     -0.016  n/a       n/a    n/a         trial: apb_psel to prdata, margin 0.02
+038  top    sign-off    +0.108    0.000   +0.019  n/a       n/a    n/a         trial: prdata delay cells
+039  lane   sign-off    +0.059    0.000   +0.022  3         0      381,938     4.0, 4:1 rev B, clone, SIGNOFF PASS
+039  top    sign-off    +0.108    0.000   +0.019  672       0      512,760     4.0, 4:1 rev B, clone, SIGNOFF PASS
+039  lane   sign-off    +0.045    0.000   +0.016  9         0      383,481     4.0, narrow, clone, SIGNOFF PASS
+039  top    sign-off    +0.305    0.000   +0.022  21        0      502,865     4.0, narrow, clone, SIGNOFF PASS
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
