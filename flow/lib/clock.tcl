@@ -98,7 +98,8 @@ proc register_arrivals {clock scene} {
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin climbs the tree, one buffer at a time, while it stays within the
-# advance asked for and within the skew cap of its domain.
+# advance asked for and within the skew cap of its domain, less the margin that the
+# level keeps for the repairs and routing that follow.
 proc advance_macro_clocks {scene} {
   set block [ord::get_db_block]
   foreach inst [macro_insts] {
@@ -111,7 +112,7 @@ proc advance_macro_clocks {scene} {
       set times [register_arrivals $clock $scene]
       set latest [tcl::mathfunc::max {*}$times]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      set floor [expr {max($mean - $::sram_clock_advance, $latest - [dict get $::max_skew $clock] + 0.1)}]
+      set floor [expr {max($mean - $::sram_clock_advance, $latest - [dict get $::max_skew $clock] + $::sram_clock_skew_margin)}]
       set start [clock_arrival $pin $scene]
       while {1} {
         set net [$iterm getNet]

@@ -227,8 +227,9 @@ proc add_spare_group {group x y masters flops roots} {
 }
 
 # PLACEMENT
-# A group stands at the centre of each tile of at most the pitch, or at the free point
-# of the tile nearest to it where the centre lies under a macro, a halo or a keep-out.
+# A group stands at the centre of each tile of at most the pitch (across, and up where
+# spare_pitch_y is given), or at the free point of the tile nearest to it where the
+# centre lies under a macro, a halo or a keep-out.
 # Tiles with no free row get none. Each unit then gets a group for each share of its
 # registers, at the median of the share's registers.
 proc place_spares {} {
@@ -260,8 +261,9 @@ proc place_spares {} {
   set unit_masters [concat [lrepeat $::spare_unit_flops $::spare_flop_master] $gates]
 
   set pitch [dbu $::spare_pitch]
+  set pitch_y [expr {[info exists ::spare_pitch_y] ? [dbu $::spare_pitch_y] : $pitch}]
   set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-  set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+  set rows [expr {int(ceil(double([$core dy]) / $pitch_y))}]
   set tile_width [expr {double([$core dx]) / $columns}]
   set tile_height [expr {double([$core dy]) / $rows}]
   set groups 0

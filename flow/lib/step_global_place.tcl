@@ -10,6 +10,9 @@ set place_options [list -timing_driven -density $place_density]
 if {$place_routability_driven} {
   lappend place_options -routability_driven
 }
+if {[info exists place_keep_resize_below_overflow]} {
+  lappend place_options -keep_resize_below_overflow $place_keep_resize_below_overflow
+}
 global_placement {*}$place_options
 report_design_area
 save_stage 5_global_place

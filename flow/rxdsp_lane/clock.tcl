@@ -25,6 +25,8 @@ set max_skew {smp 0.6 rxclk 0.6 txclk 0.6}
 # SRAM CLOCK PINS
 # The read path from the SRAM binds, so its clock pins are taken early within the skew cap.
 set sram_clock_advance 0.3
+# An advanced pin stays this far inside the skew cap, as estimated on placement
+set sram_clock_skew_margin 0.1
 
 # TEST CLOCK
 set test_clock_port test_clk

@@ -27,6 +27,24 @@ set column_drop 384.0
 # keeps the logic closer and the repair needs fewer repeaters: 0.599 in trial, with
 # less global-route overflow than at 0.60.
 set place_density 0.70
+# Timing-driven placement repairs the design at each of its timing steps. In release
+# 4.0 the first of these ran at an overflow of 0.34, on cells still spread far from
+# where they end, and its buffers, 17,044 um2 (5 % of the cells), were kept to the end;
+# the placed utilization came out at 0.602. Here the placer's timing steps only weigh
+# the nets, and the repair after placement buffers the nets as they finally lie: in
+# trial 463 um2 less, 0.601.
+set place_keep_resize_below_overflow 0
+# The SRAMs' 435 tied pins share tie cells, at most eight to each, instead of one each:
+# 57 ties for 435, 2,745 um2 less in trial, which brought the lane to 0.598.
+set macro_tie_fanout 8
+
+# SPARE CELLS
+# At the 4:1 lane's 100 um pitch the narrow lane takes 8 x 13 tiles of 89.9 x 96.8 um,
+# 84 of them with free rows, and 90 groups with those by unit: 515 um2 more than the
+# 4:1 lane's 85. Tiles up to 105 um high give 8 x 12 tiles of 89.9 x 104.8 um, each
+# point within 97.3 um of a tile's centre, under the 110 um that the floorplan check
+# allows.
+set spare_pitch_y 105.0
 
 # NORTH PINS
 # Beside the column on the north edge, at four Metal4 tracks, in the order of the
