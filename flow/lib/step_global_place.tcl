@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/ties.tcl
 
 load_stage 4_pdn
+# Shared before the placer's timing-driven repairs, which would buffer the tie nets
+if {[info exists macro_tie_fanout]} {
+  share_macro_ties $macro_tie_fanout
+}
 set_routing_layers -signal $min_route_layer-$max_route_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

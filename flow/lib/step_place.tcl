@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/report.tcl
-source $flow_dir/lib/scan.tcl
-source $flow_dir/lib/ties.tcl
 
 load_stage 6_scan_stitch
 set_routing_layers -signal $min_route_layer-$max_route_layer
@@ -28,11 +26,6 @@ if {[info exists pin_registers]} {
     $inst setPlacementStatus FIRM
   }
   puts "place: [llength $beside] registers fixed beside their block pins"
-}
-
-if {[info exists macro_tie_fanout]} {
-  share_macro_ties $macro_tie_fanout
-  detailed_placement
 }
 
 estimate_parasitics -placement

@@ -1,10 +1,11 @@
 # MACRO TIES
 # The SRAMs' unused inputs (the BIST port, the bit masks and the idle inputs of each
-# port) hang on the netlist's tie cells. Left to it, the repair after placement gives
-# each of these macro pins a tie cell of its own. Here the tied pins of each macro are
-# taken in their order along its edge, at most the fanout limit of them to a tie cell
-# that stands just outside the pin edge below their middle. The new ties and their nets
-# are kept from the repairs, which would split them again.
+# port) hang on the netlist's tie cells. Left to them, the repairs of placement buffer
+# these nets and then give each macro pin a tie cell of its own. Here, before global
+# placement, the tied pins of each macro are taken in their order along its edge, at
+# most the fanout limit of them to a tie cell that starts just outside the pin edge
+# below their middle. The new ties and their nets are kept from the repairs, which
+# would split them again.
 set tie_low_master sg13g2_tielo
 
 # The origin height of the highest row under the box's south edge at x

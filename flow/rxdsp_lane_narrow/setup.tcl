@@ -27,15 +27,9 @@ set column_drop 384.0
 # keeps the logic closer and the repair needs fewer repeaters: 0.599 in trial, with
 # less global-route overflow than at 0.60.
 set place_density 0.70
-# Timing-driven placement repairs the design at each of its timing steps. In release
-# 4.0 the first of these ran at an overflow of 0.34, on cells still spread far from
-# where they end, and its buffers, 17,044 um2 (5 % of the cells), were kept to the end;
-# the placed utilization came out at 0.602. Here the placer's timing steps only weigh
-# the nets, and the repair after placement buffers the nets as they finally lie: in
-# trial 463 um2 less, 0.601.
-set place_keep_resize_below_overflow 0
-# The SRAMs' 435 tied pins share tie cells, at most eight to each, instead of one each:
-# 57 ties for 435, 2,745 um2 less in trial, which brought the lane to 0.598.
+# The SRAMs' 435 tied pins share tie cells, at most eight to each, instead of one each
+# (57 ties). In release 4.0 the placed utilization was 0.602; with the ties shared
+# and the spare tiles below it is 0.598 (369,143 um2 of cells in trial).
 set macro_tie_fanout 8
 
 # SPARE CELLS
