@@ -82,19 +82,19 @@ rxdsp_lane_narrow,bench_slew_forward_slips_d,56
 rxdsp_lane_narrow,bench_slew_latency_end_cycles,40
 rxdsp_lane_narrow,bench_slew_latency_start_cycles,40
 rxdsp_lane_narrow,bench_throughput_mbps,1000
-rxdsp_lane_narrow,cell_area_um2,383481
+rxdsp_lane_narrow,cell_area_um2,380893
 rxdsp_lane_narrow,core_area_um2,902366
 rxdsp_lane_narrow,die_area_um2,906293
 rxdsp_lane_narrow,excepted_endpoints,5482
 rxdsp_lane_narrow,exceptions,19
-rxdsp_lane_narrow,hold_slack_ns,0.016457
+rxdsp_lane_narrow,hold_slack_ns,0.033162
 rxdsp_lane_narrow,max_delays_ns,7.9
 rxdsp_lane_narrow,period_ns,8
-rxdsp_lane_narrow,power_mw,30.3108
-rxdsp_lane_narrow,setup_slack_ns,0.045445
+rxdsp_lane_narrow,power_mw,30.3802
+rxdsp_lane_narrow,setup_slack_ns,0.118411
 rxdsp_lane_narrow,synth_cells,20866
 rxdsp_lane_narrow,timed_endpoints,13347
-rxdsp_lane_narrow,wire_length_um,984512
+rxdsp_lane_narrow,wire_length_um,980881
 rxdsp_top,bench_slew_backward_slips_a,6
 rxdsp_top,bench_slew_backward_slips_b,3
 rxdsp_top,bench_slew_backward_slips_c,1
@@ -210,16 +210,16 @@ rxdsp_top_narrow,bench_slew_forward_slips_d,56
 rxdsp_top_narrow,bench_slew_latency_end_cycles,40
 rxdsp_top_narrow,bench_slew_latency_start_cycles,40
 rxdsp_top_narrow,bench_throughput_mbps,1000
-rxdsp_top_narrow,cell_area_um2,502865
+rxdsp_top_narrow,cell_area_um2,503895
 rxdsp_top_narrow,core_area_um2,4.44528e+06
 rxdsp_top_narrow,die_area_um2,4.44528e+06
 rxdsp_top_narrow,excepted_endpoints,7462
 rxdsp_top_narrow,exceptions,25
-rxdsp_top_narrow,hold_slack_ns,0.021922
+rxdsp_top_narrow,hold_slack_ns,0.026629
 rxdsp_top_narrow,max_delays_ns,7.4
 rxdsp_top_narrow,period_ns,8
-rxdsp_top_narrow,power_mw,143.95
-rxdsp_top_narrow,setup_slack_ns,0.30485
-rxdsp_top_narrow,synth_cells,27211
+rxdsp_top_narrow,power_mw,144.49
+rxdsp_top_narrow,setup_slack_ns,0.091497
+rxdsp_top_narrow,synth_cells,27349
 rxdsp_top_narrow,timed_endpoints,17517
-rxdsp_top_narrow,wire_length_um,1.55381e+06
+rxdsp_top_narrow,wire_length_um,1.59886e+06
