@@ -9,6 +9,22 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
+Release 4.1 lays the narrow outline out again, from release 4.0's RTL,
+constraints, outline and pins, so that its lane meets its placed
+utilization and smp skew; the 4:1 block's layouts and views are release
+4.0's. For the integrator of the narrow outline:
+
+* The same outline and pins at both levels: the lane's and the top's
+  abstracts show 0 differences against release 4.0's
+  (``flow/lib/compare_views.py``, run 041).
+* Every mask of the narrow outline changes, and its views are written
+  again. The function, registers, latency and reset timing are release
+  4.0's.
+* The SRAMs' unused inputs share tie cells, at most eight to each, instead of
+  one each; the lane has 86 spare groups (90 before).
+* The lane's power at the typical corner is 30.38 mW (30.31 mW before)
+  against 30.4 mW, and the block's 144.49 mW (143.95 mW) against 152.0 mW.
+
 Release 4.0 mends three faults of the RTL in both outlines and lays both out
 again: the 4:1 block for AFE revision B and the narrow outline for revision A
 (specification, section Releases and AFE revisions). For the integrator:

@@ -6,6 +6,29 @@ as a convenience. Each release is signed off against the limits committed
 with it. From release 2.1 each block is made for one revision of the port's
 AFE (specification, section Releases and AFE revisions).
 
+Release 4.1, the narrow lane within its limits
+----------------------------------------------
+
+Release 4.1 is commit c03e2ec. It lays the narrow outline out again, from
+the same RTL, constraints and outline as release 4.0, so that its lane meets
+the two project checks that release 4.0 missed. The 4:1 block's layouts are
+release 4.0's: its lane and top, rebuilt from these scripts, give the same
+final DEF (sha256 equal to run 039's).
+
+* The SRAMs' unused inputs share tie cells, at most eight to each, placed
+  below the pins before global placement (57 ties for 435 pins), and the
+  narrow lane's spare grid takes tiles up to 105 um high (86 groups, 90
+  before). The narrow lane's placed utilization is 0.598 (0.602 before).
+* The clock stage keeps an advanced SRAM read clock 0.2 ns inside the skew
+  cap in the narrow lane (0.1 ns before, as in the 4:1 lane). Its smp skew
+  at the slow corner is 0.311 ns (0.600 ns before).
+* The outline and pins of both narrow levels are release 4.0's; every mask
+  of the narrow outline changes.
+
+Its figures are in section Results by outline (run 041). The diagnosis and
+the trials, one of which failed the lane's power goal in a release run, are
+in run 040.
+
 Release 4.0, RTL mends and new layouts
 --------------------------------------
 
@@ -115,9 +138,11 @@ closure) and 035 (whole sign-off in the working build).
 Results by outline
 ------------------
 
-The results of release 4.0 come from ``make signoff`` (with
+The results of release 4.1 come from ``make signoff`` (with
 ``SIGNOFF_RECORD=--record``) and ``signoff run --release`` in a clean clone
-of the release commit (run 039). ``make signoff`` took 5,888 s. Flat timing
+of the release commit (run 041). ``make signoff`` took 5,989 s. The 4:1
+block's figures equal release 4.0's (run 039) but for the top's control
+mutants, 20 of 20 with the bench check ``rxclk_write_landing``. Flat timing
 gives setup at the slow corner and hold at the fast one, and the Gray figures
 are the worst bus at the slow corner (both corners are in the tables).
 
@@ -126,32 +151,31 @@ Target                    Limit               4:1 block (revision B)   Narrow (r
 ========================  ==================  =======================  =======================
 Die, lane                 906,500 um2         1024.80 x 884.52 um      720.00 x 1258.74 um
 Die, block                4,449,700 um2       4219.20 x 1054.62 um     3000.00 x 1481.76 um
-Power, lane (typical)     30.4 mW             29.96 mW                 30.31 mW
-Power, block (typical)    152.0 mW            143.88 mW                143.95 mW
-Setup / hold, lane        0 ns                +0.059 / +0.022 ns       +0.045 / +0.016 ns
-Setup / hold, top         0 ns                +0.108 / +0.019 ns       +0.305 / +0.022 ns
-Flat timing, func         0 ns                +0.034 / +0.071 ns       +0.195 / +0.068 ns
-Flat timing, shift        0 ns                +16.623 / +0.031 ns      +17.032 / +0.053 ns
+Power, lane (typical)     30.4 mW             29.96 mW                 30.38 mW
+Power, block (typical)    152.0 mW            143.88 mW                144.49 mW
+Setup / hold, lane        0 ns                +0.059 / +0.022 ns       +0.118 / +0.033 ns
+Setup / hold, top         0 ns                +0.108 / +0.019 ns       +0.091 / +0.027 ns
+Flat timing, func         0 ns                +0.034 / +0.071 ns       +0.137 / +0.075 ns
+Flat timing, shift        0 ns                +16.623 / +0.031 ns      +16.915 / +0.033 ns
 Throughput                1000 Mb/s           1000 Mb/s                1000 Mb/s
 Slew run                  no overflow         fill 12 to 21 of 32,     the same
                                               latency 40 cycles
-Loop latency              7 rxclk cycles      6.772 cycles at most     6.673 cycles at most
-rxclk insertion           5.1 ns              4.26 ns                  3.11 ns
-smp insertion             2.7 ns              2.18 ns                  2.07 ns
-Skew in a lane            0.6 ns a domain     0.368 ns (txclk)         0.600 ns (smp), a miss
-Skew across the block     0.8 ns a domain     0.617 ns (txclk)         0.581 ns (txclk)
-Gray bus delay / spread   4.0 / 1.0 ns        3.005 / 0.796 ns         2.848 / 0.666 ns
+Loop latency              7 rxclk cycles      6.772 cycles at most     6.733 cycles at most
+rxclk insertion           5.1 ns              4.26 ns                  3.42 ns
+smp insertion             2.7 ns              2.18 ns                  2.41 ns
+Skew in a lane            0.6 ns a domain     0.368 ns (txclk)         0.417 ns (txclk)
+Skew across the block     0.8 ns a domain     0.617 ns (txclk)         0.635 ns (rxclk)
+Gray bus delay / spread   4.0 / 1.0 ns        3.005 / 0.796 ns         2.873 / 0.809 ns
 Scan shift                every chain         3,676 and 21,960 bits    3,676 and 21,960 bits
-Placed utilization        0.60                lane 0.600, band 0.594   lane 0.602 (a miss),
-                                                                       band 0.596
-Spare coverage            110 um, 200 um      95.6 um, 184.0 um        92.7 um, 191.0 um
-Static IR drop            2 % lane, 1 % top   0.081 %, 0.098 %         0.094 %, 0.105 %
+Placed utilization        0.60                lane 0.600, band 0.594   lane 0.598, band 0.594
+Spare coverage            110 um, 200 um      95.6 um, 184.0 um        97.4 um, 190.8 um
+Static IR drop            2 % lane, 1 % top   0.081 %, 0.098 %         0.076 %, 0.085 %
 DRC, LVS                  no marker           clean at both levels     clean at both levels
 Coverage, lines           90 %                100 %                    100 %
 Coverage, branches        90 %                99.3 % lane, 99.6 % top  the same
 Mutants, lane             85 %, 70 % control  28 of 30, 19 of 20       28 of 30, 19 of 20
-Mutants, top              85 %, 70 % control  29 of 30, 19 of 20       29 of 30, 19 of 20
-Global-route overflow     none planned        lane 3, top 672 tracks   lane 9, top 21 tracks
+Mutants, top              85 %, 70 % control  29 of 30, 20 of 20       29 of 30, 20 of 20
+Global-route overflow     none planned        lane 3, top 672 tracks   lane 2, top 22 tracks
 ========================  ==================  =======================  =======================
 
 The 4:1 block's Gray table is ``doc/gray_buses.rst`` and the narrow
@@ -161,6 +185,25 @@ releases are in their run records (releases 2.2 and 3.0: runs 032 and 036).
 
 Closed and open by release
 --------------------------
+
+Release 4.1 is commit c03e2ec, and its figures come from run 041.
+
+Closed for release 4.1:
+
+* ``make signoff`` in a clean clone passes every step: ``SIGNOFF PASS`` for
+  ``rxdsp_lane``, ``rxdsp_top``, ``rxdsp_lane_narrow`` and
+  ``rxdsp_top_narrow``, and every project check on both outlines.
+* ``signoff run --release`` passes on all four configurations, with no list
+  of open items in the tree.
+* The narrow lane's placed utilization (0.598) and smp skew (0.311 ns).
+* ``make handoff`` builds both outlines' views, each with its manifest.
+
+Open for release 4.1:
+
+* The narrow lane's power is 30.38 mW against 30.4 mW. The first layout of
+  the fix had 30.587 mW and failed the sign-off (run 040).
+* The narrow top's global route keeps 22 tracks of overflow (21 in release
+  4.0), with clean detailed routing.
 
 Release 4.0 is commit 07dd541, and its figures come from run 039.
 
@@ -175,7 +218,8 @@ Closed for release 4.0:
 * The three RTL faults and the error-return case met while mending them
   have their checks (design review, rows 30 to 33).
 
-Open for release 4.0:
+Open for release 4.0 (the two misses of the narrow lane are closed in
+release 4.1):
 
 * ``make narrow-check-lane``: placed utilization 0.602 against the plan's
   0.60, from the two ADC delay registers and the reset views. Listed in
@@ -245,8 +289,8 @@ Open weaknesses
 These weaknesses remain open, each found by the sign-off, a probe or reading
 the design, with no failing check unless named:
 
-* The two misses of the narrow lane above (placed utilization 0.602, smp
-  skew 0.600 ns), listed in ``signoff/pending``.
+* The narrow lane's power margin is 0.02 mW (30.38 mW against 30.4 mW):
+  a layout change that adds switching buffers or clock tree may miss it.
 * Mutant survivors top 18 (the DFE threshold gate's test enable stuck high,
   which only costs power), lane 16 (narrow 15, one window SRAM written half a
   cycle early), lane 23 (``next_rows`` never reset) and control 92
@@ -271,7 +315,7 @@ the design, with no failing check unless named:
   two thirds) with the echo on tap 2. The sign-off's simulator passes it.
 * The lane's synthesized netlist misses setup by 0.087 ns at the FFE adder
   before layout. The layouts meet timing after repair.
-* Global-route overflow: 672 tracks at the 4:1 top and 21 at the narrow top,
+* Global-route overflow: 672 tracks at the 4:1 top and 22 at the narrow top,
   with clean detailed routing.
 * The spare mix can't add a flop with set, a clock gate or a wide arithmetic
   unit, has one txclk spare flop per lane, and bounds a fix's new wire by the
@@ -296,6 +340,9 @@ Release list
 =======  =======  ============  ==========  ================================================
 Release  Commit   AFE revision  Runs        Content
 =======  =======  ============  ==========  ================================================
+4.1      c03e2ec  B (4:1), A    040, 041    the narrow outline laid out again within its
+                  (narrow)                  placed utilization and smp skew; the 4:1
+                                            block as in release 4.0
 4.0      07dd541  B (4:1), A    038, 039    three RTL mends, both outlines laid out again,
                   (narrow)                  the 4:1 block from the revision B sources
 3.1      58080fa  A and B, as   037         tests for the mutant survivors; layouts and

@@ -98,4 +98,12 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 039  top    sign-off    +0.108    0.000   +0.019  672       0      512,760     4.0, 4:1 rev B, clone, SIGNOFF PASS
 039  lane   sign-off    +0.045    0.000   +0.016  9         0      383,481     4.0, narrow, clone, SIGNOFF PASS
 039  top    sign-off    +0.305    0.000   +0.022  21        0      502,865     4.0, narrow, clone, SIGNOFF PASS
+040  lane   placement   -0.112    -0.112  -0.123  n/a       n/a    372,331     narrow trial 1, repairs not kept, 0.601
+040  lane   placement   -0.121    -0.123  -0.165  n/a       n/a    371,371     narrow trial 2, slack for area, 0.600
+040  lane   placement   -0.084    -0.157  -0.172  n/a       n/a    368,955     narrow trial 4, ties shared, 0.598
+040  lane   placement   -0.064    -0.064  -0.129  n/a       n/a    369,122     narrow 785f57b, 0.598
+040  lane   sign-off    +0.063    0.000   +0.023  n/a       0      378,580     narrow dc1b1e3, FAIL power 30.587 mW
+040  lane   placement   -0.145    -0.176  -0.181  n/a       n/a    372,288     narrow trial 6, no tie shared, 0.601
+040  lane   placement   -0.020    -0.020  -0.090  n/a       n/a    369,143     narrow c03e2ec, 0.598, 30.38 mW
+040  top    routed      +0.148    0.000   +0.079  22        n/a    n/a         narrow c03e2ec, before routed repair
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
