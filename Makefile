@@ -936,11 +936,12 @@ loop-latency-bad: $(LOOP_INPUTS) $(LOOP_BAD)/rxdsp_top.v $(LOOP_BAD)/rxdsp_top.s
 # the parameters that the lane gives them. The bad run drops the level
 # term from the DFE's threshold enable, which must be found. Release 4.0 changed the
 # function of top_config_receiver, top_error_return, lane_lms, lane_tx_store and
-# lane_config (the ADC lead and the views of other domains' resets), so only the DFE and
-# the skew FIFO are still compared with release 1.1.
+# lane_config (the ADC lead and the views of other domains' resets), and release 4.2
+# took the reset off the skew FIFO's words, so only the DFE is still compared with
+# release 1.1.
 RTL_BASE := 8014451
 RTL_EQUIVALENCE := $(CHECKS)/rtl_equivalence
-RTL_UNITS := top_dfe lane_skew_fifo
+RTL_UNITS := top_dfe
 RTL_FILES_top_dfe := rtl/top/top_dfe.v rtl/top/top_dfe_change.v rtl/top/top_dfe_limit.v rtl/top/top_dfe_term.v \
   rtl/top/top_dfe_update.v rtl/common/rxdsp_clock_gate.v
 RTL_FILES_top_config_receiver := rtl/top/top_config_receiver.v rtl/common/rxdsp_sync.v rtl/common/rxdsp_clock_gate.v
@@ -949,7 +950,6 @@ RTL_FILES_lane_lms := rtl/lane/lane_lms.v rtl/lane/lane_bank_shift.v rtl/lane/la
   rtl/common/rxdsp_sync.v rtl/common/rxdsp_clock_gate.v
 RTL_FILES_lane_tx_store := rtl/lane/lane_tx_store.v rtl/common/rxdsp_sync.v rtl/common/rxdsp_clock_gate.v \
   rtl/common/rxdsp_sram_2p256x16.v
-RTL_FILES_lane_skew_fifo := rtl/lane/lane_skew_fifo.v rtl/common/rxdsp_clock_gate.v
 RTL_FILES_lane_config := rtl/lane/lane_config.v rtl/common/rxdsp_sync.v rtl/common/rxdsp_clock_gate.v
 RTL_MACRO_LIBS_lane_tx_store := $(abspath $(SRAM_LIB_slow))
 # The lane builds both with 16 direct echo taps
@@ -963,11 +963,9 @@ RTL_RESETS_top_config_receiver := rst_n
 RTL_RESETS_top_error_return := rst_n
 RTL_CLOCKS_lane_lms := clk
 RTL_CLOCKS_lane_tx_store := clk_tx clk_smp
-RTL_CLOCKS_lane_skew_fifo := clk_smp clk_rx
 RTL_CLOCKS_lane_config := clk_smp clk_tx
 RTL_RESETS_lane_lms := reset_n
 RTL_RESETS_lane_tx_store := reset_tx_n reset_smp_n
-RTL_RESETS_lane_skew_fifo := reset_smp_n reset_rx_n
 RTL_RESETS_lane_config := reset_smp_n reset_tx_n
 
 define rtl_unit_rule

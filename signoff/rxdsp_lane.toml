@@ -89,12 +89,12 @@ reason = "store write pointer, txclk to smp: 8-bit Gray count and wrapped flag t
 [[crossing]]
 scheme = "qualified"
 from = ["u_tx_store.recent*pairs*"]
-reason = "last 16 rows, txclk to smp: each row is written at least four rows before it is read, at a slot that follows from the synchronized store pointer"
+reason = "last 16 rows, txclk to smp: each row is written at least four rows before it is read, at a slot that follows from the synchronized store pointer, and the copy has no reset, so a txclk reset leaves it"
 
 [[crossing]]
 scheme = "other"
 from = ["u_skew_fifo.word*value*"]
-reason = "skew FIFO words, smp to rxclk: the top reads only entries behind the Gray write pointer that it has synchronized, so the selected word is stable"
+reason = "skew FIFO words, smp to rxclk: the top reads only entries behind the Gray write pointer that it has synchronized, so the selected word is stable, and the words have no reset, so an smp reset leaves them"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -31,7 +31,9 @@ module lane_skew_fifo (
 
   // Each word has its own clock gate, opened in the cycle it is written.
   // The write word reaches only the selected entry's D pins, because a scan
-  // flop whose clock is held low still draws power when its D toggles.
+  // flop whose clock is held low still draws power when its D toggles. The
+  // words have no reset, because the rxclk side may be taking one when an smp
+  // reset falls, and it reads only words behind the pointer.
   generate
     for (entry = 0; entry < 32; entry = entry + 1) begin : word
       wire word_clock;
@@ -45,12 +47,8 @@ module lane_skew_fifo (
         .gclk        (word_clock)
       );
 
-      always @(posedge word_clock or negedge reset_smp_n) begin
-        if (!reset_smp_n) begin
-          value <= 15'd0;
-        end else begin
-          value <= write_word & {15{word_select}};
-        end
+      always @(posedge word_clock) begin
+        value <= write_word & {15{word_select}};
       end
 
       assign entries[15*entry +: 15] = value;

@@ -78,7 +78,9 @@ module lane_tx_store #(
 
   // LAST 16 ROWS, OTHER PAIRS
   // Only the slot being written sees the row on its D pins, to keep the
-  // master latches of the held slots still
+  // master latches of the held slots still. The slots have no reset, because
+  // the smp side may be taking one when a txclk reset falls. A row not written
+  // since the reset is zeroed on that side by its validity flag.
   wire [143:0] recent_rows;
 
   genvar slot;
@@ -96,12 +98,8 @@ module lane_tx_store #(
         .gclk        (slot_clock)
       );
 
-      always @(posedge slot_clock or negedge reset_tx_n) begin
-        if (!reset_tx_n) begin
-          pairs <= 9'd0;
-        end else begin
-          pairs <= row[11:3] & {9{slot_select}};
-        end
+      always @(posedge slot_clock) begin
+        pairs <= row[11:3] & {9{slot_select}};
       end
 
       assign recent_rows[9*slot +: 9] = pairs;
