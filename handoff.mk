@@ -9,10 +9,10 @@ HANDOFF_MODES := func shift
 HANDOFF_COMMIT := $(or $(shell git describe --always --dirty --abbrev=12 2>/dev/null),unknown)
 
 # RELEASE
-# Release 4.1: the 4:1 block for AFE revision B as in release 4.0, and with
-# OUTLINE=narrow the narrow outline for revision A, laid out again, into its own folder. Earlier releases are built from clones
+# Release 4.2: the 4:1 block for AFE revision B, and with OUTLINE=narrow the narrow
+# outline for revision A, into its own folder. Earlier releases are built from clones
 # of their own commits (the document "Releases").
-RELEASE := 4.1
+RELEASE := 4.2
 HANDOFF_LANE_DIR := $(LANE)
 HANDOFF_TOP_DIR := $(TOP)
 HANDOFF_LAYOUT := release $(RELEASE), $(if $(OUTLINE),the narrow outline,the 4:1 block): rxdsp_top from $(TOP), rxdsp_lane from $(LANE)
