@@ -97,9 +97,9 @@ Not changed
 Proof
 -----
 
-``make rtl-equivalence`` proves each changed unit equal to its RTL at
-commit 8014451 (release 1.1 with ECO 1 folded in), from reset, with each
-clock gate taken as the enable of its registers and ``scan_en`` held low.
-Units are proved alone, with the parameters that the lane gives them. The
-locked bench passes on the new RTL, and the scan shift check covers the
-test enables.
+``make rtl-equivalence`` proves the DFE equal to its RTL at commit 8014451
+(release 1.1 with ECO 1 folded in), from reset, with each clock gate taken
+as the enable of its registers and ``scan_en`` held low. The other units
+that the power work changed have since changed function (releases 4.0 and
+4.2), so they are no longer compared. The locked bench passes on the new
+RTL, and the scan shift check covers the test enables.

@@ -322,9 +322,9 @@ the design, with no failing check unless named:
   group pitch (run 029).
 * The sign-off's RTL check on the top rests some compare points (DFE partial
   sums) on 20,000 random cycles, not on a proof.
-* ``make rtl-equivalence`` compares with release 1.1 only the DFE and the
-  skew FIFO, since release 4.0 changed the function of the other five units
-  that the power work had changed.
+* ``make rtl-equivalence`` compares with release 1.1 only the DFE, since
+  releases 4.0 and 4.2 changed the function of the other six units that the
+  power work had changed.
 * The four-state reset check sees a left-out reset only on a register that
   holds its value through a reset (run 020). The scan check shifts every
   chain but does not test capture.
