@@ -559,11 +559,12 @@ xcheck-netlist: $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST) $(XCHECK_INPUTS)
 	  test $$lane -eq 0 || echo "FAILED: the lane, see $(CHECKS)/logs/xcheck_netlist_lane.log"; \
 	  test $$top -eq 0 && test $$lane -eq 0
 
-# Copies with the reset pin of one register tied high: the top's alignment flag,
-# which gates rx_sym_valid, and the lane's reload request. Each holds its value
-# while its domain is in reset, so it stays unknown past the release. A register
-# that only follows reset registers would not show, since it fills while the
-# clocks run in reset.
+# Copies with the reset pin of one register tied high: the top bit of tap 10 of
+# pair a's DFE, whose clock gate stays closed in reset, and the lane's reload
+# request. Each holds its value while its domain is in reset, so it stays unknown
+# past the release. A register that only follows reset registers would not show,
+# since it fills while the clocks run in reset. The alignment flag served before
+# release 4.2, whose synthesis clears it from the reset state of its inputs.
 XCHECK_BAD := $(CHECKS)/bad/xcheck
 
 # $(call tie_reset,REGISTER): the netlist on standard input, with the reset pin of
@@ -571,22 +572,22 @@ XCHECK_BAD := $(CHECKS)/bad/xcheck
 tie_reset = awk -v tie="1'b1" '/^ sg13g2_sdfrbpq_[0-9]+ $(1)\$$/ { found = 1 } \
   found && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(" tie ")"); found = 0 } { print }'
 
-$(XCHECK_BAD)/rxdsp_top.aligned.v: $(XCHECK_TOP_NETLIST) FORCE
+$(XCHECK_BAD)/rxdsp_top.dfe_tap.v: $(XCHECK_TOP_NETLIST) FORCE
 	@mkdir -p $(@D)
-	$(call tie_reset,\\u_align\.aligned) < $< > $@
-	@if cmp -s $< $@; then echo "FAILED: no register of the alignment flag in $<"; exit 1; fi
+	$(call tie_reset,\\u_dfe_a\.tap_10\[13\]) < $< > $@
+	@if cmp -s $< $@; then echo "FAILED: no register of the DFE tap in $<"; exit 1; fi
 
 $(XCHECK_BAD)/rxdsp_lane.cfg_reload.v: $(XCHECK_LANE_NETLIST) FORCE
 	@mkdir -p $(@D)
 	$(call tie_reset,\\u_config\.cfg_reload) < $< > $@
 	@if cmp -s $< $@; then echo "FAILED: no register of the reload request in $<"; exit 1; fi
 
-xcheck-netlist-bad: $(XCHECK_BAD)/rxdsp_top.aligned.v $(XCHECK_BAD)/rxdsp_lane.cfg_reload.v $(XCHECK_LANE_NETLIST) \
+xcheck-netlist-bad: $(XCHECK_BAD)/rxdsp_top.dfe_tap.v $(XCHECK_BAD)/rxdsp_lane.cfg_reload.v $(XCHECK_LANE_NETLIST) \
     $(XCHECK_INPUTS)
 	@mkdir -p $(CHECKS)/logs
-	@if $(call xcheck_netlist,rxdsp_xcheck_tb,$(XCHECK_LANE_NETLIST) $(XCHECK_BAD)/rxdsp_top.aligned.v $(XCHECK_TOP_BENCH),$(CHECKS)/logs/xcheck_netlist_bad_top.log); then \
-	  echo "FAILED: xcheck passed a top whose alignment flag has no reset"; exit 1; fi
-	@grep -q "^xcheck: FAIL at [0-9]* ps: rx_sym_valid is unknown$$" $(CHECKS)/logs/xcheck_netlist_bad_top.log || \
+	@if $(call xcheck_netlist,rxdsp_xcheck_tb,$(XCHECK_LANE_NETLIST) $(XCHECK_BAD)/rxdsp_top.dfe_tap.v $(XCHECK_TOP_BENCH),$(CHECKS)/logs/xcheck_netlist_bad_top.log); then \
+	  echo "FAILED: xcheck passed a top whose DFE tap has no reset"; exit 1; fi
+	@grep -q "^xcheck: FAIL at [0-9]* ps: rx_dec of pair 0 is x*$$" $(CHECKS)/logs/xcheck_netlist_bad_top.log || \
 	  { echo "FAILED: xcheck failed the top for another reason, see $(CHECKS)/logs/xcheck_netlist_bad_top.log"; exit 1; }
 	@if $(call xcheck_netlist,rxdsp_lane_xcheck_tb,$(XCHECK_BAD)/rxdsp_lane.cfg_reload.v $(XCHECK_LANE_BENCH),$(CHECKS)/logs/xcheck_netlist_bad_lane.log); then \
 	  echo "FAILED: xcheck passed a lane whose reload request has no reset"; exit 1; fi

@@ -130,9 +130,13 @@ module rxdsp_lane_xcheck_tb;
   // The top's part is played here. The Gray write pointer is synchronized on
   // rxclk, words are read a fixed distance behind it, and each tagged word read
   // returns an error with its sequence number. An unknown pointer is read as 0,
-  // so that the bench never drives an unknown input itself.
+  // so that the bench never drives an unknown input itself. The FIFO's words
+  // have no reset, so a read counts as one of a written word only once the
+  // pointer seen has reached READ_DISTANCE.
   logic [5:0] gray_stage1 = '0;
   logic [5:0] gray_stage2 = '0;
+  bit read_written = 1'b0;
+  bit data_written = 1'b0;
   int returned_errors = 0;
 
   function automatic logic [5:0] gray_to_binary(logic [5:0] gray);
@@ -149,6 +153,7 @@ module rxdsp_lane_xcheck_tb;
 
   always @(negedge rxclk) begin
     fifo_rd_addr <= 5'(gray_to_binary(gray_stage2) - READ_DISTANCE);
+    read_written <= read_written | (gray_to_binary(gray_stage2) >= READ_DISTANCE);
     if (checking && fifo_rd_data[12] === 1'b1 && !$isunknown(fifo_rd_data[14:13])) begin
       err_value <= 12'($urandom_range(0, 63) - 32);
       err_seq <= fifo_rd_data[14:13];
@@ -166,15 +171,19 @@ module rxdsp_lane_xcheck_tb;
 
   // CHECKS
   // From the release of the resets on, no output other than the scan outputs
-  // may be unknown at any rxclk edge
+  // may be unknown at any rxclk edge, and the read data from the first read of
+  // a written word on
   int checked_edges = 0;
+  int checked_reads = 0;
 
   always @(posedge rxclk) begin
+    data_written <= read_written;
     if (checking) begin
       checked_edges++;
+      if (data_written) checked_reads++;
       if ($isunknown(afe_phase)) fail($sformatf("afe_phase is %b", afe_phase));
       if ($isunknown(fifo_wr_gray)) fail($sformatf("fifo_wr_gray is %b", fifo_wr_gray));
-      if ($isunknown(fifo_rd_data)) fail($sformatf("fifo_rd_data is %b", fifo_rd_data));
+      if (data_written && $isunknown(fifo_rd_data)) fail($sformatf("fifo_rd_data is %b", fifo_rd_data));
       if ($isunknown(lane_status)) fail($sformatf("lane_status is %b", lane_status));
       if ($isunknown(cfg_ack)) fail($sformatf("cfg_ack is %b", cfg_ack));
       if ($isunknown(cfg_reload)) fail($sformatf("cfg_reload is %b", cfg_reload));
@@ -215,7 +224,9 @@ module rxdsp_lane_xcheck_tb;
 
     wait (checked_edges >= CHECKED_CYCLES);
 
-    $display("xcheck: %0d rxclk edges checked after the resets, %0d errors returned", checked_edges, returned_errors);
+    $display("xcheck: %0d rxclk edges checked after the resets, %0d with a written FIFO word read, %0d errors returned",
+             checked_edges, checked_reads, returned_errors);
+    if (checked_reads == 0) fail("no written FIFO word was read, so the read data was never checked");
     $display("xcheck: %0d smp edges read an unknown word from the window 2 store", unknown_reads);
     if (window2_offset !== 8'(WINDOW_2)) fail($sformatf("window 2 runs at offset %0d, not %0d", window2_offset, WINDOW_2));
     if (returned_errors == 0) fail("no tagged word was read, so the error return was never exercised");
