@@ -18,19 +18,19 @@ rxdsp_lane,bench_slew_forward_slips_d,56
 rxdsp_lane,bench_slew_latency_end_cycles,40
 rxdsp_lane,bench_slew_latency_start_cycles,40
 rxdsp_lane,bench_throughput_mbps,1000
-rxdsp_lane,cell_area_um2,381938
+rxdsp_lane,cell_area_um2,383343
 rxdsp_lane,core_area_um2,901737
 rxdsp_lane,die_area_um2,906456
 rxdsp_lane,excepted_endpoints,5482
 rxdsp_lane,exceptions,19
-rxdsp_lane,hold_slack_ns,0.021843
+rxdsp_lane,hold_slack_ns,0.005942
 rxdsp_lane,max_delays_ns,7.9
 rxdsp_lane,period_ns,8
-rxdsp_lane,power_mw,29.9569
-rxdsp_lane,setup_slack_ns,0.059289
-rxdsp_lane,synth_cells,20916
-rxdsp_lane,timed_endpoints,13347
-rxdsp_lane,wire_length_um,953866
+rxdsp_lane,power_mw,30.2237
+rxdsp_lane,setup_slack_ns,0.077851
+rxdsp_lane,synth_cells,20861
+rxdsp_lane,timed_endpoints,12723
+rxdsp_lane,wire_length_um,962660
 rxdsp_lane_eco2,bench_slew_backward_slips_a,6
 rxdsp_lane_eco2,bench_slew_backward_slips_b,3
 rxdsp_lane_eco2,bench_slew_backward_slips_c,1
@@ -82,19 +82,19 @@ rxdsp_lane_narrow,bench_slew_forward_slips_d,56
 rxdsp_lane_narrow,bench_slew_latency_end_cycles,40
 rxdsp_lane_narrow,bench_slew_latency_start_cycles,40
 rxdsp_lane_narrow,bench_throughput_mbps,1000
-rxdsp_lane_narrow,cell_area_um2,380893
+rxdsp_lane_narrow,cell_area_um2,377426
 rxdsp_lane_narrow,core_area_um2,902366
 rxdsp_lane_narrow,die_area_um2,906293
 rxdsp_lane_narrow,excepted_endpoints,5482
 rxdsp_lane_narrow,exceptions,19
-rxdsp_lane_narrow,hold_slack_ns,0.033162
+rxdsp_lane_narrow,hold_slack_ns,0.02092
 rxdsp_lane_narrow,max_delays_ns,7.9
 rxdsp_lane_narrow,period_ns,8
-rxdsp_lane_narrow,power_mw,30.3802
-rxdsp_lane_narrow,setup_slack_ns,0.118411
-rxdsp_lane_narrow,synth_cells,20866
-rxdsp_lane_narrow,timed_endpoints,13347
-rxdsp_lane_narrow,wire_length_um,980881
+rxdsp_lane_narrow,power_mw,30.3356
+rxdsp_lane_narrow,setup_slack_ns,0.048024
+rxdsp_lane_narrow,synth_cells,20872
+rxdsp_lane_narrow,timed_endpoints,12723
+rxdsp_lane_narrow,wire_length_um,962786
 rxdsp_top,bench_slew_backward_slips_a,6
 rxdsp_top,bench_slew_backward_slips_b,3
 rxdsp_top,bench_slew_backward_slips_c,1
@@ -114,19 +114,19 @@ rxdsp_top,bench_slew_forward_slips_d,56
 rxdsp_top,bench_slew_latency_end_cycles,40
 rxdsp_top,bench_slew_latency_start_cycles,40
 rxdsp_top,bench_throughput_mbps,1000
-rxdsp_top,cell_area_um2,512760
+rxdsp_top,cell_area_um2,514567
 rxdsp_top,core_area_um2,4.44965e+06
 rxdsp_top,die_area_um2,4.44965e+06
-rxdsp_top,excepted_endpoints,7464
+rxdsp_top,excepted_endpoints,7460
 rxdsp_top,exceptions,25
-rxdsp_top,hold_slack_ns,0.018698
+rxdsp_top,hold_slack_ns,0.02124
 rxdsp_top,max_delays_ns,7.4
 rxdsp_top,period_ns,8
-rxdsp_top,power_mw,143.884
-rxdsp_top,setup_slack_ns,0.108138
-rxdsp_top,synth_cells,27134
-rxdsp_top,timed_endpoints,17519
-rxdsp_top,wire_length_um,1.916e+06
+rxdsp_top,power_mw,145.317
+rxdsp_top,setup_slack_ns,0.091833
+rxdsp_top,synth_cells,27304
+rxdsp_top,timed_endpoints,17517
+rxdsp_top,wire_length_um,1.96245e+06
 rxdsp_top_eco1,bench_slew_backward_slips_a,6
 rxdsp_top_eco1,bench_slew_backward_slips_b,3
 rxdsp_top_eco1,bench_slew_backward_slips_c,1
@@ -210,16 +210,16 @@ rxdsp_top_narrow,bench_slew_forward_slips_d,56
 rxdsp_top_narrow,bench_slew_latency_end_cycles,40
 rxdsp_top_narrow,bench_slew_latency_start_cycles,40
 rxdsp_top_narrow,bench_throughput_mbps,1000
-rxdsp_top_narrow,cell_area_um2,503895
+rxdsp_top_narrow,cell_area_um2,504721
 rxdsp_top_narrow,core_area_um2,4.44528e+06
 rxdsp_top_narrow,die_area_um2,4.44528e+06
 rxdsp_top_narrow,excepted_endpoints,7462
 rxdsp_top_narrow,exceptions,25
-rxdsp_top_narrow,hold_slack_ns,0.026629
+rxdsp_top_narrow,hold_slack_ns,0.054641
 rxdsp_top_narrow,max_delays_ns,7.4
 rxdsp_top_narrow,period_ns,8
-rxdsp_top_narrow,power_mw,144.49
-rxdsp_top_narrow,setup_slack_ns,0.091497
-rxdsp_top_narrow,synth_cells,27349
+rxdsp_top_narrow,power_mw,144.077
+rxdsp_top_narrow,setup_slack_ns,0.007438
+rxdsp_top_narrow,synth_cells,27441
 rxdsp_top_narrow,timed_endpoints,17517
-rxdsp_top_narrow,wire_length_um,1.59886e+06
+rxdsp_top_narrow,wire_length_um,1.56603e+06
