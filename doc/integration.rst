@@ -9,6 +9,21 @@ APB bus and the resets connect along the north edge. These notes give the
 port integration owner what the block expects of its neighbours and what we
 measured.
 
+Release 4.2 takes the reset off the lanes' 16-row transmit copy and skew FIFO
+words and lays both outlines out again, from the same constraints, outlines
+and pins. For the integrator:
+
+* The same outline and pins at both levels and in both outlines: the lanes'
+  and the tops' abstracts show 0 differences against release 4.1's
+  (``flow/lib/compare_views.py``, run 043).
+* Every mask changes, and every view is written again. The registers,
+  latency and reset timing at the ports are release 4.1's. A skew FIFO word
+  that has not been written since power-up reads as any value, and the top
+  reads only words behind the write pointer, as before.
+* The lane's power at the typical corner is 30.22 mW in the 4:1 block and
+  30.34 mW in the narrow outline, against 30.4 mW, and the blocks' 145.32 mW
+  and 144.08 mW against 152.0 mW.
+
 Release 4.1 lays the narrow outline out again, from release 4.0's RTL,
 constraints, outline and pins, so that its lane meets its placed
 utilization and smp skew; the 4:1 block's layouts and views are release

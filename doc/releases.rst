@@ -6,6 +6,31 @@ as a convenience. Each release is signed off against the limits committed
 with it. From release 2.1 each block is made for one revision of the port's
 AFE (specification, section Releases and AFE revisions).
 
+Release 4.2, transmit copy and FIFO words without reset
+-------------------------------------------------------
+
+Release 4.2 is commit 4913434. It mends one fault of the RTL in both
+outlines and lays both out again, the 4:1 block for AFE revision B and the
+narrow outline for revision A, from the same constraints, outlines and pins
+as release 4.1.
+
+* The lanes' 16-row transmit copy (txclk) and the skew FIFO's 32 words (smp)
+  have no reset. A txclk reset that fell between a forward slip and the
+  lane's read of the skipped row cleared that row's other three pairs, and
+  an smp reset could clear a FIFO word that the top was taking. Validity
+  comes from the store pointer and the FIFO pointer, as before.
+* The bench's ``reset_txclk_traffic`` run checks a txclk reset 4, 18 and 11 ns
+  after a forward slip against the rows as sent. It fails on release 4.1's
+  RTL (12 failures) and passes on this one.
+* The lane's four-state bench reads only written FIFO words, and the bad
+  input of the netlist four-state check ties a DFE tap's reset in place of
+  the alignment flag's.
+* ``make rtl-equivalence`` no longer compares the skew FIFO with release
+  1.1.
+
+Its figures are in section Results by outline (run 043). The fault, the test
+and the first layouts are in run 042.
+
 Release 4.1, the narrow lane within its limits
 ----------------------------------------------
 
@@ -138,44 +163,43 @@ closure) and 035 (whole sign-off in the working build).
 Results by outline
 ------------------
 
-The results of release 4.1 come from ``make signoff`` (with
+The results of release 4.2 come from ``make signoff`` (with
 ``SIGNOFF_RECORD=--record``) and ``signoff run --release`` in a clean clone
-of the release commit (run 041). ``make signoff`` took 5,989 s. The 4:1
-block's figures equal release 4.0's (run 039) but for the top's control
-mutants, 20 of 20 with the bench check ``rxclk_write_landing``. Flat timing
-gives setup at the slow corner and hold at the fast one, and the Gray figures
-are the worst bus at the slow corner (both corners are in the tables).
+of the release commit (run 043), where ``make signoff`` took 6,398 s. Flat
+timing gives setup at the slow corner and hold at the fast one, and the Gray
+figures are the worst bus at the slow corner (both corners are in the
+tables).
 
 ========================  ==================  =======================  =======================
 Target                    Limit               4:1 block (revision B)   Narrow (revision A)
 ========================  ==================  =======================  =======================
 Die, lane                 906,500 um2         1024.80 x 884.52 um      720.00 x 1258.74 um
 Die, block                4,449,700 um2       4219.20 x 1054.62 um     3000.00 x 1481.76 um
-Power, lane (typical)     30.4 mW             29.96 mW                 30.38 mW
-Power, block (typical)    152.0 mW            143.88 mW                144.49 mW
-Setup / hold, lane        0 ns                +0.059 / +0.022 ns       +0.118 / +0.033 ns
-Setup / hold, top         0 ns                +0.108 / +0.019 ns       +0.091 / +0.027 ns
-Flat timing, func         0 ns                +0.034 / +0.071 ns       +0.137 / +0.075 ns
-Flat timing, shift        0 ns                +16.623 / +0.031 ns      +16.915 / +0.033 ns
+Power, lane (typical)     30.4 mW             30.22 mW                 30.34 mW
+Power, block (typical)    152.0 mW            145.32 mW                144.08 mW
+Setup / hold, lane        0 ns                +0.078 / +0.006 ns       +0.048 / +0.021 ns
+Setup / hold, top         0 ns                +0.092 / +0.021 ns       +0.007 / +0.055 ns
+Flat timing, func         0 ns                +0.045 / +0.034 ns       +0.176 / +0.073 ns
+Flat timing, shift        0 ns                +17.424 / +0.025 ns      +16.954 / +0.068 ns
 Throughput                1000 Mb/s           1000 Mb/s                1000 Mb/s
 Slew run                  no overflow         fill 12 to 21 of 32,     the same
                                               latency 40 cycles
-Loop latency              7 rxclk cycles      6.772 cycles at most     6.733 cycles at most
-rxclk insertion           5.1 ns              4.26 ns                  3.42 ns
-smp insertion             2.7 ns              2.18 ns                  2.41 ns
-Skew in a lane            0.6 ns a domain     0.368 ns (txclk)         0.417 ns (txclk)
-Skew across the block     0.8 ns a domain     0.617 ns (txclk)         0.635 ns (rxclk)
-Gray bus delay / spread   4.0 / 1.0 ns        3.005 / 0.796 ns         2.873 / 0.809 ns
+Loop latency              7 rxclk cycles      6.745 cycles at most     6.758 cycles at most
+rxclk insertion           5.1 ns              3.69 ns                  3.52 ns
+smp insertion             2.7 ns              2.22 ns                  2.45 ns
+Skew in a lane            0.6 ns a domain     0.351 ns (txclk)         0.370 ns (txclk)
+Skew across the block     0.8 ns a domain     0.617 ns (txclk)         0.689 ns (rxclk)
+Gray bus delay / spread   4.0 / 1.0 ns        3.046 / 0.730 ns         2.899 / 0.720 ns
 Scan shift                every chain         3,676 and 21,960 bits    3,676 and 21,960 bits
-Placed utilization        0.60                lane 0.600, band 0.594   lane 0.598, band 0.594
-Spare coverage            110 um, 200 um      95.6 um, 184.0 um        97.4 um, 190.8 um
-Static IR drop            2 % lane, 1 % top   0.081 %, 0.098 %         0.076 %, 0.085 %
+Placed utilization        0.60                lane 0.600, band 0.597   lane 0.597, band 0.597
+Spare coverage            110 um, 200 um      95.5 um, 183.7 um        98.5 um, 191.1 um
+Static IR drop            2 % lane, 1 % top   0.067 %, 0.139 %         0.084 %, 0.088 %
 DRC, LVS                  no marker           clean at both levels     clean at both levels
 Coverage, lines           90 %                100 %                    100 %
-Coverage, branches        90 %                99.3 % lane, 99.6 % top  the same
+Coverage, branches        90 %                99.2 % lane, 99.6 % top  the same
 Mutants, lane             85 %, 70 % control  28 of 30, 19 of 20       28 of 30, 19 of 20
 Mutants, top              85 %, 70 % control  29 of 30, 20 of 20       29 of 30, 20 of 20
-Global-route overflow     none planned        lane 3, top 672 tracks   lane 2, top 22 tracks
+Global-route overflow     none planned        lane 1, top 410 tracks   lane 1, top 47 tracks
 ========================  ==================  =======================  =======================
 
 The 4:1 block's Gray table is ``doc/gray_buses.rst`` and the narrow
@@ -185,6 +209,27 @@ releases are in their run records (releases 2.2 and 3.0: runs 032 and 036).
 
 Closed and open by release
 --------------------------
+
+Release 4.2 is commit 4913434, and its figures come from run 043.
+
+Closed for release 4.2:
+
+* ``make signoff`` in a clean clone passes every step: ``SIGNOFF PASS`` for
+  ``rxdsp_lane``, ``rxdsp_top``, ``rxdsp_lane_narrow`` and
+  ``rxdsp_top_narrow``, and every project check on both outlines.
+* ``signoff run --release`` passes on all four configurations.
+* A txclk reset after a forward slip leaves the skipped row as written, with
+  its bench check (run 042).
+* ``make handoff`` builds both outlines' views, each with its manifest.
+
+Open for release 4.2:
+
+* The first release run, of 2c8b56e, failed ``make xcheck-netlist`` on both
+  outlines: the lane's four-state bench read unwritten FIFO words. 4913434
+  mends the bench and the check's bad input (run 043).
+* The FIFO words' fix has no bench check at the ports (run 042).
+* Thin margins: the 4:1 lane's hold slack is +0.006 ns and the narrow top's
+  setup slack +0.007 ns at sign-off.
 
 Release 4.1 is commit c03e2ec, and its figures come from run 041.
 
@@ -289,8 +334,9 @@ Open weaknesses
 These weaknesses remain open, each found by the sign-off, a probe or reading
 the design, with no failing check unless named:
 
-* The narrow lane's power margin is 0.02 mW (30.38 mW against 30.4 mW):
-  a layout change that adds switching buffers or clock tree may miss it.
+* The lanes' power margins are 0.18 mW (4:1) and 0.06 mW (narrow) against
+  30.4 mW: a layout change that adds switching buffers or clock tree may
+  miss it.
 * Mutant survivors top 18 (the DFE threshold gate's test enable stuck high,
   which only costs power), lane 16 (narrow 15, one window SRAM written half a
   cycle early), lane 23 (``next_rows`` never reset) and control 92
@@ -301,6 +347,13 @@ the design, with no failing check unless named:
   rxclk domain's stale word lasted about 64 ns, ending before any rxclk
   register acts on an output, so no output showed it. Only
   ``txclk_reset_after_write`` fails on the old RTL.
+* The skew FIFO's words lost their reset in release 4.2 with no bench check
+  of their own: a word that the top takes after a lane's smp reset falls
+  never leaves as a valid output, so no port shows the old clear (run 042).
+* The bench's checks of a txclk reset after a forward slip run with the four
+  sample clocks in phase, so every lane slips at the same edge against the
+  fall, and the two readings differ by 1 to 4 LSB of ``rx_soft``, which only
+  the bench's exact comparison with its model shows.
 * The crossing check breaks paths at flop outputs, so with the narrowed reset
   waiver it reports a reset's assertion where the raw reset reaches another
   domain's view, not at the data behind the view.
@@ -313,9 +366,10 @@ the design, with no failing check unless named:
   the new delay the hybrid echo falls on tap 0 to 3 by the read distance,
   and in the other simulator pair b missed its bound (7 from 10 against
   two thirds) with the echo on tap 2. The sign-off's simulator passes it.
-* The lane's synthesized netlist misses setup by 0.087 ns at the FFE adder
-  before layout. The layouts meet timing after repair.
-* Global-route overflow: 672 tracks at the 4:1 top and 22 at the narrow top,
+* The 4:1 lane's synthesized netlist misses setup by 0.098 ns at the FFE
+  adder before layout (the narrow lane's meets it by 0.044 ns). The layouts
+  meet timing after repair.
+* Global-route overflow: 410 tracks at the 4:1 top and 47 at the narrow top,
   with clean detailed routing.
 * The spare mix can't add a flop with set, a clock gate or a wide arithmetic
   unit, has one txclk spare flop per lane, and bounds a fix's new wire by the
@@ -340,6 +394,8 @@ Release list
 =======  =======  ============  ==========  ================================================
 Release  Commit   AFE revision  Runs        Content
 =======  =======  ============  ==========  ================================================
+4.2      4913434  B (4:1), A    042, 043    16-row transmit copy and skew FIFO words
+                  (narrow)                  without reset, both outlines laid out again
 4.1      c03e2ec  B (4:1), A    040, 041    the narrow outline laid out again within its
                   (narrow)                  placed utilization and smp skew; the 4:1
                                             block as in release 4.0

@@ -737,8 +737,9 @@ unchanged:
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The survivors of release 4.0's draws (run 039). No output shows any of them
-but top 109, which a later check catches:
+The survivors of release 4.0's draws (run 039), which release 4.2's draws
+repeat but for top 109 (run 043). No output shows any of them but top 109,
+which a later check catches:
 
 =============  ===========================================  ==================================================
 Mutant         Change                                       Reason
@@ -776,20 +777,18 @@ Mutant scores
 ~~~~~~~~~~~~~
 
 Caught of 30 over all modules and of 20 in control logic, against the bars
-of 85 % and 70 %, from the sign-off runs of run 039. With
-``rxclk_write_landing``, CI's mutant run of the top at commit 0ce186b catches
-109 and leaves 29 of 30 and 20 of 20.
+of 85 % and 70 %, from the sign-off runs of run 043:
 
 ====================  ===============  ==================
 Configuration         Caught           Survivors
 ====================  ===============  ==================
 rxdsp_lane            28, 19 of 20     16, 23, 92
-rxdsp_top             29, 19 of 20     18, 109
+rxdsp_top             29, 20 of 20     18
 rxdsp_lane_narrow     28, 19 of 20     15, 23, 92
-rxdsp_top_narrow      29, 19 of 20     18, 108
+rxdsp_top_narrow      29, 20 of 20     18
 ====================  ===============  ==================
 
-Coverage is 100 % of lines at both levels, and 135 of 136 branches in the
-lane. The branch left is the hold arm of the FFE snapshot register
+Coverage is 100 % of lines at both levels, and 131 of 132 branches in the
+lane (run 043). The branch left is the hold arm of the FFE snapshot register
 (``lane_lms.v``), whose clock gate opens only on the edge that loads it, so
 only ``scan_en`` high could reach it.

@@ -106,4 +106,12 @@ Run  Level  Stage       WNS (ns)  TNS     Hold    Overflow  DRC    Area (um2)  N
 040  lane   placement   -0.145    -0.176  -0.181  n/a       n/a    372,288     narrow trial 6, no tie shared, 0.601
 040  lane   placement   -0.020    -0.020  -0.090  n/a       n/a    369,143     narrow c03e2ec, 0.598, 30.38 mW
 040  top    routed      +0.148    0.000   +0.079  22        n/a    n/a         narrow c03e2ec, before routed repair
+042  lane   sign-off    +0.078    0.000   +0.006  1         0      383,343     copy and FIFO without reset, 4:1 lane
+042  top    sign-off    +0.092    0.000   +0.021  410       n/a    514,567     4:1 top, partial sign-off
+042  lane   sign-off    +0.048    0.000   +0.021  1         0      377,426     narrow lane
+042  top    sign-off    +0.007    0.000   +0.055  47        n/a    504,721     narrow top, partial sign-off
+043  lane   sign-off    +0.078    0.000   +0.006  1         0      383,343     4.2, 4:1 rev B, clone, SIGNOFF PASS
+043  top    sign-off    +0.092    0.000   +0.021  410       0      514,567     4.2, 4:1 rev B, clone, SIGNOFF PASS
+043  lane   sign-off    +0.048    0.000   +0.021  1         0      377,426     4.2, narrow, clone, SIGNOFF PASS
+043  top    sign-off    +0.007    0.000   +0.055  47        0      504,721     4.2, narrow, clone, SIGNOFF PASS
 ===  =====  ==========  ========  ======  ======  ========  =====  ==========  ===================================
